@@ -1,0 +1,154 @@
+=====================
+dfe_chip interface
+=====================
+
+This document gives everything that is seen at the pins and through the TAP,
+fully enough to verify the chip from. The solver's arithmetic and phases are
+in the specification.
+
+Pins
+====
+
+=================  =====  ======  ==========  =====================================
+pin                dir    width   clock       function
+=================  =====  ======  ==========  =====================================
+clk_core           in     1                   core clock, 118.38 MHz
+clk_link           in     1                   link clock, 43.05 MHz
+rst_n              in     1       async       chip reset, active low
+lnk_rx_data        in     16      clk_link    receive data; scan inputs in scan mode
+lnk_rx_valid       in     1       clk_link    receive word valid
+lnk_rx_sop         in     1       clk_link    first word of a packet; ``scan_en`` in scan mode
+lnk_rx_eop         in     1       clk_link    last word of a packet
+lnk_tx_data        out    16      clk_link    coefficient data; scan outputs in scan mode
+lnk_tx_valid       out    1       clk_link    coefficient word valid
+lnk_tx_sop         out    1       clk_link    first word of a coefficient packet
+lnk_tx_eop         out    1       clk_link    last word of a coefficient packet
+tck                in     1                   test clock, 10 MHz at most
+tms                in     1       tck         test mode select
+tdi                in     1       tck         test data in
+tdo                out    1       tck         test data out, three-state
+trst_n             in     1       async       test reset, active low
+=================  =====  ======  ==========  =====================================
+
+The pads have no pull resistors. The board must hold ``trst_n`` low whenever
+JTAG is idle, including at power-up, and must drive every input.
+
+Link timing
+-----------
+
+Both link directions are system-synchronous to ``clk_link`` at the pads.
+Inputs arrive at most 10 ns after the rising edge of ``clk_link`` at the pins
+and are held at least 2 ns after it. Outputs are valid at most 12 ns after
+the rising edge at the pins into a 10 pF load, which leaves the board's 11.2 ns
+of external delay.
+
+Receive packets
+===============
+
+A word is taken on a rising ``clk_link`` edge with ``lnk_rx_valid`` high.
+``lnk_rx_sop`` marks the first word of a packet and ``lnk_rx_eop`` the last.
+Cycles with ``lnk_rx_valid`` low may fall anywhere inside a packet. Words
+taken outside a packet are ignored.
+
+The first word is the header, whose bits 15 to 12 give the type. Bits 11 to
+0 are ignored.
+
+=====  ==============  ========================================================
+type   packet          words after the header
+=====  ==============  ========================================================
+1      CIR             noise variance, then taps h[0] to h[N-1], 1 <= N <= 512
+2      configuration   Nf, Nb, d, load (exactly four)
+=====  ==============  ========================================================
+
+Taps are signed with 15 fractional bits, the noise variance is unsigned with
+16 fractional bits, and the load is unsigned with 5 fractional bits. Taps
+past h[N-1] are zero. In a configuration packet each word's whole 16-bit
+value, read as unsigned, must lie in the field's legal range.
+
+================================================  ===========================================
+case                                              outcome
+================================================  ===========================================
+configuration with a field out of range           rejected whole, ``cfg_reject``; the previous
+                                                  configuration stays in force
+unknown type, or a packet of the wrong length     ignored, ``format_error``; a bad CIR arms no
+                                                  deadline and gets no coefficient packet
+``lnk_rx_sop`` while a packet is open             the open packet is abandoned with
+                                                  ``format_error``, the new one starts
+CIR ending less than 12,032 link clocks after     dropped whole, ``cir_drop``, no coefficient
+the end of the last accepted CIR                  packet
+CIR that finds both CIR buffers busy              dropped whole, ``cir_drop``, no coefficient
+                                                  packet
+configuration packet during a solve               applies to the next CIR whose last word
+                                                  comes after the configuration's last word
+================================================  ===========================================
+
+Coefficient packets
+===================
+
+For every accepted CIR the chip sends one coefficient packet of Nf + Nb words,
+w[0] to w[Nf-1] and then b[1] to b[Nb], using the Nf, Nb and d that were in
+force at the CIR's last word. Words leave on consecutive ``clk_link`` edges,
+with ``lnk_tx_sop`` on the first and ``lnk_tx_eop`` on the last.
+``lnk_tx_data`` is zero while ``lnk_tx_valid`` is low. Coefficients are signed
+with 14 fractional bits.
+
+If the rising edge n of ``clk_link`` samples ``lnk_rx_eop`` and
+``lnk_rx_valid`` high on an accepted CIR, edge n + 13,312 launches the first
+word of its packet. Two deadlines can be pending at once, since an accepted
+CIR may end as little as 12,032 link clocks after the one before. A deadline
+that finds its solve unfinished sends nothing and sets ``late``, and the
+coefficients of that solve are then discarded. At the legal spacing this
+cannot happen.
+
+The drain of one packet and the writes of the next solve share the
+coefficient buffer. The next solve writes word a only after the drain has
+read word a, so the packet on the pins is always the one solve's.
+
+Resets and modes at the pins
+============================
+
+======================================  =======================================================
+event                                   what the pins show
+======================================  =======================================================
+``rst_n`` low                           ``lnk_tx_valid`` low at the next link edge; pending
+                                        deadlines are lost; the TAP is unaffected
+``rst_n`` high                          the link side is released after the core side; words
+                                        up to the next ``lnk_rx_sop`` are ignored
+``clk_core`` stopped after reset        the link side stays in reset, so no word is taken
+``trst_n`` low                          TAP reset, instruction BYPASS; traffic continues
+MBIST entered                           the receiver ignores words up to the next start of
+                                        packet after BIST ends, pending deadlines are cancelled,
+                                        ``lnk_tx_valid`` stays low
+======================================  =======================================================
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1. The instruction register is four bits wide and
+captures 0001. ``tdo`` is driven only in Shift-IR and Shift-DR and changes on
+the falling edge of ``tck``. Instruction codes and data registers are listed
+in the specification, section Test access.
+
+Boundary register
+-----------------
+
+The boundary register has 41 cells. Bit 0 is next to ``tdo`` and bit 40 next
+to ``tdi``. Input cells capture the pin. Output cells capture the core's
+value and, in EXTEST, drive the pad from their update latch. The cells on the
+two clock pins are observe-only.
+
+=======  ===================  ==========
+bits     pin                  cell
+=======  ===================  ==========
+0-15     lnk_rx_data[0..15]   input
+16       lnk_rx_valid         input
+17       lnk_rx_sop           input
+18       lnk_rx_eop           input
+19       rst_n                input
+20       clk_core             observe
+21       clk_link             observe
+22-37    lnk_tx_data[0..15]   output
+38       lnk_tx_valid         output
+39       lnk_tx_sop           output
+40       lnk_tx_eop           output
+=======  ===================  ==========

@@ -1,0 +1,289 @@
+===============================
+arete-dfe solver specification
+===============================
+
+The chip computes the feedforward and feedback taps of an ATSC 8-VSB MMSE
+decision-feedback equalizer from a channel impulse response (CIR) and a noise
+variance. The demodulator sends CIR and configuration packets over a 16-bit
+link at 43.05 MHz. The solver runs on a 118.38 MHz core clock and returns the
+coefficients over a second 16-bit link exactly 13,312 link clocks after the
+last CIR word. The chip is built in IHP SG13G2 as one flat block,
+``dfe_chip``, with its pad ring.
+
+Problem solved
+==============
+
+Let ``h[k]``, k = 0 to 511, be the CIR (taps past the packet's end are zero,
+and ``h[k]`` is zero for k < 0 or k > 511). Let Nf be the feedforward length,
+Nb the feedback length and d the decision delay. The feedforward input vector
+at time n is ``y = H x + v``, where ``H[i][k] = h[k - i]`` for row i = 0 to
+Nf - 1. The feedback filter cancels the symbols k = d + 1 to d + Nb, the set
+C. The feedforward taps w solve
+
+.. math::
+
+   R w = p, \qquad R[i][j] = \sum_{k \notin C} h[k-i]\,h[k-j] + \delta\,[i = j],
+   \qquad p[i] = h[d - i]
+
+with the diagonal load ``delta = noise * load`` (formats below). The feedback
+taps are the post-cursor samples of the combined response,
+
+.. math::
+
+   b[m] = \sum_{i=0}^{N_f-1} w[i]\,h[d + m - i], \qquad m = 1 \ldots N_b .
+
+Legal ranges
+------------
+
+================  ==========  ==========================================
+field             range       note
+================  ==========  ==========================================
+Nf                1 to 64
+Nb                0 to 448
+d                 0 to Nf+62  the cursor lies in the first 64 taps
+load              0 to 255    unsigned, 5 fractional bits (32 is 1.0)
+CIR length        1 to 512    taps in one CIR packet
+================  ==========  ==========================================
+
+A configuration packet with a field outside its range is rejected whole. The
+previous configuration stays in force and the status bit ``cfg_reject`` is
+set. After reset the configuration is Nf = 64, Nb = 448, d = 63, load = 32.
+
+Algorithm
+=========
+
+The solver has four phases: correlation build, Cholesky factorization,
+forward and back substitution, and feedback convolution. Every phase runs on
+the lanes, the reduction tree and the pivot unit. Column j of the matrix is
+owned by lane ``j mod LANES``. Each lane keeps the lower triangle of its
+columns in its own bank, first as R and then, in place, as the Cholesky
+factor L.
+
+Correlation build
+-----------------
+
+The build uses the shift recurrence of the masked correlation. With
+``a[n] = h[d - n]`` and ``b'[n] = h[d + Nb - n]``,
+
+.. math::
+
+   R[i+1][j+1] = R[i][j] + b'[i]\,b'[j] - a[i]\,a[j],
+
+so that for any step S,
+
+.. math::
+
+   R[i][j] = R[i-S][j-S] + \sum_{s=0}^{S-1}
+   \left( b'[i-S+s]\,b'[j-S+s] - a[i-S+s]\,a[j-S+s] \right).
+
+1. **Pairs.** The CIR buffer streams the 64 pairs ``{a[n], b'[n]}``,
+   n = 0 to 63, and every lane stores them in its bank.
+2. **First column.** ``R[g][0]``, g = 0 to 63, is the masked lag correlation
+   ``sum over k in [0, 511] \ C of h[k] h[k-g]``. The CIR buffer streams
+   ``h[k]`` once per pass into a 64-tap lag line, and lane l takes the lag
+   line's tap g = LANES*p + l in pass p. Each pass ends by sending the
+   lanes' sums one by one through the reduction tree and the pivot unit,
+   which adds the diagonal load to ``R[0][0]`` and broadcasts each value to
+   every lane.
+3. **First owned column.** Lane l forms column l from column 0 with S = l.
+4. **Later columns.** Lane l forms column j + LANES from its own column j
+   with S = LANES.
+
+Every product of the build is exact, and sums are held in the 40-bit
+accumulator, so R is exact unless a stored element saturates.
+
+Cholesky factorization
+----------------------
+
+The factorization is left-looking, ``R = L L^T``. For column j, every lane
+forms, for every row i >= j, its partial sum
+``sum over owned k < j of L[i][k] L[j][k]``. The owner of column j starts its
+sum from ``R[i][j]``, so that the reduction tree gives
+``s[i] = R[i][j] - sum over k < j of L[i][k] L[j][k]``. The pivot unit turns
+the diagonal sum ``s[j]`` into ``r[j] = 1 / sqrt(s[j])`` and returns
+``L[i][j] = s[i] * r[j]`` (``L[j][j] = s[j] * r[j]``) to the owner of
+column j. All lanes work on the same row at the same time, in
+``max(1, ceil(j / LANES))`` cycles a row.
+
+Substitution
+------------
+
+Forward substitution solves ``L y = p`` with
+``y[j] = (p[j] - sum over k < j of L[j][k] y[k]) * r[j]``. Back substitution
+solves ``L^T w = y`` with ``w[j] = (y[j] - sum over i > j of L[i][j] w[i]) * r[j]``,
+for j from Nf - 1 down to 0. Each result is broadcast to every lane.
+
+Feedback convolution
+--------------------
+
+Lane l computes ``b[m]`` for m = LANES*q + l + 1. The CIR buffer streams the
+CIR into the lag line and lane l takes the tap that gives it
+``h[d + m - i]`` while ``w[i]`` is broadcast.
+
+Fixed-point formats
+===================
+
+============================  ======  =======================================
+quantity                      bits    format
+============================  ======  =======================================
+CIR tap ``h``                 16      signed, 15 fractional bits
+noise variance                16      unsigned, 16 fractional bits
+load                          8       unsigned, 5 fractional bits
+diagonal load ``delta``       32      signed, 30 fractional bits, saturated
+R, stored                     32      signed, 30 fractional bits, saturated
+accumulator                   40      signed, 30 fractional bits
+L, stored                     32      signed, 30 fractional bits, of which
+                                      the top 18 bits are used (16
+                                      fractional), rounded to nearest
+multiplier operands           18      signed
+y, w                          18      signed, 16 fractional bits
+coefficients out (w and b)    16      signed, 14 fractional bits, rounded
+                                      to nearest and saturated
+============================  ======  =======================================
+
+The exact rounding of each step (products of 16-fractional-bit operands are
+shifted right by 2 with truncation toward minus infinity, the pivot's
+reciprocal square root, and every rounding and saturation) is defined by the
+reference model, which the RTL matches bit for bit. A diagonal at or below
+the floor of 2^-16 is replaced by the floor and the status bit ``pivot_floor``
+is set. Any saturation of R, L, y, w or an output coefficient sets
+``overflow``.
+
+Accuracy
+========
+
+The reference model reports, for each test case, the largest error of the
+fixed-point coefficients against a double-precision solution of the same
+problem, in output LSBs. The target is given with the model's results.
+
+Throughput and latency
+======================
+
+A solve takes a fixed number of core cycles for a given Nf and Nb,
+independent of d and of the CIR's values. The reference model reports the
+cycle count for every legal configuration, and the largest must be below
+the minimum CIR spacing below, in core cycles, less the handshake time.
+
+The first coefficient word leaves exactly 13,312 link clocks after the CIR's
+last word. Precisely: if the link clock rising edge n samples
+``lnk_rx_eop`` high with ``lnk_rx_valid`` high at the pins, then
+``lnk_tx_valid`` and ``lnk_tx_sop`` are first high after edge n + 13,312,
+launched by that edge.
+
+CIR spacing and drops
+=====================
+
+The minimum spacing between the ends of two accepted CIR packets is 12,032
+link clocks (33,088 core cycles). A solve takes fewer core cycles than
+that, so every accepted CIR finds a free CIR buffer and the lanes free, and
+any number of CIRs in a row at that spacing meet their deadlines. A CIR
+packet whose end comes closer than 12,032 link clocks after the end of the
+last accepted CIR is dropped whole and ``cir_drop`` is set. So is a CIR that
+finds both CIR buffers busy, which cannot happen at the legal spacing but is
+defined for safety. The first CIR after reset or after memory BIST is always
+accepted.
+
+Each accepted CIR carries the configuration in force when its last word
+arrives, in stream order: a configuration packet that ends before the CIR's
+last word applies to that CIR, one that ends after it applies to the next.
+The configuration stays with the CIR's buffer until its solve ends, and the
+solve passes its own Nf and Nb to the transmitter.
+
+Clocks and resets
+=================
+
+========== ======== ===========
+clock      period   source
+========== ======== ===========
+clk_core   8.447 ns north pad
+clk_link   23.228 ns north pad
+tck        100 ns   north pad
+========== ======== ===========
+
+``rst_n`` is asserted asynchronously and released through a two-flop reset
+synchronizer in each of the core and link domains. The link domain is
+released only after the core domain has left reset. After its reset ends,
+the receiver discards words up to the next start of packet. No port accepts
+a word while the logic behind it is in reset, and the transmitter holds
+``lnk_tx_valid`` low in reset. ``trst_n`` resets the TAP alone; ``rst_n``
+never touches the TAP or the boundary register.
+
+========================  ===========================================================
+reset                     effect
+========================  ===========================================================
+``rst_n`` alone           solver, buffers, FIFOs, configuration, status cleared;
+                          pending deadlines cancelled; TAP unaffected
+link domain alone         (only as part of ``rst_n``) receiver discards to next sop
+``trst_n`` alone          TAP to Test-Logic-Reset, instruction BYPASS; a running
+                          memory BIST is left as in Modes below; traffic continues
+========================  ===========================================================
+
+Modes
+=====
+
+==========  ====================================  ==============================
+mode        entered by                            left by
+==========  ====================================  ==============================
+``func``    reset                                 another instruction
+``shift``   TAP instruction SCAN and ``scan_en``  another instruction
+``bist``    TAP instruction MBIST                 another instruction, trst_n
+``jtag``    TAP instruction EXTEST                another instruction
+==========  ====================================  ==============================
+
+Memory BIST entry is sequenced in the core domain: the receiver discards
+words up to the next start of packet, the solver aborts, the transmitter
+holds valid low and cancels pending deadlines, and each macro's
+``A_BIST_EN`` changes only with the macro idle for one core cycle before and
+after the change. BIST exit runs the same sequence in reverse. Every CIR
+buffer is then free, and the next CIR is accepted.
+
+Test access
+===========
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The capture
+value of the instruction register is 0001. ``tdo`` is driven only in
+Shift-IR and Shift-DR, and changes on the falling edge of ``tck``.
+
+================  ======  ==========================================
+instruction       code    data register
+================  ======  ==========================================
+EXTEST            0000    boundary register
+SAMPLE/PRELOAD    0001    boundary register
+STATUS            0011    status, 16 bits
+PERF              0100    solve and build cycle counts, 32 bits
+MBIST             0101    BIST result, 13 bits
+SCAN              0110    bypass; holds ``test_mode``
+BYPASS            1111    bypass; also every unused code
+================  ======  ==========================================
+
+The status register is sticky and is cleared by ``rst_n`` only.
+
+====  ===============  ====================================================
+bit   name             set when
+====  ===============  ====================================================
+0     cfg_reject       a configuration packet has a field out of range
+1     format_error     a packet has an unknown type or a wrong length
+2     cir_drop         a CIR is dropped (spacing or both buffers busy)
+3     late             a deadline passes before its solve has ended
+4     pivot_floor      a diagonal is clamped to the floor
+5     overflow         a value saturates
+6     bist_done        memory BIST has finished
+7     bist_fail        memory BIST found a fault
+====  ===============  ====================================================
+
+The PERF register holds ``solve_cycles`` in bits 31 to 16 and
+``build_cycles`` in bits 15 to 0, both of the last finished solve, counted
+in core cycles from the solve's start (the CIR's last word reaching the
+core).
+
+The MBIST result register holds ``done`` in bit 12, ``fail`` in bit 11 and
+one fail bit per macro in bits 10 to 0 (lane banks 0 to 7, CIR buffers 0
+and 1, coefficient buffer).
+
+In scan mode the SCAN instruction holds ``test_mode``, ``lnk_rx_sop`` is
+``scan_en``, ``lnk_rx_data[k]`` is scan input k and ``lnk_tx_data[k]`` is scan
+output k, for up to 16 chains. Clock gates take ``test_mode`` or ``scan_en``
+on their test-enable pin, and the reset synchronizers are bypassed by
+``test_mode``.
+
+The boundary register order is given in the interface document.
