@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+"""Bit-exact reference model of the arete-dfe coefficient solver.
+
+python3 model/dfe_model.py --cases tests/cases   writes the test vectors
+python3 model/dfe_model.py --cycles              prints the solve cycle table
+python3 model/dfe_model.py --accuracy            prints the error of every case
+"""
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+LANES = 8
+TAPS = 512
+NF_MAX = 64
+NB_MAX = 448
+PROW = 64                   # row of the bordered matrix that holds p, then y
+FLOOR = 1 << 14             # 2^-16 in Q30
+CORE_BUDGET = 33088 - 200   # minimum CIR spacing less handshakes
+
+SEED_BITS = 9               # seed index taken from xn[30:22]
+SEED_FRAC = 13
+
+
+def sat(value, bits):
+    top = (1 << (bits - 1)) - 1
+    if value > top:
+        return top, True
+    if value < -top - 1:
+        return -top - 1, True
+    return value, False
+
+
+def wrap(value, bits=40):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def mul_q30(a, b):
+    """18x18 product of two Q16 operands, shifted right by 2 with floor."""
+    assert -(1 << 17) <= a < (1 << 17) and -(1 << 17) <= b < (1 << 17)
+    return (a * b) >> 2
+
+
+def isqrt(n):
+    return math.isqrt(n)
+
+
+def seed_table():
+    """y0 = 2 / (sqrt(a) + sqrt(b)) in Q13 for the index interval [a, b) of M,
+    with integer square roots so that the RTL can build the same table."""
+    table = []
+    for index in range(1 << (SEED_BITS - 2), 1 << SEED_BITS):
+        lo = isqrt(index << 40)
+        hi = isqrt((index + 1) << 40)
+        table.append(((1 << 39) // (lo + hi) + 1) >> 1)
+    return table
+
+
+SEED = seed_table()
+
+
+def rsqrt(x):
+    """Reciprocal square root of a Q30 value x in [2^14, 2^31 - 1].
+
+    Returns (ry, e) with 1/sqrt(x * 2^-30) ~= ry * 2^-17 * 2^e."""
+    assert FLOOR <= x < (1 << 31)
+    e = 0
+    while (x << (2 * e)) < (1 << 29):
+        e += 1
+    xn = x << (2 * e)
+    y0 = SEED[(xn >> 22) - (1 << (SEED_BITS - 2))]
+    ysq = (y0 * y0) >> 4                   # Q22
+    t = ((xn >> 9) * ysq) >> 21            # Q22
+    u = 3 * (1 << 22) - t                  # Q22
+    ry = (y0 * u + (1 << 18)) >> 19        # Q17
+    return ry, e
+
+
+def scale(v, r):
+    """Pivot scaling: sat18(round(v * ry * 2^e / 2^31)), v in Q30, result Q16."""
+    ry, e = r
+    v32, ovf_in = sat(v, 32)
+    shift = 31 - e
+    out, ovf_out = sat((v32 * ry + (1 << (shift - 1))) >> shift, 18)
+    return out, ovf_in or ovf_out
+
+
+def pivot_diag(s):
+    floor = False
+    ovf = False
+    if s <= FLOOR:
+        x = FLOOR
+        floor = True
+    elif s > (1 << 31) - 1:
+        x = (1 << 31) - 1
+        ovf = True
+    else:
+        x = s
+    r = rsqrt(x)
+    ljj, ovf2 = scale(x, r)
+    return r, ljj, floor, ovf or ovf2
+
+
+def offset(q, lanes):
+    return 65 * q - lanes * q * (q + 1) // 2
+
+
+def solve_fixed(cfg, taps, lanes=LANES):
+    """Fixed-point solve. taps: 512 signed Q15 integers. Returns (coefs, status, trace)."""
+    nf, nb, d, load, noise, ntaps = cfg
+    h = [taps[k] if 0 <= k < ntaps else 0 for k in range(TAPS)]
+
+    def tap(k):
+        return h[k] if 0 <= k < TAPS else 0
+
+    ovf = False
+    floor = False
+
+    # diagonal load
+    delta, flag = sat((noise * load) << 9, 32)
+    ovf |= flag
+
+    # pairs
+    pa = [tap(d - n) for n in range(64)]
+    pb = [tap(d + nb - n) for n in range(64)]
+
+    # first column by the lag line, one lag per lane and pass
+    masked = [d + 1 <= k <= d + nb for k in range(TAPS)]
+    col0 = [0] * 64
+    passes = -(-nf // lanes)
+    for g in range(passes * lanes):
+        acc = 0
+        for k in range(TAPS):
+            if not masked[k]:
+                acc = wrap(acc + mul_q30(h[k] << 1, tap(k - g) << 1))
+        if g == 0:
+            acc = wrap(acc + delta)
+        if g < nf:
+            col0[g], flag = sat(acc, 32)
+            ovf |= flag
+
+    # columns by the recurrence: lane l builds column q*lanes + l from its own
+    # column (q-1)*lanes + l, or column l from column 0 when q = 0
+    rmat = {}
+    for c in range(nf):
+        q, l = divmod(c, lanes)
+        step = l if q == 0 else lanes
+        for i in list(range(c, nf)) + [PROW]:
+            if i == PROW:
+                rmat[(i, c)] = pa[c] << 15
+                continue
+            acc = col0[i - l] if q == 0 else rmat[(i - lanes, c - lanes)]
+            for s in range(step):
+                x = i - step + s
+                y = c - step + s
+                acc = wrap(acc + mul_q30(pb[x] << 1, pb[y] << 1))
+                acc = wrap(acc - mul_q30(pa[x] << 1, pa[y] << 1))
+            rmat[(i, c)], flag = sat(acc, 32)
+            ovf |= flag
+
+    # left-looking Cholesky of the bordered matrix; row PROW gives y
+    lmat = {}
+    rinv = [None] * nf
+    for j in range(nf):
+        for i in [r for r in range(j, nf)] + [PROW]:
+            acc = rmat[(i, j)]
+            for k in range(j):
+                acc = wrap(acc - mul_q30(lmat[(i, k)], lmat[(j, k)]))
+            if i == j:
+                rinv[j], lmat[(j, j)], fl, flag = pivot_diag(acc)
+                floor |= fl
+            else:
+                lmat[(i, j)], flag = scale(acc, rinv[j])
+            ovf |= flag
+    y = [lmat[(PROW, j)] for j in range(nf)]
+
+    # back substitution
+    w = [0] * nf
+    for j in range(nf - 1, -1, -1):
+        acc = y[j] << 14
+        for i in range(nf - 1, j, -1):
+            acc = wrap(acc - mul_q30(lmat[(i, j)], w[i]))
+        w[j], flag = scale(acc, rinv[j])
+        ovf |= flag
+
+    coefs = []
+    for j in range(nf):
+        value, flag = sat((w[j] + 2) >> 2, 16)
+        ovf |= flag
+        coefs.append(value)
+
+    # feedback convolution
+    bvals = []
+    for m in range(1, nb + 1):
+        acc = 0
+        for i in range(nf):
+            acc = wrap(acc + mul_q30(w[i], tap(d + m - i) << 1))
+        bvals.append(acc)
+        value, flag = sat((acc + (1 << 15)) >> 16, 16)
+        ovf |= flag
+        coefs.append(value)
+
+    status = (0x10 if floor else 0) | (0x20 if ovf else 0)
+    trace = {"col0": col0, "r": rmat, "l": lmat, "y": y, "w": w, "rinv": rinv, "b": bvals}
+    return coefs, status, trace
+
+
+def solve_float(cfg, taps):
+    nf, nb, d, load, noise, ntaps = cfg
+    h = np.zeros(TAPS + 2 * NF_MAX + NB_MAX + 64)
+    base = NF_MAX
+    for k in range(ntaps):
+        h[base + k] = taps[k] / 32768.0
+
+    def tap(k):
+        return h[base + k] if -base <= k < len(h) - base else 0.0
+
+    delta = noise / 65536.0 * load / 32.0
+    keep = [k for k in range(-NF_MAX, TAPS + NF_MAX) if not (d + 1 <= k <= d + nb)]
+    hm = np.array([[tap(k - i) for k in keep] for i in range(nf)])
+    rmat = hm @ hm.T + delta * np.eye(nf)
+    p = np.array([tap(d - i) for i in range(nf)])
+    w = np.linalg.lstsq(rmat, p, rcond=None)[0]
+    b = [sum(w[i] * tap(d + m - i) for i in range(nf)) for m in range(1, nb + 1)]
+    return list(w) + b
+
+
+def check_build(cfg, taps, trace):
+    """The recurrence must give the direct masked correlation when nothing saturates."""
+    nf, nb, d, load, noise, ntaps = cfg
+    h = np.zeros(TAPS + 2 * NF_MAX, dtype=np.int64)
+    for k in range(ntaps):
+        h[NF_MAX + k] = taps[k]
+    keep = np.array([k for k in range(0, TAPS + NF_MAX) if not (d + 1 <= k <= d + nb)])
+    delta = min((noise * load) << 9, (1 << 31) - 1)
+    for j in range(nf):
+        for i in range(j, nf):
+            direct = int(np.dot(h[NF_MAX + keep - i], h[NF_MAX + keep - j])) + (delta if i == j else 0)
+            if -(1 << 31) <= direct < (1 << 31):
+                assert trace["r"][(i, j)] == direct, (i, j, trace["r"][(i, j)], direct)
+
+
+# solve schedule, in core cycles; the constants are the pipeline depths of the RTL
+
+def tree_levels(lanes):
+    return max(1, math.ceil(math.log2(lanes)))
+
+
+def latencies(lanes):
+    lev = tree_levels(lanes)
+    return {
+        "start": 0,             # cir_end to the first slot, less the build gap count
+        "col0_gap": lanes + lev + 22,
+        "cols_gap": 8,
+        "fact_gap": lev + 19,
+        "w_wait": lev + 22,     # last slot of a back step to its w usable in a slot
+        "end_back": lev + 23,   # last back substitution slot to the last coefficient written
+        "end_feed": lev + 24,   # last feedback dump slot to the last coefficient written
+    }
+
+
+def cycles(nf, nb, lanes=LANES):
+    lat = latencies(lanes)
+    pairs = 128
+    col0 = -(-nf // lanes) * TAPS + lat["col0_gap"]
+    cols = sum((nf - q * lanes + 1) * (2 * lanes + 2) for q in range(-(-nf // lanes))) + lat["cols_gap"]
+    fact = sum((nf - j + 1) * (j // lanes + 2) + lat["fact_gap"] for j in range(nf))
+    back = 1 + sum(max(nf - j, lat["w_wait"]) for j in range(nf - 1))
+    if nb:
+        groups = -(-nb // lanes)
+        last_dump = (nb - 1) % lanes + 1
+        feed = lat["w_wait"] - 1 + groups * (nf + lanes - 1) + last_dump + lat["end_feed"]
+    else:
+        feed = lat["end_back"]
+    build = lat["start"] + pairs + col0 + cols
+    total = build + fact + back + feed
+    return {"build": build, "fact": fact, "back": back, "feed": feed, "total": total}
+
+
+# test vectors
+
+def multipath_cir(rng, ntaps=TAPS, cursor=30, energy=1.0):
+    h = np.zeros(ntaps)
+    h[cursor] = 1.0
+    for _ in range(6):
+        pos = int(rng.integers(0, ntaps))
+        h[pos] += rng.normal() * 0.35 * math.exp(-abs(pos - cursor) / 200.0)
+    h += rng.normal(size=ntaps) * 0.01 * np.exp(-np.arange(ntaps) / 150.0)
+    h *= math.sqrt(energy / float(np.dot(h, h)))
+    return [int(max(-32768, min(32767, round(v * 32768)))) for v in h]
+
+
+def pad_taps(taps):
+    return list(taps) + [0] * (TAPS - len(taps))
+
+
+def case_list():
+    rng = np.random.default_rng(20240611)
+    full = multipath_cir(rng)
+    other = multipath_cir(rng, cursor=12)
+    cfg_cir = multipath_cir(rng, cursor=40)
+    short = multipath_cir(rng, ntaps=40, cursor=6)
+    noise = 655                                   # 0.01 in Q16
+    # near-singular: two equal echoes with a null at Nyquist and no loading
+    near = [0] * 6 + [16384, 16384]
+    return [
+        ("full_d0", (64, 448, 0, 32, noise, 512), full),
+        ("full_d63", (64, 448, 63, 32, noise, 512), full),
+        ("full_d126", (64, 448, 126, 32, noise, 512), full),
+        ("nf2_nb448_a", (2, 448, 1, 32, noise, 512), full),
+        ("nf2_nb448_b", (2, 448, 0, 32, noise, 512), other),
+        ("cfg_a", (32, 200, 20, 32, noise, 512), cfg_cir),
+        ("cfg_b", (48, 64, 90, 32, noise, 512), cfg_cir),
+        ("zero_cir", (64, 448, 63, 0, 0, 512), [0] * TAPS),
+        ("near_singular", (64, 16, 70, 0, 0, len(near)), near),
+        ("short_cir", (16, 24, 10, 32, noise, 40), short),
+    ]
+
+
+def write_case(path, name, cfg, taps, coefs, status):
+    nf, nb, d, load, noise, ntaps = cfg
+    words = [nf, nb, d, load, noise, ntaps, status, 0]
+    words += [t & 0xFFFF for t in pad_taps(taps)]
+    words += [c & 0xFFFF for c in coefs] + [0] * (TAPS - len(coefs))
+    with open(path, "w") as out:
+        out.write("// %s: generated by model/dfe_model.py --cases, do not edit\n" % name)
+        for word in words:
+            out.write("%04x\n" % word)
+
+
+def run_case(name, cfg, taps, lanes):
+    full = pad_taps(taps)
+    coefs, status, trace = solve_fixed(cfg, full, lanes)
+    check_build(cfg, full, trace)
+    ref = solve_float(cfg, full)
+    err = max(abs(c / 16384.0 - r) * 16384.0 for c, r in zip(coefs, ref))
+    return coefs, status, err
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--cases", metavar="DIR", help="write the test vectors into DIR")
+    parser.add_argument("--cycles", action="store_true", help="print the solve cycle table")
+    parser.add_argument("--accuracy", action="store_true", help="print every case's error")
+    parser.add_argument("--lanes", type=int, default=LANES)
+    args = parser.parse_args()
+    if not (args.cases or args.cycles or args.accuracy):
+        parser.error("nothing to do")
+
+    if args.cases or args.accuracy:
+        worst = 0.0
+        for name, cfg, taps in case_list():
+            coefs, status, err = run_case(name, cfg, taps, args.lanes)
+            nf, nb = cfg[0], cfg[1]
+            print("%-14s nf %2d nb %3d d %3d status %02x error %8.3f LSB cycles %d"
+                  % (name, nf, nb, cfg[2], status, err, cycles(nf, nb, args.lanes)["total"]))
+            if not status:
+                worst = max(worst, err)
+            if args.cases:
+                os.makedirs(args.cases, exist_ok=True)
+                write_case(os.path.join(args.cases, name + ".hex"), name, cfg, taps, coefs, status)
+        print("largest error of the cases without status: %.3f LSB" % worst)
+
+    if args.cycles:
+        worst = None
+        for nf in range(1, NF_MAX + 1):
+            for nb in range(0, NB_MAX + 1):
+                count = cycles(nf, nb, args.lanes)
+                if worst is None or count["total"] > worst[2]["total"]:
+                    worst = (nf, nb, count)
+        nf, nb, count = worst
+        print("lanes %d: worst case nf %d nb %d: build %d factor %d back %d feedback %d total %d"
+              % (args.lanes, nf, nb, count["build"], count["fact"], count["back"], count["feed"], count["total"]))
+        print("budget %d: %s" % (CORE_BUDGET, "met" if count["total"] < CORE_BUDGET else "MISSED"))
+        for nf, nb in [(64, 448), (64, 0), (32, 200), (48, 64), (16, 24), (2, 448), (1, 0)]:
+            print("  nf %2d nb %3d  %6d" % (nf, nb, cycles(nf, nb, args.lanes)["total"]))
+        if count["total"] >= CORE_BUDGET:
+            return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
