@@ -70,8 +70,9 @@ case                                              outcome
 ================================================  ===========================================
 configuration with a field out of range           rejected whole, ``cfg_reject``; the previous
                                                   configuration stays in force
-unknown type, or a packet of the wrong length     ignored, ``format_error``; a bad CIR arms no
-                                                  deadline and gets no coefficient packet
+unknown type, a one-word packet, or a packet of   ignored, ``format_error``; a bad CIR arms no
+the wrong length (a CIR over 514 words, a         deadline and gets no coefficient packet
+configuration other than 5)
 ``lnk_rx_sop`` while a packet is open             the open packet is abandoned with
                                                   ``format_error``, the new one starts
 CIR ending less than 12,032 link clocks after     dropped whole, ``cir_drop``, no coefficient

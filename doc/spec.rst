@@ -46,6 +46,7 @@ CIR length        1 to 512    taps in one CIR packet
 ================  ==========  ==========================================
 
 A configuration packet with a field outside its range is rejected whole. The
+decision delay is checked against the Nf of the same packet. The
 previous configuration stays in force and the status bit ``cfg_reject`` is
 set. After reset the configuration is Nf = 64, Nb = 448, d = 63, load = 32.
 
@@ -181,7 +182,12 @@ packet whose end comes closer than 12,032 link clocks after the end of the
 last accepted CIR is dropped whole and ``cir_drop`` is set. So is a CIR that
 finds both CIR buffers busy, which cannot happen at the legal spacing but is
 defined for safety. The first CIR after reset or after memory BIST is always
-accepted.
+accepted. The spacing counts from the last CIR that passed this rule, even
+if the solver later dropped it for busy buffers.
+
+A deadline sends a packet only if that packet has reached the transmitter. A
+deadline that finds nothing sets ``late``, and the next packet to reach the
+transmitter, which is the late one, is discarded.
 
 Each accepted CIR carries the configuration in force when its last word
 arrives, in stream order: a configuration packet that ends before the CIR's
@@ -256,7 +262,15 @@ SCAN              0110    bypass; holds ``test_mode``
 BYPASS            1111    bypass; also every unused code
 ================  ======  ==========================================
 
-The status register is sticky and is cleared by ``rst_n`` only.
+The status register is sticky and is cleared by ``rst_n`` only. Bits 15 to 8
+read 0. There is no IDCODE register, so Test-Logic-Reset selects BYPASS, and
+the bypass cell captures 0. The instruction and data registers update on the
+falling edge of ``tck``.
+
+The STATUS, PERF and MBIST values reach the ``tck`` domain through a request
+and acknowledge loop that advances only while ``tck`` runs. A Capture-DR gives
+a value at most 8 ``tck`` cycles old, so a tester spends at least 8 ``tck``
+cycles in Run-Test/Idle after the event of interest before it captures.
 
 ====  ===============  ====================================================
 bit   name             set when
@@ -280,10 +294,23 @@ The MBIST result register holds ``done`` in bit 12, ``fail`` in bit 11 and
 one fail bit per macro in bits 10 to 0 (lane banks 0 to 7, CIR buffers 0
 and 1, coefficient buffer).
 
-In scan mode the SCAN instruction holds ``test_mode``, ``lnk_rx_sop`` is
-``scan_en``, ``lnk_rx_data[k]`` is scan input k and ``lnk_tx_data[k]`` is scan
+In scan mode the SCAN instruction holds ``test_mode``, ``lnk_rx_sop`` gated
+by ``test_mode`` is ``scan_en``, ``lnk_rx_data[k]`` is scan input k and ``lnk_tx_data[k]`` is scan
 output k, for up to 16 chains. Clock gates take ``test_mode`` or ``scan_en``
 on their test-enable pin, and the reset synchronizers are bypassed by
 ``test_mode``.
 
-The boundary register order is given in the interface document.
+The boundary register order is given in the interface document. Input cells
+observe the pin and have no update stage, so in EXTEST the core still sees
+the pins. Output cells capture the value that the core drives, after the scan
+multiplexer, and their update stage loads in both SAMPLE/PRELOAD and EXTEST.
+In EXTEST the output pads are driven from the update stage.
+
+Memory BIST runs once for each entry into the MBIST instruction. On entry the
+solver is aborted, and once it has been idle for three core cycles every
+macro's ``A_BIST_EN`` rises and the March C- test starts on all 11 macros
+together. It takes 5,124 core cycles. The test always runs to its end, even
+if the instruction changes meanwhile. ``A_BIST_EN`` then falls, and the abort
+is released three cycles later. The result is cleared at each start, kept
+after exit and cleared by ``rst_n``. An ``rst_n`` during BIST restarts it if
+the MBIST instruction is still held.
