@@ -65,23 +65,24 @@ Taps are signed with 15 fractional bits, the noise variance is unsigned with
 past h[N-1] are zero. In a configuration packet each word's whole 16-bit
 value, read as unsigned, must lie in the field's legal range.
 
-================================================  ===========================================
-case                                              outcome
-================================================  ===========================================
-configuration with a field out of range           rejected whole, ``cfg_reject``; the previous
-                                                  configuration stays in force
-unknown type, a one-word packet, or a packet of   ignored, ``format_error``; a bad CIR arms no
-the wrong length (a CIR over 514 words, a         deadline and gets no coefficient packet
-configuration other than 5)
-``lnk_rx_sop`` while a packet is open             the open packet is abandoned with
-                                                  ``format_error``, the new one starts
-CIR ending less than 12,032 link clocks after     dropped whole, ``cir_drop``, no coefficient
-the end of the last accepted CIR                  packet
-CIR that finds both CIR buffers busy              dropped whole, ``cir_drop``, no coefficient
-                                                  packet
-configuration packet during a solve               applies to the next CIR whose last word
-                                                  comes after the configuration's last word
-================================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - outcome
+   * - configuration with a field out of range
+     - rejected whole with ``cfg_reject``; the previous configuration stays in force
+   * - unknown type, a one-word packet, or a packet of the wrong length (a CIR over 514 words, a configuration other than 5 words)
+     - ignored with ``format_error``; a bad CIR arms no deadline and gets no coefficient packet
+   * - ``lnk_rx_sop`` while a packet is open
+     - the open packet is abandoned with ``format_error`` and the new one starts
+   * - CIR ending less than 12,032 link clocks after the end of the last accepted CIR
+     - dropped whole with ``cir_drop``; no coefficient packet
+   * - CIR that finds both CIR buffers busy
+     - dropped whole with ``cir_drop``; no coefficient packet
+   * - configuration packet during a solve
+     - applies to the next CIR whose last word comes after the configuration's last word
 
 Coefficient packets
 ===================
@@ -108,19 +109,22 @@ read word a, so the packet on the pins is always the one solve's.
 Resets and modes at the pins
 ============================
 
-======================================  =======================================================
-event                                   what the pins show
-======================================  =======================================================
-``rst_n`` low                           ``lnk_tx_valid`` low at the next link edge; pending
-                                        deadlines are lost; the TAP is unaffected
-``rst_n`` high                          the link side is released after the core side; words
-                                        up to the next ``lnk_rx_sop`` are ignored
-``clk_core`` stopped after reset        the link side stays in reset, so no word is taken
-``trst_n`` low                          TAP reset, instruction BYPASS; traffic continues
-MBIST entered                           the receiver ignores words up to the next start of
-                                        packet after BIST ends, pending deadlines are cancelled,
-                                        ``lnk_tx_valid`` stays low
-======================================  =======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - what the pins show
+   * - ``rst_n`` low
+     - ``lnk_tx_valid`` low at the next link edge; pending deadlines are lost; the TAP is unaffected
+   * - ``rst_n`` high
+     - the link side is released after the core side; words up to the next ``lnk_rx_sop`` are ignored
+   * - ``clk_core`` stopped after reset
+     - the link side stays in reset, so no word is taken
+   * - ``trst_n`` low
+     - TAP reset, instruction BYPASS; traffic continues
+   * - MBIST entered
+     - pending deadlines are cancelled and ``lnk_tx_valid`` stays low; after BIST the receiver ignores words up to the next start of packet
 
 Test access port
 ================

@@ -198,13 +198,13 @@ solve passes its own Nf and Nb to the transmitter.
 Clocks and resets
 =================
 
-========== ======== ===========
-clock      period   source
-========== ======== ===========
-clk_core   8.447 ns north pad
-clk_link   23.228 ns north pad
-tck        100 ns   north pad
-========== ======== ===========
+==========  ==========  ===========
+clock       period      source
+==========  ==========  ===========
+clk_core    8.447 ns    north pad
+clk_link    23.228 ns   north pad
+tck         100 ns      north pad
+==========  ==========  ===========
 
 ``rst_n`` is asserted asynchronously and released through a two-flop reset
 synchronizer in each of the core and link domains. The link domain is
