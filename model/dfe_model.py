@@ -260,6 +260,7 @@ def latencies(lanes):
         "cols_gap": 8,
         "fact_gap": lev + 19,
         "w_wait": lev + 22,     # last slot of a back step to its w usable in a slot
+        "feed_wait": 3,         # w[0] written into every bank
         "end_back": lev + 23,   # last back substitution slot to the last coefficient written
         "end_feed": lev + 24,   # last feedback dump slot to the last coefficient written
     }
@@ -271,11 +272,11 @@ def cycles(nf, nb, lanes=LANES):
     col0 = -(-nf // lanes) * TAPS + lat["col0_gap"]
     cols = sum((nf - q * lanes + 1) * (2 * lanes + 2) for q in range(-(-nf // lanes))) + lat["cols_gap"]
     fact = sum((nf - j + 1) * (j // lanes + 2) + lat["fact_gap"] for j in range(nf))
-    back = 1 + sum(max(nf - j, lat["w_wait"]) for j in range(nf - 1))
+    back = 2 + sum(max(2 * (nf - 1 - j) + 3, lat["w_wait"]) for j in range(nf - 1))
     if nb:
         groups = -(-nb // lanes)
         last_dump = (nb - 1) % lanes + 1
-        feed = lat["w_wait"] - 1 + groups * (nf + lanes - 1) + last_dump + lat["end_feed"]
+        feed = lat["w_wait"] + lat["feed_wait"] + groups * (nf + lanes - 1) + last_dump + lat["end_feed"]
     else:
         feed = lat["end_back"]
     build = lat["start"] + pairs + col0 + cols
