@@ -132,30 +132,153 @@ noise variance                16      unsigned, 16 fractional bits
 load                          8       unsigned, 5 fractional bits
 diagonal load ``delta``       32      signed, 30 fractional bits, saturated
 R, stored                     32      signed, 30 fractional bits, saturated
-accumulator                   40      signed, 30 fractional bits
+accumulator, tree sum         40      signed, 30 fractional bits, wraps
 L, stored                     32      signed, 30 fractional bits, of which
                                       the top 18 bits are used (16
                                       fractional), rounded to nearest
-multiplier operands           18      signed
+multiplier operands           18      signed, 16 fractional bits
+reciprocal ``r``              22      18-bit unsigned mantissa ``ry``
+                                      (17 fractional bits) and a 4-bit
+                                      exponent ``e``, ``r = ry 2^(e-17)``
 y, w                          18      signed, 16 fractional bits
 coefficients out (w and b)    16      signed, 14 fractional bits, rounded
                                       to nearest and saturated
 ============================  ======  =======================================
 
-The exact rounding of each step (products of 16-fractional-bit operands are
-shifted right by 2 with truncation toward minus infinity, the pivot's
-reciprocal square root, and every rounding and saturation) is defined by the
-reference model, which the RTL matches bit for bit. A diagonal at or below
-the floor of 2^-16 is replaced by the floor and the status bit ``pivot_floor``
-is set. Any saturation of R, L, y, w or an output coefficient sets
-``overflow``.
+Values below are integers in the formats of the table. ``sat_n(x)`` clamps
+x to the n-bit signed range, ``floor`` rounds toward minus infinity, and
+every sum is taken modulo 2^40.
+
+Products
+--------
+
+Every product is formed by the 18x18 multiplier from two operands with 16
+fractional bits. A CIR tap enters as ``2 h``. The product is shifted right by
+2 with floor and added to or subtracted from the accumulator, so one term is
+``floor(A B / 4)`` in Q30. Build products are exact.
+
+Correlation build
+-----------------
+
+``delta = sat_32(noise load 2^9)``. It is added to ``R[0][0]`` alone, and the
+recurrence carries it along the diagonal. The first column is
+``R[g][0] = sat_32(sum over k in [0, 511] \ C of h[k] h[k-g] + delta [g = 0])``.
+Lane l forms ``R[i][l]`` from ``R[i-l][0]`` with S = l, and column j from
+column j - LANES with S = LANES, and each element is saturated to 32 bits
+when it is stored. Each column also holds the row of the right-hand side,
+``R[p][j] = a[j] 2^15``, so that the factorization of the bordered matrix
+gives y as its last row.
+
+Factorization and pivot
+-----------------------
+
+For column j and each row i (i = j to Nf - 1, then the row of p),
+``s[i] = R[i][j] - sum over k < j of floor(L[i][k] L[j][k] / 4)``.
+
+The diagonal is clamped: ``x = 2^14`` if ``s[j] <= 2^14`` (``pivot_floor``),
+``x = 2^31 - 1`` if ``s[j] > 2^31 - 1`` (``overflow``), else ``x = s[j]``.
+The reciprocal square root of x is:
+
+1. ``e`` is the least integer, 0 to 8, with ``x 4^e >= 2^29``, and
+   ``xn = x 4^e``.
+2. ``y0 = T[floor(xn / 2^22)]``, with, for n = 128 to 511,
+   ``T[n] = floor((floor(2^39 / (isqrt(n 2^40) + isqrt((n+1) 2^40))) + 1) / 2)``,
+   which is ``2 / (sqrt(a) + sqrt(b))`` in Q13 over the interval
+   [a, b) of the normalized input.
+3. ``ysq = floor(y0^2 / 16)``, ``t = floor(floor(xn / 2^9) ysq / 2^21)``,
+   ``u = 3 2^22 - t``.
+4. ``ry = floor((y0 u + 2^18) / 2^19)``.
+
+Over the whole input range the relative error of ``r`` is below 2^-16.9.
+
+Scaling gives ``L[i][j] = sat_18(floor((sat_32(s[i]) ry + 2^(30-e)) / 2^(31-e)))``,
+and the same for y. The diagonal word of column j holds ``{e, ry}`` in
+place of ``L[j][j]``, which no later step reads.
+
+Substitution and outputs
+------------------------
+
+Back substitution takes ``t = y[j] 2^14 - sum over i > j of floor(L[i][j] w[i] / 4)``
+and scales it with ``r[j]`` as above to give ``w[j]``. The feedback sums are
+``b[m] = sum over i of floor(2 w[i] h[d + m - i] / 4)``. The coefficients
+are ``sat_16(floor((w[j] + 2) / 4))`` and ``sat_16(floor((b[m] + 2^15) / 2^16))``.
+
+A diagonal clamped to the floor sets ``pivot_floor``. The saturation of
+``delta``, of a stored R element, of a pivot input to 32 bits, of L, y or w
+to 18 bits, or of an output coefficient sets ``overflow``. Both are reported
+once at the end of the solve.
 
 Accuracy
 ========
 
-The reference model reports, for each test case, the largest error of the
-fixed-point coefficients against a double-precision solution of the same
-problem, in output LSBs. The target is given with the model's results.
+The reference model solves each test case in this fixed point and in double
+precision from the same taps, and reports the largest difference of the
+coefficients in output LSBs (2^-14). The target is 16 LSBs for CIRs with
+noise loading. Most of the error comes from storing L with 16 fractional
+bits. The figures below are from ``model/dfe_model.py --accuracy``.
+
+==============  ===  ===  ===  =======  ============
+case            Nf   Nb   d    status   error (LSB)
+==============  ===  ===  ===  =======  ============
+full_d0         64   448  0    0        1.5
+full_d63        64   448  63   0        8.5
+full_d126       64   448  126  0        0.6
+nf2_nb448_a     2    448  1    0        1.4
+nf2_nb448_b     2    448  0    0        0.6
+cfg_a           32   200  20   0        1.0
+cfg_b           48   64   90   0        0.6
+short_cir       16   24   10   0        2.5
+zero_cir        64   448  63   floor    0
+near_singular   64   16   70   0        66.6
+==============  ===  ===  ===  =======  ============
+
+The largest error of the noise-loaded cases is 8.5 LSBs. ``near_singular``
+has neither noise nor load, and its error follows from the condition of R.
+
+Solve cycle count
+=================
+
+A solve runs its phases back to back on a fixed schedule, so its length
+depends on Nf, Nb and LANES only. With ``P = ceil(Nf / LANES)``,
+``G = ceil(Nb / LANES)``, ``T`` the tree depth ``ceil(log2 LANES)`` and
+``n = Nf - 1 - j``:
+
+=====================  ============================================================
+phase                  core cycles
+=====================  ============================================================
+build                  128 (pairs) + 512 P + LANES + T + 22, then
+                       ``sum over q < P of (Nf - q LANES + 1)(2 LANES + 2)`` + 8
+factorization          ``sum over j of ((Nf - j + 1)(floor(j / LANES) + 2) + T + 19)``
+back substitution      ``2 + sum over j < Nf - 1 of max(2 n + 3, T + 22)``
+feedback, Nb > 0       ``T + 25 + G (Nf + LANES - 1) + ((Nb - 1) mod LANES) + 1 + T + 24``
+end, Nb = 0            ``T + 23``
+=====================  ============================================================
+
+The count runs from the cycle after ``cir_end`` to the write of the last
+coefficient (``solve_cycles``), and to the end of the build
+(``build_cycles``). ``model/dfe_model.py --cycles`` evaluates it for every Nf
+from 1 to 64 and Nb from 0 to 448:
+
+======  =========  ===========  ========  ======  ==========
+LANES   build      factor       back      feed    worst
+======  =========  ===========  ========  ======  ==========
+7       10,648     11,342       4,333     4,542   30,865
+8       9,593      10,512       4,333     4,039   28,477
+9       9,627      9,932        4,344     3,664   27,567
+======  =========  ===========  ========  ======  ==========
+
+The worst case is Nf = 64 and Nb = 448 (Nb = 441 to 448 differ by the last
+group only). At eight lanes it leaves 4,411 cycles to the budget of 32,888,
+which is the minimum CIR spacing less 200 cycles of handshakes. The unit
+testbench measured exactly these counts for every test case at 7, 8 and 9
+lanes. A solve is longer only when the drain of the previous packet holds
+back a coefficient write.
+
+The diagonal recursion takes 20 core cycles at eight lanes (21 at nine),
+from the bank read of the last term of a diagonal sum to the reciprocal in
+the lanes' input registers: 5 in the lane (read, multiplier stages and
+accumulator), 1 + T in the tree, 10 in the pivot unit and 1 at the lane.
+The factorization's gap of ``T + 19`` cycles between columns follows from it.
 
 Throughput and latency
 ======================

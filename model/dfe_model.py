@@ -20,6 +20,7 @@ NB_MAX = 448
 PROW = 64                   # row of the bordered matrix that holds p, then y
 FLOOR = 1 << 14             # 2^-16 in Q30
 CORE_BUDGET = 33088 - 200   # minimum CIR spacing less handshakes
+ACCURACY_TARGET = 16        # output LSBs, noise-loaded cases
 
 SEED_BITS = 9               # seed index taken from xn[30:22]
 SEED_FRAC = 13
@@ -361,12 +362,14 @@ def main():
             nf, nb = cfg[0], cfg[1]
             print("%-14s nf %2d nb %3d d %3d status %02x error %8.3f LSB cycles %d"
                   % (name, nf, nb, cfg[2], status, err, cycles(nf, nb, args.lanes)["total"]))
-            if not status:
+            if cfg[3] * cfg[4] > 0:
                 worst = max(worst, err)
             if args.cases:
                 os.makedirs(args.cases, exist_ok=True)
                 write_case(os.path.join(args.cases, name + ".hex"), name, cfg, taps, coefs, status)
-        print("largest error of the cases without status: %.3f LSB" % worst)
+        print("largest error of the noise-loaded cases: %.3f LSB (target %d)" % (worst, ACCURACY_TARGET))
+        if worst > ACCURACY_TARGET:
+            return 1
 
     if args.cycles:
         worst = None
