@@ -246,12 +246,12 @@ depends on Nf, Nb and LANES only. With ``P = ceil(Nf / LANES)``,
 =====================  ============================================================
 phase                  core cycles
 =====================  ============================================================
-build                  128 (pairs) + 512 P + LANES + T + 22, then
+build                  128 (pairs) + 512 P + LANES + T + 24, then
                        ``sum over q < P of (Nf - q LANES + 1)(2 LANES + 2)`` + 8
-factorization          ``sum over j of ((Nf - j + 1)(floor(j / LANES) + 2) + T + 19)``
-back substitution      ``2 + sum over j < Nf - 1 of max(2 n + 3, T + 22)``
-feedback, Nb > 0       ``T + 25 + G (Nf + LANES - 1) + ((Nb - 1) mod LANES) + 1 + T + 24``
-end, Nb = 0            ``T + 23``
+factorization          ``sum over j of ((Nf - j + 1)(floor(j / LANES) + 2) + T + 21)``
+back substitution      ``2 + sum over j < Nf - 1 of max(2 n + 3, T + 24)``
+feedback, Nb > 0       ``T + 27 + G (Nf + LANES - 1) + ((Nb - 1) mod LANES) + 1 + T + 26``
+end, Nb = 0            ``T + 25``
 =====================  ============================================================
 
 The count runs from the cycle after ``cir_end`` to the write of the last
@@ -262,23 +262,24 @@ from 1 to 64 and Nb from 0 to 448:
 ======  =========  ===========  ========  ======  ==========
 LANES   build      factor       back      feed    worst
 ======  =========  ===========  ========  ======  ==========
-7       10,648     11,342       4,333     4,542   30,865
-8       9,593      10,512       4,333     4,039   28,477
-9       9,627      9,932        4,344     3,664   27,567
+7       10,650     11,470       4,355     4,546   31,021
+8       9,595      10,640       4,355     4,043   28,633
+9       9,629      10,060       4,367     3,668   27,724
 ======  =========  ===========  ========  ======  ==========
 
 The worst case is Nf = 64 and Nb = 448 (Nb = 441 to 448 differ by the last
-group only). At eight lanes it leaves 4,411 cycles to the budget of 32,888,
+group only). At eight lanes it leaves 4,255 cycles to the budget of 32,888,
 which is the minimum CIR spacing less 200 cycles of handshakes. The unit
 testbench measured exactly these counts for every test case at 7, 8 and 9
 lanes. A solve is longer only when the drain of the previous packet holds
 back a coefficient write.
 
-The diagonal recursion takes 20 core cycles at eight lanes (21 at nine),
+The diagonal recursion takes 22 core cycles at eight lanes (23 at nine),
 from the bank read of the last term of a diagonal sum to the reciprocal in
-the lanes' input registers: 5 in the lane (read, multiplier stages and
-accumulator), 1 + T in the tree, 10 in the pivot unit and 1 at the lane.
-The factorization's gap of ``T + 19`` cycles between columns follows from it.
+the lanes' input registers: 6 in the lane (read, operand register,
+multiplier stages and accumulator), 1 + T in the tree, 11 in the pivot unit
+and 1 at the lane. The factorization's gap of ``T + 21`` cycles between
+columns follows from it.
 
 Throughput and latency
 ======================

@@ -257,13 +257,13 @@ def latencies(lanes):
     lev = tree_levels(lanes)
     return {
         "start": 0,             # cir_end to the first slot, less the build gap count
-        "col0_gap": lanes + lev + 22,
+        "col0_gap": lanes + lev + 24,
         "cols_gap": 8,
-        "fact_gap": lev + 19,
-        "w_wait": lev + 22,     # last slot of a back step to its w usable in a slot
+        "fact_gap": lev + 21,
+        "w_wait": lev + 24,     # last slot of a back step to its w usable in a slot
         "feed_wait": 3,         # w[0] written into every bank
-        "end_back": lev + 23,   # last back substitution slot to the last coefficient written
-        "end_feed": lev + 24,   # last feedback dump slot to the last coefficient written
+        "end_back": lev + 25,   # last back substitution slot to the last coefficient written
+        "end_feed": lev + 26,   # last feedback dump slot to the last coefficient written
     }
 
 
