@@ -1,0 +1,86 @@
+# arete-dfe: synthesis and layout of dfe_chip
+THREADS ?= 8
+BUILD := build/flow
+TOP := dfe_chip
+
+include tools/tools.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+MODES := func shift bist jtag
+SDC := $(addprefix sdc/,$(addsuffix .sdc,$(MODES)))
+LAYOUT_COMMON := flow/lefs.tcl flow/setup.tcl tools/tools.mk
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
+export FLOW_SDC := sdc/func.sdc
+
+.PHONY: all synth floorplan place groute cts route finish signoff-early equiv check-floorplan picture ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: groute
+
+# A stage runs again only when the content of its inputs changes: each stage has a
+# file of input sums, which is rewritten only when a sum differs.
+define stage_sums
+$(BUILD)/$(1).sums: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+$(eval $(call stage_sums,synth,$(RTL) sdc/func.sdc tools/synth.tcl tools/tools.mk))
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth.sums
+	$(call synth_run,$(TOP),$(RTL),sdc/func.sdc,$(BUILD)/synth)
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# layout stages, each from the database of the one before
+LAYOUT_STAGES := floorplan macros scan pdn gplace stitch spares place groute
+floorplan_inputs := $(BUILD)/synth/$(TOP).v sdc/func.sdc flow/floorplan.tcl flow/pads.tcl
+macros_inputs := $(BUILD)/floorplan/$(TOP).odb flow/macros.tcl
+scan_inputs := $(BUILD)/macros/$(TOP).odb flow/scan_swap.tcl
+pdn_inputs := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl
+gplace_inputs := $(BUILD)/pdn/$(TOP).odb flow/gplace.tcl
+stitch_inputs := $(BUILD)/gplace/$(TOP).odb flow/scan_stitch.tcl
+spares_inputs := $(BUILD)/stitch/$(TOP).odb flow/spares.tcl
+place_inputs := $(BUILD)/spares/$(TOP).odb flow/place.tcl sdc/func.sdc
+groute_inputs := $(BUILD)/place/$(TOP).odb flow/groute.tcl
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_sums,$(stage),$($(stage)_inputs) $(LAYOUT_COMMON))))
+
+$(BUILD)/%/$(TOP).odb: $(BUILD)/%.sums
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/$(patsubst scan,scan_swap,$(patsubst stitch,scan_stitch,$*)).tcl,$(@D)/$*.log)
+
+floorplan: $(BUILD)/pdn/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+groute: $(BUILD)/groute/$(TOP).odb
+
+# layout picture of the placed design
+picture: $(BUILD)/place/$(TOP).odb
+	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$(BUILD)/place/placed.png PICTURE_WIDTH=700 \
+		$(call picture_run,flow/picture.tcl,$(BUILD)/place/picture.log)
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	$(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log)
+
+# equivalence of the placed netlist with the RTL
+equiv: $(BUILD)/place/$(TOP).odb
+	$(call equiv_run,$(BUILD)/place/$(TOP).v,$(BUILD)/equiv)
+
+# sign-off's early checks of the constraints on the placed layout
+signoff-early: $(BUILD)/place/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+
+# what CI runs on every landing, after the sign-off command's own groups
+ci: check-floorplan equiv signoff-early
+
+cts route finish:
+	@echo "the $@ stage is not written yet"; exit 1
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,106 @@
+source flow/lefs.tcl
+source flow/setup.tcl
+
+read_verilog $::env(FLOW_NETLIST)
+link_design dfe_chip
+read_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+# core size from the area after scan swap and hold repair
+set scan_of {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set tck_registers [lmap cell [all_registers -clock tck -cells] { get_full_name $cell }]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set scan_area 0.0
+set macro_inputs 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  switch [$master getType] {
+    CORE {
+      set cell_area [expr {$cell_area + $area}]
+      set name [$master getName]
+      if {[dict exists $scan_of $name] && [$inst getName] ni $tck_registers} {
+        incr flops
+        set scan_area [expr {$scan_area + [master_area [dict get $scan_of $name]] - $area}]
+      }
+    }
+    BLOCK {
+      set macro_area [expr {$macro_area + $area}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+        }
+        if {$driver ne "" && ![string match sg13g2_tie* $driver]} { incr macro_inputs }
+      }
+    }
+  }
+}
+
+# one delay cell on every driven macro input and on each link input register
+set hold_cells [expr {$macro_inputs + 19}]
+set hold_area [expr {$hold_cells * [master_area sg13g2_dlygate4sd3_1]}]
+set placed_area [expr {$cell_area + $scan_area + $hold_area}]
+set utilization 0.52
+set core_side [expr {sqrt(($placed_area + $macro_area) / $utilization)}]
+
+# rows of 3.78 um and sites of 0.48 um, centred in the die
+# a trial of an oversized netlist may widen the die; the design's die is 2,320 um
+set die [expr {[info exists ::env(FLOW_DIE_UM)] ? $::env(FLOW_DIE_UM) : 2320.0}]
+set site_width 0.48
+set row_height 3.78
+set rows [expr {int(ceil($core_side / $row_height))}]
+set sites [expr {int(ceil($core_side / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
+set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
+
+set report [open $build/floorplan/core_size.txt w]
+foreach {label value} [list \
+    "standard-cell area after synthesis (um2)" [format %.0f $cell_area] \
+    "scan flops" $flops \
+    "scan swap area (um2)" [format %.0f $scan_area] \
+    "driven macro inputs" $macro_inputs \
+    "hold cells" $hold_cells \
+    "hold cell area (um2)" [format %.0f $hold_area] \
+    "standard-cell area to place (um2)" [format %.0f $placed_area] \
+    "macro area (um2)" [format %.0f $macro_area] \
+    "target utilization" $utilization \
+    "core side (um)" [format %.1f $core_side] \
+    "core box (um)" [format "%.2f %.2f %.2f %.2f" $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
+    "rows x sites" "$rows x $sites"] {
+  puts $report [format "%-40s %s" $label $value]
+}
+close $report
+
+# the core ring needs 30 um between the core box and the pad row, which starts 320 um in
+if {$core_x < 350.0 || $core_y < 350.0 || $core_x + $core_width > $die - 350.0} {
+  error "core box of [format %.1f $core_side] um leaves no room for the core ring inside the pad ring"
+}
+
+initialize_floorplan -die_area [list 0 0 $die $die] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
+  -site CoreSite
+
+# tracks on the cell grid for the lower metals
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+source flow/pads.tcl
+
+write_db $build/floorplan/dfe_chip.odb

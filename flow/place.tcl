@@ -1,0 +1,42 @@
+source flow/setup.tcl
+read_db $build/spares/dfe_chip.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+set block [ord::get_db_block]
+
+# every endpoint has a constraint
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
+if {[regexp {unconstrained endpoints} $unconstrained]} {
+  puts $unconstrained
+  error "the constraints leave endpoints unconstrained"
+}
+
+# every cell, macro and pad sits on both supplies
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating]} { error "[llength $floating] supply pins are unconnected, such as [lrange $floating 0 4]" }
+
+global_placement -timing_driven -density 0.62
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_db $build/place/dfe_chip.odb
+write_def $build/place/dfe_chip.def
+write_verilog $build/place/dfe_chip.v
