@@ -68,27 +68,29 @@ figures to ``build/flow/floorplan/core_size.txt``:
 The core ring needs 30 um between the core box and the pad rows, so the core
 side can be at most 1,620 um. A larger core stops the floorplan stage.
 
-The RTL as first landed gives these figures (synthesis at 8.447 ns):
+The RTL at the first complete landing gives these figures (synthesis at
+8.447 ns, the RTL of the commit that shortened the solver's long paths):
 
-=========================================  ============
+=========================================  ==============
 figure                                     value
-=========================================  ============
-cells after synthesis                      82,134
-flip-flops                                 16,132
-standard-cell area after synthesis         1,394,548 um2
-scan flops                                 16,122
-scan swap area                             234,014 um2
+=========================================  ==============
+cells after synthesis                      71,572
+flip-flops                                 13,995
+standard-cell area after synthesis         1,217,448 um2
+scan flops                                 13,985
+scan swap area                             202,995 um2
 driven macro inputs                        905
 hold cells                                 924
 hold cell area                             15,089 um2
-standard-cell area to place                1,643,650 um2
+standard-cell area to place                1,435,532 um2
 macro area                                 773,687 um2
-core side at 52%                           2,156 um
-=========================================  ============
+core side at 52%                           2,061 um
+=========================================  ==============
 
 That core does not fit the 2,320 um die, so the design's own floorplan stage
-stops. The architecture planned about 31,000 cells and 570,000 um2. At the
-largest core that fits (1,620 um) the same netlist would stand at about 92%.
+stops. The architecture planned about 31,000 cells and 570,000 um2 to place.
+At the largest core that fits (1,620 um) the same netlist would stand at
+about 84%.
 
 Macros
 ======
@@ -142,8 +144,8 @@ control; synthesis folds that gate into the clock-gate enables, so the scan
 stage builds it again for the flops.
 
 After the first global placement up to 16 chains are stitched, in proportion
-to the flops of each clock and never mixing the two (15 on ``clk_core`` and 1
-on ``clk_link`` for the first RTL). Each chain takes a band of rows and runs
+to the flops of each clock and never mixing the two (15 chains of about 890 flops on ``clk_core`` and one of
+459 on ``clk_link`` for the first RTL). Each chain takes a band of rows and runs
 west to east in 30 um columns that go up and down in turn, so that it starts
 near its ``lnk_rx_data[k]`` pad and ends near the scan output mux of
 ``lnk_tx_data[k]`` in test control. No chain ends on the first stage of a
@@ -183,15 +185,19 @@ stage through global route at 52%; its figures are estimates for a die that
 is not the design's. The picture ``images/placed.png`` is that trial's placed
 layout.
 
-======================================  ==================================
-trial at 2,880 um, placed, slow corner  value
-======================================  ==================================
-utilization with macros                 53.5%
-worst setup slack, ``clk_core``,        +0.48 ns (``func`` and ``bist``)
-ideal clocks
-worst hold slack, ideal clocks          -0.59 ns
-global route overflow                   92 gcell edges after 50 rounds,
-                                        18.5% of the capacity used
-======================================  ==================================
+=======================================  ==================================
+trial at 2,880 um, placed, slow corner   value
+=======================================  ==================================
+utilization with macros                  about 53%
+worst setup slack, ``clk_core``, ideal   +1.07 ns (``func`` and ``bist``)
+clocks
+worst hold slack, ideal clocks           -0.57 ns, before hold repair
+global route overflow                    26 gcell edges, 16.6% of the
+                                         capacity used
+=======================================  ==================================
+
+The only setup miss of that trial is the boundary cell that observes
+``clk_core``: before the clock tree the observe buffer hangs on the unbuffered
+clock net of about 8,000 sinks, so its bound of 20 ns is missed by 3.8 ns.
 
 Clock tree synthesis, detailed routing and extraction were not run.
