@@ -268,13 +268,14 @@ LANES   build      factor       back      feed    worst
 ======  =========  ===========  ========  ======  ==========
 
 The worst case is Nf = 64 and Nb = 448 (Nb = 441 to 448 differ by the last
-group only). At eight lanes it leaves 4,255 cycles to the budget of 32,888,
-which is the minimum CIR spacing less 200 cycles of handshakes. The unit
+group only). The solver is built with seven lanes, which leave 1,867 cycles
+to the budget of 32,888, the minimum CIR spacing less 200 cycles of
+handshakes. The unit
 testbench measured exactly these counts for every test case at 7, 8 and 9
 lanes. A solve is longer only when the drain of the previous packet holds
 back a coefficient write.
 
-The diagonal recursion takes 22 core cycles at eight lanes (23 at nine),
+The diagonal recursion takes 22 core cycles at seven or eight lanes (23 at nine),
 from the bank read of the last term of a diagonal sum to the reciprocal in
 the lanes' input registers: 6 in the lane (read, operand register,
 multiplier stages and accumulator), 1 + T in the tree, 11 in the pivot unit
@@ -416,7 +417,8 @@ core).
 
 The MBIST result register holds ``done`` in bit 12, ``fail`` in bit 11 and
 one fail bit per macro in bits 10 to 0 (lane banks 0 to 7, CIR buffers 0
-and 1, coefficient buffer).
+and 1, coefficient buffer). With seven lanes there is no lane bank 7, and
+bit 7 reads 0.
 
 In scan mode the SCAN instruction holds ``test_mode``, ``lnk_rx_sop`` gated
 by ``test_mode`` is ``scan_en``, ``lnk_rx_data[k]`` is scan input k and ``lnk_tx_data[k]`` is scan
@@ -432,7 +434,7 @@ In EXTEST the output pads are driven from the update stage.
 
 Memory BIST runs once for each entry into the MBIST instruction. On entry the
 solver is aborted, and once it has been idle for three core cycles every
-macro's ``A_BIST_EN`` rises and the March C- test starts on all 11 macros
+macro's ``A_BIST_EN`` rises and the March C- test starts on all 10 macros
 together. It takes 5,124 core cycles. The test always runs to its end, even
 if the instruction changes meanwhile. ``A_BIST_EN`` then falls, and the abort
 is released three cycles later. The result is cleared at each start, kept

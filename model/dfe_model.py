@@ -13,7 +13,7 @@ import sys
 
 import numpy as np
 
-LANES = 8
+LANES = 7
 TAPS = 512
 NF_MAX = 64
 NB_MAX = 448

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-lanes="${LANES:-8}"
+lanes="${LANES:-7}"
 work="build/solver/tb$lanes"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$work"

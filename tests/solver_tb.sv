@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module solver_tb #(parameter int LANES = 8);
+module solver_tb #(parameter int LANES = 7);
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
