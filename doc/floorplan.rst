@@ -68,29 +68,28 @@ figures to ``build/flow/floorplan/core_size.txt``:
 The core ring needs 30 um between the core box and the pad rows, so the core
 side can be at most 1,620 um. A larger core stops the floorplan stage.
 
-The RTL at the first complete landing gives these figures (synthesis at
-8.447 ns, the RTL of the commit that shortened the solver's long paths):
+The RTL built with seven lanes gives these figures (synthesis at 8.447 ns):
 
 =========================================  ==============
 figure                                     value
 =========================================  ==============
-cells after synthesis                      71,572
-flip-flops                                 13,995
-standard-cell area after synthesis         1,217,448 um2
-scan flops                                 13,985
-scan swap area                             202,995 um2
-driven macro inputs                        905
-hold cells                                 924
-hold cell area                             15,089 um2
-standard-cell area to place                1,435,532 um2
-macro area                                 773,687 um2
-core side at 52%                           2,061 um
+cells after synthesis                      65,383
+flip-flops                                 13,201
+standard-cell area after synthesis         1,132,385 um2
+scan flops                                 13,191
+scan swap area                             191,470 um2
+driven macro inputs                        814
+hold cells                                 833
+hold cell area                             13,603 um2
+standard-cell area to place                1,337,458 um2
+macro area                                 693,967 um2
+core side at 52%                           1,977 um
 =========================================  ==============
 
 That core does not fit the 2,320 um die, so the design's own floorplan stage
 stops. The architecture planned about 31,000 cells and 570,000 um2 to place.
 At the largest core that fits (1,620 um) the same netlist would stand at
-about 84%.
+about 77%.
 
 Macros
 ======
@@ -101,7 +100,7 @@ strip A (banks 0 and 1, MX, pins up), lane channel of 280 um, strip B
 (banks 2 and 3, R0, pins down), middle channel of 150 um, strip C (banks 4
 and 5, MX), lane channel, strip D (banks 6 and 7, R0). The macro's pins lie
 on its lower edge in R0, so every bank faces its lanes. Even banks are in the
-west column. Where the core is too short for these channels, all three are
+west column. With seven lanes the east place of strip D stays empty. Where the core is too short for these channels, all three are
 scaled by the same factor.
 
 The two CIR buffers stand 60 um west of the array beside strips B and C, and
@@ -144,8 +143,8 @@ control; synthesis folds that gate into the clock-gate enables, so the scan
 stage builds it again for the flops.
 
 After the first global placement up to 16 chains are stitched, in proportion
-to the flops of each clock and never mixing the two (15 chains of about 890 flops on ``clk_core`` and one of
-459 on ``clk_link`` for the first RTL). Each chain takes a band of rows and runs
+to the flops of each clock and never mixing the two (15 chains of about 840 flops on ``clk_core`` and one of
+459 on ``clk_link`` for the seven-lane RTL). Each chain takes a band of rows and runs
 west to east in 30 um columns that go up and down in turn, so that it starts
 near its ``lnk_rx_data[k]`` pad and ends near the scan output mux of
 ``lnk_tx_data[k]`` in test control. No chain ends on the first stage of a
@@ -188,16 +187,16 @@ layout.
 =======================================  ==================================
 trial at 2,880 um, placed, slow corner   value
 =======================================  ==================================
-utilization with macros                  about 53%
-worst setup slack, ``clk_core``, ideal   +1.07 ns (``func`` and ``bist``)
+utilization with macros                  53.2%
+worst setup slack, ``clk_core``, ideal   +0.14 ns (``func`` and ``bist``)
 clocks
-worst hold slack, ideal clocks           -0.57 ns, before hold repair
-global route overflow                    26 gcell edges, 16.6% of the
+worst hold slack, ideal clocks           -0.59 ns, before hold repair
+global route overflow                    41 gcell edges, 14.3% of the
                                          capacity used
 =======================================  ==================================
 
 The only setup miss of that trial is the boundary cell that observes
 ``clk_core``: before the clock tree the observe buffer hangs on the unbuffered
-clock net of about 8,000 sinks, so its bound of 20 ns is missed by 3.8 ns.
+clock net of about 8,000 sinks, so its bound of 20 ns is missed by 3.4 ns.
 
 Clock tree synthesis, detailed routing and extraction were not run.

@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
   }
 }
 set cir_buffers [lsort -dictionary $cir_buffers]
-if {[dict size $banks] != 8 || [llength $cir_buffers] != 2 || $coef_buffer eq ""} {
-  error "expected 8 banks, 2 CIR buffers and a coefficient buffer: [dict keys $banks] / $cir_buffers / $coef_buffer"
+# seven or eight lanes fill the four strips; with seven the east place of strip D stays empty
+if {[dict size $banks] ni {7 8} || [llength $cir_buffers] != 2 || $coef_buffer eq ""} {
+  error "expected 7 or 8 banks, 2 CIR buffers and a coefficient buffer: [dict keys $banks] / $cir_buffers / $coef_buffer"
 }
 
 set bank_width 416.64

@@ -65,7 +65,10 @@ if {$intruders} { fail "$intruders cells inside a macro keep-out" }
 foreach inst [$block getInsts] {
   if {![regexp {^u_pad_([wens])_} [$inst getName] -> side]} continue
   set box [$inst getBBox]
-  set place [expr {[$box xMax] <= [$core xMin] ? "w" : [$box xMin] >= [$core xMax] ? "e" : [$box yMin] >= [$core yMax] ? "n" : [$box yMax] <= [$core yMin] ? "s" : "core"}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [dict create w [expr {$x - [$die xMin]}] e [expr {[$die xMax] - $x}] s [expr {$y - [$die yMin]}] n [expr {[$die yMax] - $y}]]
+  set place [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
   if {$place ne $side} { fail "[$inst getName] stands on side $place" }
 }
 
