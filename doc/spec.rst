@@ -53,12 +53,14 @@ set. After reset the configuration is Nf = 64, Nb = 448, d = 63, load = 32.
 Algorithm
 =========
 
-The solver has four phases: correlation build, Cholesky factorization,
-forward and back substitution, and feedback convolution. Every phase runs on
-the lanes, the reduction tree and the pivot unit. Column j of the matrix is
-owned by lane ``j mod LANES``. Each lane keeps the lower triangle of its
-columns in its own bank, first as R and then, in place, as the Cholesky
-factor L.
+The solver has four phases: correlation build, Cholesky factorization of
+the bordered matrix, back substitution and feedback convolution. Every phase
+runs on the lanes, the reduction tree and the pivot unit. Column j of the
+matrix is owned by lane ``j mod LANES``. Each lane keeps the lower triangle
+of its columns in its own bank, first as R and then, in place, as the
+Cholesky factor L. Below the lower triangle each column holds one more row,
+first ``p[j]`` and then ``y[j]``, so the matrix factorized is R bordered
+below by ``p^T``.
 
 Correlation build
 -----------------
@@ -82,7 +84,8 @@ so that for any step S,
 2. **First column.** ``R[g][0]``, g = 0 to 63, is the masked lag correlation
    ``sum over k in [0, 511] \ C of h[k] h[k-g]``. The CIR buffer streams
    ``h[k]`` once per pass into a 64-tap lag line, and lane l takes the lag
-   line's tap g = LANES*p + l in pass p. Each pass ends by sending the
+   line's tap g = LANES*p + l in pass p. A tap that holds no word of the
+   current pass yet reads as zero. Each pass ends by sending the
    lanes' sums one by one through the reduction tree and the pivot unit,
    which adds the diagonal load to ``R[0][0]`` and broadcasts each value to
    every lane.
@@ -96,30 +99,40 @@ accumulator, so R is exact unless a stored element saturates.
 Cholesky factorization
 ----------------------
 
-The factorization is left-looking, ``R = L L^T``. For column j, every lane
-forms, for every row i >= j, its partial sum
-``sum over owned k < j of L[i][k] L[j][k]``. The owner of column j starts its
-sum from ``R[i][j]``, so that the reduction tree gives
-``s[i] = R[i][j] - sum over k < j of L[i][k] L[j][k]``. The pivot unit turns
-the diagonal sum ``s[j]`` into ``r[j] = 1 / sqrt(s[j])`` and returns
-``L[i][j] = s[i] * r[j]`` (``L[j][j] = s[j] * r[j]``) to the owner of
-column j. All lanes work on the same row at the same time, in
-``max(1, ceil(j / LANES))`` cycles a row.
+The factorization is left-looking, ``R = L L^T``, and runs over the rows
+i = j to Nf - 1 of column j and then over the row of p. For each row every
+lane forms ``sum over owned k < j of L[i][k] L[j][k]``, one owned column a
+cycle, and the owner of column j starts its sum from ``R[i][j]``. The
+reduction tree then gives ``s[i] = R[i][j] - sum over k < j of L[i][k] L[j][k]``.
+A lane reads ``L[j][k]`` from its bank in the diagonal row and keeps it in a
+register for the later rows of the column, so a row of column j takes
+``floor(j / LANES) + 2`` cycles.
 
-Substitution
-------------
+The pivot unit turns the diagonal sum ``s[j]`` into the reciprocal
+``r[j] = 1 / sqrt(s[j])`` and returns ``L[i][j] = s[i] r[j]`` for the later
+rows to the owner of column j. The diagonal word of column j holds ``r[j]``
+in place of ``L[j][j]``, which no later step reads. The row of p gives
+``y[j] = (p[j] - sum over k < j of L[j][k] y[k]) r[j]``, which is forward
+substitution of ``L y = p``, so y is the last row of the bordered factor and
+no separate forward pass is run.
 
-Forward substitution solves ``L y = p`` with
-``y[j] = (p[j] - sum over k < j of L[j][k] y[k]) * r[j]``. Back substitution
-solves ``L^T w = y`` with ``w[j] = (y[j] - sum over i > j of L[i][j] w[i]) * r[j]``,
-for j from Nf - 1 down to 0. Each result is broadcast to every lane.
+Back substitution
+-----------------
+
+Back substitution solves ``L^T w = y`` for j from Nf - 1 down to 0:
+``w[j] = (y[j] - sum over i > j of L[i][j] w[i]) r[j]``. The owner of column
+j alone does the work. It sends ``r[j]`` from the diagonal word to the pivot
+unit, starts its sum from ``y[j]`` and reads two bank words a term,
+``L[i][j]`` and ``w[i]``. The pivot unit scales the sum by ``r[j]`` and
+broadcasts ``w[j]`` to every lane, which stores it in its bank.
 
 Feedback convolution
 --------------------
 
-Lane l computes ``b[m]`` for m = LANES*q + l + 1. The CIR buffer streams the
-CIR into the lag line and lane l takes the tap that gives it
-``h[d + m - i]`` while ``w[i]`` is broadcast.
+Lane l computes ``b[m]`` for m = LANES*q + l + 1 in group q. The CIR buffer
+streams the CIR into the lag line, and lane l takes the tap that gives it
+``h[d + m - i]`` while it reads ``w[i]`` from its bank. The group's sums
+leave through the reduction tree and the pivot unit one lane a cycle.
 
 Fixed-point formats
 ===================
