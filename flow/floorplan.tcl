@@ -55,15 +55,32 @@ set placed_area [expr {$cell_area + $scan_area + $hold_area}]
 set utilization 0.52
 set core_side [expr {sqrt(($placed_area + $macro_area) / $utilization)}]
 
-# rows of 3.78 um and sites of 0.48 um, centred in the die
-# a trial of an oversized netlist may widen the die; the design's die is 2,320 um
-set die [expr {[info exists ::env(FLOW_DIE_UM)] ? $::env(FLOW_DIE_UM) : 2320.0}]
+# rows of 3.78 um and sites of 0.48 um
 set site_width 0.48
 set row_height 3.78
 set rows [expr {int(ceil($core_side / $row_height))}]
 set sites [expr {int(ceil($core_side / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+
+# die from the core: seal ring, bond pad, pad row and core ring room on each side,
+# and at least the pad-limited side, in steps of one pad pitch
+set pad_width 80.0
+set pad_row_start [expr {70.0 + 70.0}]
+set pad_row_depth 180.0
+set ring_room 35.0
+set edge [expr {$pad_row_start + $pad_row_depth + $ring_room}]
+set core_limited [expr {max($core_width, $core_height) + 2 * $edge}]
+
+# the longest row keeps a filler of 1 um between neighbouring pads, so that no supply pads abut
+source flow/pad_order.tcl
+set longest_row [tcl::mathfunc::max {*}[lmap {row order} $pad_rows { llength $order }]]
+set pad_limited [expr {2 * ($pad_row_start + $pad_row_depth) + $longest_row * $pad_width + ($longest_row - 1) * 1.0}]
+set die [expr {$pad_width * ceil(max($core_limited, $pad_limited) / $pad_width)}]
+
+# a trial of another netlist may set the die; the design's die is derived
+if {[info exists ::env(FLOW_DIE_UM)]} { set die $::env(FLOW_DIE_UM) }
+
 set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
 
@@ -80,13 +97,17 @@ foreach {label value} [list \
     "target utilization" $utilization \
     "core side (um)" [format %.1f $core_side] \
     "core box (um)" [format "%.2f %.2f %.2f %.2f" $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
-    "rows x sites" "$rows x $sites"] {
+    "rows x sites" "$rows x $sites" \
+    "core-limited die side (um)" [format %.1f $core_limited] \
+    "pad-limited die side (um)" [format %.1f $pad_limited] \
+    "die side (um)" [format %.0f $die]] {
   puts $report [format "%-40s %s" $label $value]
 }
 close $report
 
-# the core ring needs 30 um between the core box and the pad row, which starts 320 um in
-if {$core_x < 350.0 || $core_y < 350.0 || $core_x + $core_width > $die - 350.0} {
+# the core ring needs 30 um between the core box and the pad row
+set ring_edge [expr {$pad_row_start + $pad_row_depth + 30.0}]
+if {$core_x < $ring_edge || $core_y < $ring_edge || $core_x + $core_width > $die - $ring_edge || $core_y + $core_height > $die - $ring_edge} {
   error "core box of [format %.1f $core_side] um leaves no room for the core ring inside the pad ring"
 }
 

@@ -1,17 +1,3 @@
-# pad order: west and east rows run south to north, north and south rows west to east;
-# a dash is a gap that takes an equal share of the row's spare length
-set rx_low  [lmap bit {0 1 2 3 4 5 6 7} { string cat "lnk_rx_data\[$bit\]" }]
-set rx_high [lmap bit {8 9 10 11 12 13 14 15} { string cat "lnk_rx_data\[$bit\]" }]
-set tx_low  [lmap bit {0 1 2 3 4 5 6 7} { string cat "lnk_tx_data\[$bit\]" }]
-set tx_high [lmap bit {8 9 10 11 12 13 14 15} { string cat "lnk_tx_data\[$bit\]" }]
-
-# west and east rows are full at 21 pads, so their gaps are empty in the 2,320 um die
-set pad_rows [list \
-  IO_WEST  [concat $rx_low - VDD VSS - $rx_high - lnk_rx_eop lnk_rx_sop lnk_rx_valid] \
-  IO_EAST  [concat $tx_low - VDD VSS - $tx_high - lnk_tx_eop lnk_tx_sop lnk_tx_valid] \
-  IO_NORTH {IOVDD IOVSS - trst_n - tck - tms - tdi - tdo - VDD - VSS - clk_core - clk_link - rst_n - IOVDD IOVSS - IOVDD IOVSS} \
-  IO_SOUTH {IOVDD IOVSS - IOVDD IOVSS - VDD - VSS - VDD - VSS - IOVDD IOVSS}]
-
 set supply_master {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss}
 set side_of {IO_WEST w IO_EAST e IO_NORTH n IO_SOUTH s}
 
@@ -58,29 +44,20 @@ make_fake_io_site -name pad_site -width 1 -height 180
 make_fake_io_site -name corner_site -width 180 -height 180
 make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site -offset 140
 
-set pad_width 80
-set row_start 320
+# each row is cut into equal slots of whole micrometres, one pad in the middle of each,
+# so the gaps between pads are equal and the fillers keep every pad apart from the next
+set row_start [expr {$pad_row_start + $pad_row_depth}]
 set row_length [expr {$die - 2 * $row_start}]
 set placed_pads {}
 foreach {row order} $pad_rows {
-  set pads [lsearch -all -inline -not -exact $order -]
-  set gaps [expr {[llength $order] - [llength $pads]}]
-  set spare [expr {$row_length - $pad_width * [llength $pads]}]
-  if {$spare < 0 || ($spare > 0 && $gaps == 0)} { error "$row: [llength $pads] pads do not fill or fit the row" }
-  set gap [expr {$gaps ? $spare / $gaps : 0}]
-  set extra [expr {$gaps ? $spare - $gap * $gaps : 0}]
-  set at $row_start
-  set seen 0
+  set slot [expr {floor($row_length / [llength $order])}]
+  if {$slot < $pad_width + 1.0} { error "$row: [llength $order] pads leave no filler between them in [format %.0f $row_length] um" }
+  set at [expr {$row_start + floor(($row_length - [llength $order] * $slot + $slot - $pad_width) / 2)}]
   foreach token $order {
-    if {$token eq "-"} {
-      incr seen
-      incr at [expr {$gap + ($seen == ($gaps + 1) / 2 ? $extra : 0)}]
-      continue
-    }
     set name [find_pad $token $row]
     lappend placed_pads $name
     place_pad -row $row -location $at $name
-    incr at $pad_width
+    set at [expr {$at + $slot}]
   }
 }
 

@@ -28,13 +28,36 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 if {abs($utilization - 52.0) > 2.0} { fail [format "utilization %.1f%% is not 52%%" $utilization] }
 
-# die of 2,320 um with the core ring room inside the pad rows
-if {[$die dx] != round(2320 * $dbu) || [$die dy] != round(2320 * $dbu)} {
-  fail "die is [expr {[$die dx] / $dbu}] x [expr {[$die dy] / $dbu}] um, not 2,320 um square"
+# die: the core side with 355 um on each side, or the pad-limited side of 2,340 um,
+# whichever is larger, rounded up to the 80 um pad pitch; core ring room inside the pad rows
+set core_side [expr {max([$core dx], [$core dy]) / $dbu}]
+set wanted_die [expr {80.0 * ceil(max($core_side + 2 * 355.0, 2340.0) / 80.0)}]
+puts [format "die %.0f x %.0f um, core %.1f x %.1f um, derived die %.0f um" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $wanted_die]
+if {[$die dx] != round($wanted_die * $dbu) || [$die dy] != round($wanted_die * $dbu)} {
+  fail "die is [expr {[$die dx] / $dbu}] x [expr {[$die dy] / $dbu}] um, not the derived [format %.0f $wanted_die] um square"
 }
 foreach edge [list [$core xMin] [$core yMin] [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]] {
   if {$edge < 350 * $dbu} { fail "the core comes within [expr {$edge / $dbu - 320}] um of the pad rows" }
 }
+
+# pads: every pad stands apart from its neighbours in the row, with fillers between
+set pads {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} { lappend pads $inst }
+}
+set abutting 0
+foreach pad $pads {
+  set box [$pad getBBox]
+  foreach other $pads {
+    if {$other eq $pad} continue
+    set near [$other getBBox]
+    if {[$box xMin] <= [$near xMax] && [$box xMax] >= [$near xMin] && [$box yMin] <= [$near yMax] && [$box yMax] >= [$near yMin]} {
+      incr abutting
+      puts "pads [$pad getName] and [$other getName] touch"
+    }
+  }
+}
+if {$abutting} { fail "[expr {$abutting / 2}] pairs of pads abut" }
 
 # macros: R0 or MX only, pins towards their lanes, no cell within the 10 um keep-out
 set strip_orient {MX R0 MX R0}
