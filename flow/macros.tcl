@@ -35,7 +35,8 @@ set bank_width 416.64
 set bank_height 191.34
 set buffer_width 236.8
 set channel 120.0
-set buffer_gap 60.0
+# the buffers stand as far from the array as the central channel is wide, for the routes past them
+set buffer_gap 120.0
 
 # four strips of two banks; channels share the height as 280 : 150 : 280, cut to fit
 set lane_channel 280.0

@@ -11,7 +11,9 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 80.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 80.0 -offset 20.0 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# rail vias at most three cuts wide: a stack as wide as the strap closes 6 um of every
+# vertical signal layer at each row, which overflowed the global route beside the banks
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # banks and buffers: Metal5 straps across their upright Metal4 supply pins, a pair every 20 um,

@@ -25,7 +25,22 @@ foreach inst [$block getInsts] {
 }
 if {[llength $floating]} { error "[llength $floating] supply pins are unconnected, such as [lrange $floating 0 4]" }
 
-global_placement -timing_driven -density 0.62
+# a root buffer at each clock pad, so that the boundary cell's observe tap shares the pad's
+# output with one buffer and not with every clock pin of the unbuilt tree
+foreach {clock observe} {clk_core u_core.u_bscan.u_clk_core_observe clk_link u_core.u_bscan.u_clk_link_observe} {
+  set pad_net [[[$block findInst u_pad_n_$clock] findITerm p2c] getNet]
+  set sinks {}
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $observe} {
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $sinks] -buffer_name u_${clock}_root -net_name ${clock}_root]
+  set_dont_touch $root
+  puts "$clock: root buffer [get_full_name $root] drives [llength $sinks] pins"
+}
+
+global_placement -timing_driven -routability_driven -density 0.62
 
 estimate_parasitics -placement
 repair_design
