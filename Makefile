@@ -14,7 +14,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: all synth floorplan place groute cts route finish signoff-early equiv check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place groute timing cts route finish signoff-early equiv check-floorplan picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -37,7 +37,7 @@ synth: $(BUILD)/synth/$(TOP).v
 
 # layout stages, each from the database of the one before
 LAYOUT_STAGES := floorplan macros scan pdn gplace stitch spares place groute
-floorplan_inputs := $(BUILD)/synth/$(TOP).v sdc/func.sdc flow/floorplan.tcl flow/pads.tcl
+floorplan_inputs := $(BUILD)/synth/$(TOP).v sdc/func.sdc flow/floorplan.tcl flow/pad_order.tcl flow/pads.tcl
 macros_inputs := $(BUILD)/floorplan/$(TOP).odb flow/macros.tcl
 scan_inputs := $(BUILD)/macros/$(TOP).odb flow/scan_swap.tcl
 pdn_inputs := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl
@@ -57,10 +57,16 @@ floorplan: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 groute: $(BUILD)/groute/$(TOP).odb
 
-# layout picture of the placed design
-picture: $(BUILD)/place/$(TOP).odb
-	PICTURE_DEF=$(BUILD)/place/$(TOP).def PICTURE_PNG=$(BUILD)/place/placed.png PICTURE_WIDTH=700 \
-		$(call picture_run,flow/picture.tcl,$(BUILD)/place/picture.log)
+# placed timing of each mode at the slow corner, ideal clocks
+TIMING_MODES := func bist
+timing: $(addprefix $(BUILD)/place/timing_,$(addsuffix .txt,$(TIMING_MODES)))
+
+$(BUILD)/place/timing_%.txt: $(BUILD)/place/$(TOP).odb sdc/%.sdc flow/timing.tcl
+	FLOW_MODE=$* $(call pnr_run,flow/timing.tcl,$(BUILD)/place/timing_$*.log)
+
+# layout picture of the placed design: cell density, macros and pads
+picture: $(BUILD)/place/$(TOP).odb flow/picture.py
+	python3 flow/picture.py $(BUILD)/place/$(TOP).def $(BUILD)/place/placed.png 600
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place/$(TOP).odb
@@ -74,8 +80,13 @@ equiv: $(BUILD)/place/$(TOP).odb
 signoff-early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
 
-# what CI runs on every landing, after the sign-off command's own groups
-ci: check-floorplan equiv signoff-early
+# what CI runs on every landing, one step after the other, each stopping it on failure
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan
 
 cts route finish:
 	@echo "the $@ stage is not written yet"; exit 1
