@@ -50,31 +50,26 @@ driver = "sg13g2_buf_4"
 name = ["lnk_rx_*"]
 modes = ["shift", "bist", "jtag"]
 input_ns = [2.0, 10.0]
-against = "pin"
 
 [[timing.port]]
 name = ["lnk_tx_*"]
 modes = ["shift", "bist"]
 output_ns = [0.0, 11.2]
-against = "pin"
 
 # in EXTEST the link outputs come from the boundary register on tck
 [[timing.port]]
 name = ["lnk_tx_*"]
 modes = ["jtag"]
 output_ns = [0.0, 20.0]
-against = "pin"
 
 # JTAG at 10 MHz: inputs settle within the first 60 ns, tdo is read on the next rising edge
 [[timing.port]]
 name = ["tms", "tdi"]
 input_ns = [50.0, 60.0]
-against = "pin"
 
 [[timing.port]]
 name = ["tdo"]
 output_ns = [0.0, 20.0]
-against = "pin"
 
 # outside pins of the output pads carry the 10 pF board load, above their Liberty limit;
 # the pads' tables reach 30 pF
