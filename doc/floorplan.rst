@@ -2,11 +2,11 @@
 Floorplan
 =========
 
-``dfe_chip`` is one flat layout with its pad ring: a 2,320 um square die,
-68 pads, eleven SRAM macros in the middle of the core and the standard cells
-around them. Data flows from the west pads (link receive) through the CIR
-buffers and the lane array to the coefficient buffer and the east pads (link
-transmit). The layout scripts are in ``flow/`` and run in the order below,
+``dfe_chip`` is one flat layout with its pad ring: a square die whose side
+follows from the core, 68 pads, the SRAM macros in the middle of the core and
+the standard cells around them. Data flows from the west pads (link receive)
+through the CIR buffers and the lane array to the coefficient buffer and the
+east pads (link transmit). The layout scripts are in ``flow/`` and run in the order below,
 each saving its own database under ``build/flow/STAGE/``.
 
 ==========  ==============================================================
@@ -27,28 +27,50 @@ Die and pad ring
 ================
 
 Each pad row starts 140 um inside the die edge (70 um of seal ring and 70 um
-of bond pad) and is 180 um deep, so the rows run between the 180 um corners
-from 320 um to 2,000 um. The west and east rows hold 21 pads of 80 um each,
-exactly 1,680 um, which sets the die at 2 x 320 + 1,680 = 2,320 um.
+of bond pad) and is 180 um deep, and the core ring needs 35 um between the
+pad row and the core box. The die side is therefore derived from the core
+side (see Core size) as
 
-=====  ====  ============================================================
-side   pads  order (west and east from south, north and south from west)
-=====  ====  ============================================================
-west   21    ``lnk_rx_data[0..7]``, VDD, VSS, ``lnk_rx_data[8..15]``,
-             ``lnk_rx_eop``, ``lnk_rx_sop``, ``lnk_rx_valid``
-east   21    ``lnk_tx_data[0..7]``, VDD, VSS, ``lnk_tx_data[8..15]``,
-             ``lnk_tx_eop``, ``lnk_tx_sop``, ``lnk_tx_valid``
-north  16    IOVDD, IOVSS, ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``,
-             VDD, VSS, ``clk_core``, ``clk_link``, ``rst_n``,
-             IOVDD, IOVSS, IOVDD, IOVSS
-south  10    IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, VDD, VSS, IOVDD, IOVSS
-=====  ====  ============================================================
+    die side = max(core side + 2 x (70 + 70 + 180 + 35) um, pad-limited side)
+
+rounded up to a whole number of pad pitches (80 um). The pad-limited side is
+the one at which the longest row (21 pads of 80 um) still has 1 um of filler
+between neighbouring pads: 2 x 320 + 21 x 80 + 20 x 1 = 2,340 um. The
+2,320 um of the first floorplan, at which the west and east rows were full
+and their supply pads abutted, is no longer allowed.
+
+With the seven-lane RTL the core side is 1,935 um, which gives
+1,935 + 710 = 2,645 um, rounded up to 2,720 um. The die is core-limited: the
+cells take about twice the area that the architecture planned, and the pad
+ring alone would fit a die of 2,400 um.
+
+Each row is cut into equal slots of whole micrometres, one for each pad, and
+every pad stands in the middle of its slot. The gaps between neighbouring
+pads of a row are equal and are filled with I/O filler cells
+(``sg13g2_Filler*``), so no two pads abut. In the 2,720 um die the row
+between the corners is 2,080 um long:
+
+======  =====  ======  ======  ==============================================
+side    pads   slot    gap     order (west and east from south, north and
+                               south from west)
+======  =====  ======  ======  ==============================================
+west    21     99 um   19 um   ``lnk_rx_data[0..7]``, VDD, VSS,
+                               ``lnk_rx_data[8..15]``, ``lnk_rx_eop``,
+                               ``lnk_rx_sop``, ``lnk_rx_valid``
+east    21     99 um   19 um   ``lnk_tx_data[0..7]``, VDD, VSS,
+                               ``lnk_tx_data[8..15]``, ``lnk_tx_eop``,
+                               ``lnk_tx_sop``, ``lnk_tx_valid``
+north   16     130 um  50 um   IOVDD, IOVSS, ``trst_n``, ``tck``, ``tms``,
+                               ``tdi``, ``tdo``, VDD, VSS, ``clk_core``,
+                               ``clk_link``, ``rst_n``, IOVDD, IOVSS, IOVDD,
+                               IOVSS
+south   10     208 um  128 um  IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, VDD, VSS,
+                               IOVDD, IOVSS
+======  =====  ======  ======  ==============================================
 
 Signal pads are found from their ports, supply pads by instance name (those
-named for their side first). On the north and south rows the spare length is
-shared out as pad fillers between the pads, except inside the pad supply
-pairs, which stay next to the corners. The west and east rows have no spare
-length, so no filler stands between their pads.
+named for their side first). A row whose slots leave less than 1 um between
+pads stops the floorplan stage.
 
 Core size
 =========
@@ -65,31 +87,38 @@ figures to ``build/flow/floorplan/core_size.txt``:
 * the core side is the square root of (cells + macros) / 0.52, rounded up to
   whole rows (3.78 um) and sites (0.48 um) and centred in the die.
 
-The core ring needs 30 um between the core box and the pad rows, so the core
-side can be at most 1,620 um. A larger core stops the floorplan stage.
+The die is then derived from the core side as described under Die and pad
+ring. The ring itself takes 30 um (two 10 um rings, 5 um apart, 5 um off the
+core), so the floorplan stage stops if the centred core box comes within 30 um
+of a pad row.
 
-The RTL built with seven lanes gives these figures (synthesis at 8.447 ns):
+The RTL built with seven lanes gives these figures (synthesis at 8.447 ns,
+the run of the run record *Placed trial*):
 
 =========================================  ==============
 figure                                     value
 =========================================  ==============
-cells after synthesis                      65,383
-flip-flops                                 13,201
-standard-cell area after synthesis         1,132,385 um2
-scan flops                                 13,191
-scan swap area                             191,470 um2
+cells after synthesis                      62,352
+flip-flops                                 12,056
+standard-cell area after synthesis         1,058,958 um2
+scan flops                                 12,046
+scan swap area                             174,850 um2
 driven macro inputs                        814
 hold cells                                 833
 hold cell area                             13,603 um2
-standard-cell area to place                1,337,458 um2
+standard-cell area to place                1,247,411 um2
 macro area                                 693,967 um2
-core side at 52%                           1,977 um
+core side at 52%                           1,932.2 um
+core box (512 rows of 4,026 sites)         1,932.5 x 1,935.4 um
+core-limited die side                      2,645.4 um
+pad-limited die side                       2,340 um
+die side                                   2,720 um
 =========================================  ==============
 
-That core does not fit the 2,320 um die, so the design's own floorplan stage
-stops. The architecture planned about 31,000 cells and 570,000 um2 to place.
-At the largest core that fits (1,620 um) the same netlist would stand at
-about 77%.
+The architecture planned about 31,000 cells and 570,000 um2 to place, which
+fitted a 1,610 um core in the pad-limited die. Any change of the cell area
+moves the core and the die together, and the floorplan stage writes the new
+figures to ``build/flow/floorplan/core_size.txt``.
 
 Macros
 ======
@@ -100,13 +129,17 @@ strip A (banks 0 and 1, MX, pins up), lane channel of 280 um, strip B
 (banks 2 and 3, R0, pins down), middle channel of 150 um, strip C (banks 4
 and 5, MX), lane channel, strip D (banks 6 and 7, R0). The macro's pins lie
 on its lower edge in R0, so every bank faces its lanes. Even banks are in the
-west column. With seven lanes the east place of strip D stays empty. Where the core is too short for these channels, all three are
-scaled by the same factor.
+west column. With seven lanes the east place of strip D stays empty. Where
+the core is too short for these channels, all three are scaled by the same
+factor.
 
-The two CIR buffers stand 60 um west of the array beside strips B and C, and
-the coefficient buffer 60 um east of it beside strip B, each with its pins
-towards the middle channel. Banks are found by the lane index in their
-instance name and the coefficient buffer by its name. Every macro is checked
+The two CIR buffers stand 120 um west of the array beside strips B and C, and
+the coefficient buffer 120 um east of it beside strip B, each with its pins
+towards the middle channel. The 120 um gap gives the routes between the lane
+channels and the middle channel beside the buffers as much room as the
+central channel has; with 60 um the global route overflowed at the bank
+corners there. Banks are found by the lane index in their instance name and
+the coefficient buffer by its name. Every macro is checked
 to be R0 or MX, inside the core, on the 5 nm grid and apart from the others.
 Rows are cut 10 um around each macro. The central channel beside each strip
 carries a placement density cap of 30%, to keep room for the buses that cross
@@ -128,7 +161,11 @@ Metal1         rails along the rows
 =============  ============================================================
 
 The 20 um pitch over the macros puts at least two VDD straps across the short
-``VDD!`` pins at the pin edge as well as over ``VDDARRAY!``. The grid stage
+``VDD!`` pins at the pin edge as well as over ``VDDARRAY!``. The via stacks
+from the Metal1 rails up to the TopMetal1 straps are at most three cuts wide.
+A stack as wide as the 6 um strap blocks 6 um of every vertical signal layer
+at each row, and next to the bank corners that was enough to overflow the
+global route. The grid stage
 checks both nets with ``check_power_grid``. Signals are routed on Metal2 to
 Metal5 only.
 
@@ -143,9 +180,9 @@ control; synthesis folds that gate into the clock-gate enables, so the scan
 stage builds it again for the flops.
 
 After the first global placement up to 16 chains are stitched, in proportion
-to the flops of each clock and never mixing the two (15 chains of about 840 flops on ``clk_core`` and one of
-459 on ``clk_link`` for the seven-lane RTL). Each chain takes a band of rows and runs
-west to east in 30 um columns that go up and down in turn, so that it starts
+to the flops of each clock and never mixing the two (15 chains of about 760 flops
+on ``clk_core`` and one of 459 on ``clk_link`` for the seven-lane RTL). Each
+chain takes a band of rows and runs west to east in 30 um columns that go up and down in turn, so that it starts
 near its ``lnk_rx_data[k]`` pad and ends near the scan output mux of
 ``lnk_tx_data[k]`` in test control. No chain ends on the first stage of a
 synchronizer. No lock-up latches are placed: the chains of one clock cross
@@ -162,41 +199,71 @@ tie cell and a mix of gates and scan and plain flops. Decap cells
 in every 100 um square of logic, until they reach 6.5% of the cell area. Both
 are legalized and then fixed before the timing-driven placement.
 
+Clock pads
+==========
+
+``clk_core`` and ``clk_link`` each get a root buffer (``sg13g2_buf_16``) at
+the output of their pad before the timing-driven placement, and every clock
+pin moves behind it. The pad output is then shared only by the root buffer and
+the observe buffer of the boundary register, so the path from the clock pad
+into the boundary cell is timed against its 20 ns bound on a net of two loads
+and not on the unbuilt tree of about 5,700 pins. The clock tree is later built
+below the root buffer, which is kept by ``set_dont_touch``.
+
+Placement and global route
+==========================
+
+The timing-driven placement is also routability-driven, at a target density
+of 0.62. The global route uses Metal2 to Metal5 with 30% of each layer kept
+for the detailed router. After it the groute stage measures the central
+channel beside each strip: for each row of gcells, the routes on the vertical
+layers (Metal2 and Metal4) inside the channel against its 500 tracks (120 um
+at 0.48 um, two layers). It writes the mean over the strip's height, the
+largest row apart from the two end rows, and the largest row, to
+``build/flow/groute/channel.txt``.
+
 Checks
 ======
 
 ``make check-floorplan`` holds the placed layout to the targets above:
-utilization within two points of 52%, the die, core ring room, macro
-orientation and keep-outs, pad sides, the scan chains (traced through
-repair buffers and inverter pairs) and the signal layers in the flow's
-scripts. The flow through placement stops on an unconstrained endpoint, a
-constraint that matches nothing, a macro that is not legal and a supply pin
-that is not connected.
+utilization within two points of 52%, the derived die side, core ring room,
+pads apart from each other, macro orientation and keep-outs, pad sides, the
+scan chains (traced through repair buffers and inverter pairs) and the signal
+layers in the flow's scripts. The flow through placement stops on an
+unconstrained endpoint, a constraint that matches nothing, a macro that is not
+legal and a supply pin that is not connected. The central channel's use is
+measured but not checked.
 
 What was run
 ============
 
-The floorplan, pad ring, macros and grid were developed on a stand-in
-netlist, which is not the design and is not kept. On the first RTL the
-design's floorplan stage stops as described under Core size. To time the
-netlist, a trial widened the die to 2,880 um (``FLOW_DIE_UM``) and ran every
-stage through global route at 52%; its figures are estimates for a die that
-is not the design's. The picture ``images/placed.png`` is that trial's placed
-layout.
+The figures below are from the run record *Placed trial*: the seven-lane RTL
+synthesized, then every stage through global route, with the derived die of
+2,720 um. Timing is at the slow corner with ideal clocks, scan flops, clock
+gates, 5% derate and the SDC's uncertainty, before the clock tree and hold
+repair. The picture ``images/placed.png`` is this run's placed layout, drawn
+by ``flow/picture.py`` from the DEF: cell density in bins of about 18 um,
+macros in orange and pads in grey.
 
-=======================================  ==================================
-trial at 2,880 um, placed, slow corner   value
-=======================================  ==================================
-utilization with macros                  53.2%
-worst setup slack, ``clk_core``, ideal   +0.14 ns (``func`` and ``bist``)
-clocks
-worst hold slack, ideal clocks           -0.59 ns, before hold repair
-global route overflow                    41 gcell edges, 14.3% of the
-                                         capacity used
-=======================================  ==================================
+============================================  ===========================
+placed trial, 2,720 um die                    value
+============================================  ===========================
+utilization with macros                       53.1%
+worst setup slack, ``func`` and ``bist``      +0.96 ns, no failing
+                                              endpoint
+worst hold slack                              -0.57 ns, before hold repair
+global route overflow                         none
+central channel, strip A                      60% mean, 73% largest
+                                              inner row, 90% at an end
+central channel, strip C                      56% mean, 67% largest
+                                              inner row, 88% at an end
+central channel, strips B and D               41% or less mean, 43% or
+                                              less inner
+============================================  ===========================
 
-The only setup miss of that trial is the boundary cell that observes
-``clk_core``: before the clock tree the observe buffer hangs on the unbuffered
-clock net of about 8,000 sinks, so its bound of 20 ns is missed by 3.4 ns.
+The central channel beside strips A and C is at or just under the 60% target
+on average but above it near the ends, where the routes turn into the lane
+channels and into the rows south of the array.
 
-Clock tree synthesis, detailed routing and extraction were not run.
+Clock tree synthesis, hold repair, detailed routing and extraction were not
+run.
