@@ -73,7 +73,7 @@ value, read as unsigned, must lie in the field's legal range.
      - outcome
    * - configuration with a field out of range
      - rejected whole with ``cfg_reject``; the previous configuration stays in force
-   * - unknown type, a one-word packet, or a packet of the wrong length (a CIR over 514 words, a configuration other than 5 words)
+   * - unknown type, a one-word packet, or a packet of the wrong length (a CIR under 3 or over 514 words, a configuration other than 5 words)
      - ignored with ``format_error``; a bad CIR arms no deadline and gets no coefficient packet
    * - ``lnk_rx_sop`` while a packet is open
      - the open packet is abandoned with ``format_error`` and the new one starts
