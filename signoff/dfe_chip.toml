@@ -76,3 +76,9 @@ output_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name = ["u_pad_e_lnk_tx_*/pad", "u_pad_n_tdo/pad"]
 reason = "the 10 pF board load exceeds the pad's Liberty max_capacitance; its delay tables reach 30 pF"
+
+# test_mode comes from the TAP's SCAN instruction and is low in functional mode, so the clock
+# gates' test enables serve scan alone
+[[inserted]]
+hold = { "sg13g2_slgcp_1/SCE" = 0 }
+reason = "clock gates are forced on only in scan mode; functional mode holds their test enable low"
