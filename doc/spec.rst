@@ -293,7 +293,9 @@ from the bank read of the last term of a diagonal sum to the reciprocal in
 the lanes' input registers: 6 in the lane (read, operand register,
 multiplier stages and accumulator), 1 + T in the tree, 11 in the pivot unit
 and 1 at the lane. The factorization's gap of ``T + 21`` cycles between
-columns follows from it.
+columns follows from it. An assertion in the lanes measures the recursion on
+every column of every factorization, and fails when it exceeds 24 cycles or
+when a column goes unmeasured.
 
 Throughput and latency
 ======================

@@ -29,7 +29,7 @@ rtl/dfe_solver.sv
 tests/solver_tb.sv
 END
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
   -j 4 -GLANES="$lanes" --top-module solver_tb -f "$work/files.f" -Mdir "$work" -o solver_tb \
   > "$work/build.log" 2>&1 || { cat "$work/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
