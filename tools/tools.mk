@@ -18,21 +18,26 @@ pnr_run = $(PNR_TOOL) -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/n
 	{ tail -30 $(2); exit 1; }; \
 	if grep -E '\[WARNING STA-0(36[0-9]|47[0-9])\]' $(2); then echo "$(2): a constraint matches nothing"; exit 1; fi
 
-# pictures come from OpenROAD itself, since the router draws none
-picture_run = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1) > $(2) 2>&1 || \
-	{ tail -30 $(2); exit 1; }
-
 # equivalence of the flow's last netlist with the RTL, $(1) netlist, $(2) folder
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with
-# its inputs one level below. trst_n is held low, which keeps the TAP out of SCAN and EXTEST,
-# so the scan muxes and the boundary register stand still. The copy of the netlist leaves out
-# the spare cells, which drive nothing.
+# its inputs one level below. trst_n is held low, which keeps the TAP in reset with BYPASS,
+# so test_mode is 0, the scan muxes pass functional data and the boundary register stands
+# still. The held value has to reach the TAP through the trst_n pad, which the checker treats
+# as a box when it knows the pad from Liberty alone, so the input pad is given the kit's own
+# Verilog model (p2c = pad) in both designs and in the synthesis stages that guide the search,
+# and is taken out of the pad Liberty. The copy of the netlist leaves out the spare cells,
+# which drive nothing, and the bond pads, which are layout only.
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 equiv_run = rm -rf $(2) && mkdir -p $(2)/in && \
-	awk '/^ *sg13g2_[a-z0-9_]+ u_spare_/ { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }' $(1) > $(2)/in/net.v && \
+	awk '/^ *bondpad_70x70 / { next } /^ *sg13g2_[a-z0-9_]+ u_spare_/ { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }' $(1) > $(2)/in/net.v && \
 	cp -r $(BUILD)/synth/stages $(2)/in/stages && \
 	cp $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(2)/in/cells.lib && \
-	cp $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(2)/in/pads.lib && \
+	awk '/^ *cell *\( *"?sg13g2_IOPadIn"? *\)/ { skip = 1; depth = 0 } skip { opened = gsub(/\{/, "{"); closed = gsub(/\}/, "}"); depth += opened - closed; if (depth <= 0 && (opened || closed)) skip = 0; next } { print }' \
+		$(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib > $(2)/in/pads.lib && \
+	sed -e '/^\s*specify/,/^\s*endspecify/d' -e '/^\s*`/d' $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v | \
+		awk '/^module sg13g2_IOPadIn /,/^endmodule/' > $(2)/in/pad_in.v && \
+	grep -q 'assign p2c = pad;' $(2)/in/pad_in.v && ! grep -q 'cell *( *"\?sg13g2_IOPadIn"\? *)' $(2)/in/pads.lib && \
+	for stage in $(2)/in/stages/*.v; do cat $(2)/in/pad_in.v >> $$stage; done && \
 	cp $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(2)/in/bank.lib && \
 	cp $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib $(2)/in/buffer.lib && \
 	$(SYNTH_TOOL) ref --top $(TOP) --three-state \
@@ -42,8 +47,8 @@ equiv_run = rm -rf $(2) && mkdir -p $(2)/in && \
 		--lib $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
 		--findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL) > $(2)/ref.log 2>&1 && \
 	cp tools/equiv.yaml $(2)/job.yaml && \
-	cd $$(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || \
-	{ tail -20 $$(realpath $(2))/equiv.log; exit 1; }
+	folder=$$(realpath $(2)) && cd $$folder && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || \
+	{ tail -20 $$folder/equiv.log; exit 1; }
 
 # simulation
 sim_run = $(SIM_TOOL) sim
