@@ -167,8 +167,9 @@ neighbour::
     FAIL 1 pairs of pads abut
 
 The sign-off command's early run passed ``constrained``, ``sdc`` and
-``exceptions`` on the placed DEF and failed ``lock``, because the sign-off
-configuration sets ``against`` on its port budgets outside the locked file.
+``exceptions`` on the placed DEF (47 s). It failed ``lock`` while the sign-off
+configuration set ``against`` on its port budgets outside the locked file;
+``lock`` passes since the configuration leaves that to the default.
 
 Not run: clock tree synthesis, hold repair, detailed routing, extraction,
 IR drop (the rail vias changed), DRC and LVS. The RTL was taken from the
