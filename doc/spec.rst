@@ -281,7 +281,10 @@ LANES   build      factor       back      feed    worst
 ======  =========  ===========  ========  ======  ==========
 
 The worst case is Nf = 64 and Nb = 448 (Nb = 441 to 448 differ by the last
-group only). The solver is built with seven lanes, which leave 1,867 cycles
+group only). Every lane count from seven to nine meets the budget. The
+first synthesis of the whole chip gave 82,134 cells at eight
+lanes, against a plan of about 31,000, and seven lanes, the fewest, came
+nearest the plan, so the solver is built with seven lanes. They leave 1,867 cycles
 to the budget of 32,888, the minimum CIR spacing less 200 cycles of
 handshakes. The unit
 testbench measured exactly these counts for every test case at 7, 8 and 9
