@@ -82,7 +82,7 @@ signoff-early: $(BUILD)/place/$(TOP).odb
 
 # what CI runs on every landing, one step after the other, each stopping it on failure
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early
