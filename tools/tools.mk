@@ -27,6 +27,10 @@ pnr_run = $(PNR_TOOL) -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/n
 # Verilog model (p2c = pad) in both designs and in the synthesis stages that guide the search,
 # and is taken out of the pad Liberty. The copy of the netlist leaves out the spare cells,
 # which drive nothing, and the bond pads, which are layout only.
+# The reference holds x where the RTL reads past the end of an array (the lag line, the seed
+# ROM and the lane row stores), and synthesis gives such a read a value of its own, so the job
+# takes an x of the reference as a don't-care. Where each x had to match every value, no
+# relation between the registers was found and the check ran out of time without an answer.
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 equiv_run = rm -rf $(2) && mkdir -p $(2)/in && \
 	awk '/^ *bondpad_70x70 / { next } /^ *sg13g2_[a-z0-9_]+ u_spare_/ { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }' $(1) > $(2)/in/net.v && \
