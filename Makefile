@@ -88,7 +88,14 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 
-cts route finish:
+# clock trees with setup and hold repair, then the routed layout
+$(eval $(call stage_sums,cts,$(BUILD)/place/$(TOP).odb flow/cts.tcl $(SDC) $(LAYOUT_COMMON)))
+$(eval $(call stage_sums,route,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(SDC) $(LAYOUT_COMMON)))
+
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+
+finish:
 	@echo "the $@ stage is not written yet"; exit 1
 
 clean:
