@@ -102,6 +102,13 @@ scheme = "synchroniser"
 from = ["u_core.u_lnk_tx.late_toggle", "u_core.u_mbist.abort", "u_core.u_tap.sel_mbist", "u_core.u_test_ctrl.view_request", "u_core.u_test_ctrl.view_ack"]
 reason = "single-bit levels and toggles held for several cycles of the receiving clock: the late flag, the BIST abort, the MBIST decode and the view request and acknowledge"
 
+# the acknowledge takes a third stage before the tck load, behind the core reset flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_test_ctrl.view_ack"]
+stages = 3
+reason = "the view acknowledge passes three tck stages, one more than the core reset flag, so that the flag always stops a load that follows the reset"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_lnk_rx.u_fifo.storage", "u_core.u_lnk_tx.u_fifo.storage"]
@@ -111,7 +118,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 scheme = "qualified"
 from = ["u_core.u_test_ctrl.view_hold"]
 to = ["u_core.u_test_ctrl.view_tck"]
-reason = "the held view is still from the acknowledge on, and tck loads it once the acknowledge has passed its synchronizer"
+reason = "the held view changes only with the acknowledge, and tck loads it once the acknowledge has passed its three stages, with the core out of reset"
 
 [[crossing]]
 scheme = "reset"
@@ -122,7 +129,20 @@ reason = "rst_n is asserted at once and released through a two-flop reset synchr
 [[crossing]]
 scheme = "reset"
 from = ["u_core.u_rst_core.stage2"]
+to = ["u_core.u_test_ctrl.u_ready_sync.stage1"]
+reason = "the core reset, asserted at once by rst_n and released on clk_core, enters tck through a two-flop synchronizer reset by trst_n, and stops the view loads while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_rst_core.stage2"]
 reason = "the core's reset also resets the link domain, through the link domain's own reset synchronizer"
+
+# scan bypasses the reset synchronizers; a netlist without its chains is searched in shift too
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan the tester drives rst_n straight to every reset pin, with the clocks held, as test_mode bypasses the reset synchronizers"
 
 [[crossing]]
 scheme = "other"
