@@ -118,3 +118,23 @@ Second review
      - a tdo that is always driven breaks IEEE 1149.1 on a shared TDO line
      - sg13g2_IOPadTriOut30mA, enabled in Shift-IR and Shift-DR only, enable changed on the falling edge
      - bench ``boundary``
+
+As-built review
+===============
+
+Findings against the design as built, with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 24 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R3
+     - medium
+     - a STATUS capture 20 ``tck`` cycles into an ``rst_n`` that fell with the view request out returns 0x0008, the status from before the reset; with the acknowledge out, the clear of the held copy can land on the ``tck`` edge that loads it
+     - view loop reset by ``trst_n`` alone; the core reset synchronized into ``tck`` clears the view and stops its loads; restart with a fresh copy; a third acknowledge stage behind the reset flag; captures around a reset specified edge by edge
+     - bench ``reset``: eight resets one ``tck`` cycle apart, PERF and STATUS captured with ``rst_n`` low and STATUS on the first edge after it rises; 6 errors on the RTL of ca038b6, none at f217a54 (``signoff run signoff/dfe_chip.toml --only design,bench,coverage,crossings``); the crossing check ran on the synthesized netlist, the layout was not rebuilt

@@ -137,6 +137,38 @@ captures 0001. ``tdo`` is driven only in Shift-IR and Shift-DR and changes on
 the falling edge of ``tck``. Instruction codes and data registers are listed
 in the specification, section Test access.
 
+Captures around a reset
+-----------------------
+
+STATUS, PERF and MBIST are copied into the ``tck`` domain, and a capture
+normally reads a value at most 8 ``tck`` cycles old. While ``rst_n`` holds
+the core in reset, they capture 0. Edges below are rising edges of ``tck``
+at the Capture-DR state, counted from the change of ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - capture
+     - value read
+   * - edges 1 to 4 after ``rst_n`` falls
+     - 0, or the last value from before the reset
+   * - edge 5 after ``rst_n`` falls and later, ``rst_n`` still low
+     - 0
+   * - edges 1 to 10 after ``rst_n`` rises
+     - 0
+   * - edges 11 and 12 after ``rst_n`` rises
+     - 0, or a value from after the reset
+   * - edge 13 after ``rst_n`` rises and later
+     - a value at most 8 ``tck`` cycles old
+   * - edges after ``trst_n`` rises
+     - as after ``rst_n`` rises
+
+A capture never reads a mixture of values from before and after a reset.
+This holds for an ``rst_n`` low for at least two ``tck`` periods. A shorter
+pulse may pass unseen by the TAP, and a capture in the 8 ``tck`` cycles
+after it can then read such a mixture.
+
 Boundary register
 -----------------
 

@@ -398,14 +398,18 @@ synchronizer in each of the core and link domains. The link domain is
 released only after the core domain has left reset. After its reset ends,
 the receiver discards words up to the next start of packet. No port accepts
 a word while the logic behind it is in reset, and the transmitter holds
-``lnk_tx_valid`` low in reset. ``trst_n`` resets the TAP alone; ``rst_n``
-never touches the TAP or the boundary register.
+``lnk_tx_valid`` low in reset. While the core is in reset, a TAP capture of
+STATUS, PERF or MBIST reads 0, the reset value of each (see Test access).
+``trst_n`` resets the TAP alone; ``rst_n`` never touches the TAP or the
+boundary register.
 
 ========================  ===========================================================
 reset                     effect
 ========================  ===========================================================
-``rst_n`` alone           solver, buffers, FIFOs, configuration, status cleared;
-                          pending deadlines cancelled; TAP unaffected
+``rst_n`` alone           solver, buffers, FIFOs, configuration, status, PERF
+                          and MBIST result cleared; pending deadlines
+                          cancelled; TAP unaffected, its STATUS, PERF and
+                          MBIST captures read 0
 link domain alone         (only as part of ``rst_n``) receiver discards to next sop
 ``trst_n`` alone          TAP to Test-Logic-Reset, instruction BYPASS; a running
                           memory BIST is left as in Modes below; traffic continues
@@ -458,6 +462,17 @@ The STATUS, PERF and MBIST values reach the ``tck`` domain through a request
 and acknowledge loop that advances only while ``tck`` runs. A Capture-DR gives
 a value at most 8 ``tck`` cycles old, so a tester spends at least 8 ``tck``
 cycles in Run-Test/Idle after the event of interest before it captures.
+
+The loop is reset by ``trst_n`` alone, and ``rst_n`` reaches the ``tck``
+domain through a two-flop synchronizer. While that synchronizer shows the
+core in reset, the three registers capture 0 and the loop stands still.
+After the reset the loop restarts with a fresh copy, so a capture never
+returns a value from before the reset once it has read 0, nor a mixture of
+values from before and after it. ``rst_n`` must stay low for at least two
+``tck`` periods for this to hold. The counts in ``tck`` cycles, here and in
+the interface document (section Test access port, which gives the value
+of each capture around a reset), hold while ``clk_core`` runs with a period
+of at most 25 ns.
 
 ====  ===============  ====================================================
 bit   name             set when
