@@ -142,7 +142,7 @@ reason = "the core's reset also resets the link domain, through the link domain'
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in scan the tester drives rst_n straight to every reset pin, with the clocks held, as test_mode bypasses the reset synchronizers"
+reason = "in scan, test_mode bypasses the reset synchronizers, so rst_n reaches every reset pin straight from the pin, under the control of the tester"
 
 [[crossing]]
 scheme = "other"
