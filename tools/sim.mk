@@ -5,7 +5,7 @@ GATE_BUILD := build/gatesim
 GATE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_RESET_CASES := both trst_held trst_pulsed
 
-.PHONY: gate-sims gate-scan gate-reset gate-mbist gate-faults gate-scan-fault gate-reset-fault gate-mbist-fault
+.PHONY: bench-lanes gate-sims gate-scan gate-reset gate-mbist gate-faults gate-scan-fault gate-reset-fault gate-mbist-fault
 
 # The kit's cell, pad and SRAM models run without their specify blocks, in four states, so
 # every flop and memory word starts unknown. Zero delays were seen to shift every chain intact
@@ -37,6 +37,22 @@ gate_sim = { start=$$(date +%s.%N); \
 	test $$status -eq 0 && grep -q -E '$(4)' $(1); }
 
 GATE_PASS := ^[1-9][0-9]* passed, 0 failed$$
+
+# The chip bench's nf2 run on the RTL at the other lane counts that the specification allows.
+# The bench takes LANES as a top parameter, and a second top sets the chip's own by defparam,
+# so that the bench's source never overrides a parameter of the design.
+BENCH_LANES := 8 9
+
+bench-lanes:
+	@rm -rf build/bench-lanes && mkdir -p build/bench-lanes
+	@failed=0; for lanes in $(BENCH_LANES); do \
+		printf 'module lanes_override;\n  defparam dfe_chip_tb.dut.LANES = %d;\nendmodule\n' $$lanes \
+			> build/bench-lanes/lanes$$lanes.sv; \
+		$(call gate_sim,build/bench-lanes/nf2_lanes$$lanes.log,dfe_chip_tb --top lanes_override,--timescale 1ns/1ps \
+			$(GATE_SRAMS) $(RTL) tb/dfe_chip_tb.sv build/bench-lanes/lanes$$lanes.sv -GLANES=$$lanes +test=nf2 \
+			+period_ns=8.447,^BENCH PASS$$) || failed=1; \
+		grep -h 'drain sweep' build/bench-lanes/nf2_lanes$$lanes.log; \
+	done; exit $$failed
 
 gate-sims: gate-scan gate-reset gate-mbist
 
