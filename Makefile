@@ -97,6 +97,7 @@ tools-present:
 # what CI runs on every landing, one step after the other, each stopping it on failure
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) bench-lanes
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early

@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, synthesis and the layout flow through global placement,
+checks on the RTL, the chip bench's `nf2` run at 8 and 9 lanes, synthesis and the layout flow through global placement,
 the equivalence check of the placed netlist against the RTL, the early
 sign-off check of the placed layout, and the floorplan and scan target check.
 
@@ -96,6 +96,7 @@ cores.
 | `make signoff-early` | the sign-off command's early check on the placed layout |
 | `make picture`, `make chip-picture` | the placed layout and the final GDS as pictures in `doc/images/` |
 | `make model` | the reference model's test vectors and cycle table |
+| `make bench-lanes` | the chip bench's `nf2` run on the RTL at 8 and 9 lanes |
 
 Every stage keeps its database under `build/` and is rerun only when the
 content of its inputs changes.
