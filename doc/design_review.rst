@@ -118,3 +118,22 @@ Second review
      - a tdo that is always driven breaks IEEE 1149.1 on a shared TDO line
      - sg13g2_IOPadTriOut30mA, enabled in Shift-IR and Shift-DR only, enable changed on the falling edge
      - bench ``boundary``
+
+As-built review
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 24 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - the drain hold, raised from the four-word queue alone, breaks a packet on the pins at 8 and 9 lanes: at LANES = 8, Nf = 6, Nb = 448, with the feedback starting 152 core cycles after a 512-word packet starts on the pins, ``lnk_tx_valid`` drops for one link clock and ``late`` is set
+     - the hold is raised from the words ahead of the pins as the core counts them (transmit FIFO, queue and reads in flight), below a threshold derived from LANES, the dump latency and the refill delay at the edge of the clock range, with four words of margin and release six words higher; transmit FIFO deepened from 16 to 32 words; PERF gains ``hold_cycles`` (specification, Coefficient drain)
+     - bench ``nf2``, which fails on any gap between ``lnk_tx_sop`` and ``lnk_tx_eop``: 27 drain points (Nf 3 to 5 across a packet on the pins, Nf 1 and 4 with both clocks at the edge of their range, a short solve that must not wait) and PERF checked on every held solve, passing at 7 lanes in the sign-off command's bench check and at 8 and 9 in ``make bench-lanes``, both at commit ``b93c497``; on copies of that RTL the old hold rule fails the run at 8 lanes, and a threshold of one word at 7
+

@@ -23,6 +23,14 @@ deliver ``clk_link`` to the chip and to the demodulator with the skew that
 the link budget allows: inputs valid within 10 ns of the clock at the pins
 and held 2 ns, outputs valid within 12 ns into 10 pF.
 
+Each of ``clk_core`` and ``clk_link`` must stay within 0.5% of its nominal
+frequency, in any combination of the two. The coefficient drain's hold
+threshold and margin are derived for a slow ``clk_core`` against a fast
+``clk_link`` at that edge, and the longest solve then still fits the minimum
+CIR spacing. The chip is timed at the nominal periods, with more than 0.6 ns
+of setup slack on every clock in every mode, which covers a period 0.5%
+short.
+
 ``clk_core`` must run for the link side to leave reset. A board that starts
 ``clk_core`` late loses nothing but the words sent before it starts.
 

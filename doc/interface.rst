@@ -103,11 +103,13 @@ coefficients of that solve are then discarded. At the legal spacing this
 cannot happen.
 
 The drain of one packet and the writes of the next solve share the
-coefficient buffer. The next solve writes word a only after the drain has
-read word a, so the packet on the pins is always the one solve's. While the
-packet is on the pins, the next solve is also held back whenever the drain
-falls behind, so the packet's words leave on consecutive edges for every Nf,
-Nb and CIR spacing.
+coefficient buffer. The drain reads a packet 36 words ahead of the pins, and
+the next solve writes word a only after the drain has read word a, so the
+packet on the pins is always the one solve's. While the packet is on the
+pins, the next solve is also held back whenever the drain falls behind, so
+the packet's words leave on consecutive edges for every Nf, Nb and CIR
+spacing, with both clocks anywhere in the range of the integration notes.
+The cycles of such a hold are counted in the PERF register.
 
 Resets and modes at the pins
 ============================

@@ -343,44 +343,91 @@ Coefficient drain
 =================
 
 A finished solve leaves its packet in the coefficient buffer, which drains
-it ahead of the deadline into the transmit FIFO (16 words) through a queue of
-four words. The next solve writes into the same buffer while the drain reads
-it, and it writes word a only after the drain has read word a. The buffer has
-a single port, and a coefficient write takes the cycle from a read.
+it ahead of the deadline into the transmit FIFO (32 words) through a queue of
+four words. Before the deadline the drain reads a packet until both are
+full, so it has read exactly 36 words of it when the first word leaves, and
+afterwards it reads one more word for each word that the link takes. The
+next solve writes into the same buffer while the drain reads it, and it
+writes word a only after the drain has read word a. The buffer has a single
+port, and a coefficient write takes the cycle from a read.
 
 Once the packet is on the pins, the link takes one word every 2.75 core
-cycles (43.05 M words/s). A feedback group of Nf + 6 cycles writes 7 words,
-so at Nf = 2 the drain reads in one cycle of 8 (14.8 M words/s), and at
-Nf = 1 in none. The drain's read pipeline also takes at most four words in
-five free cycles, and every Nf up to 6 leaves it fewer reads than the link
-takes. The coefficient buffer therefore holds the solver at its next feedback
-dump whenever the drain has fallen two words behind a packet on the pins, and
-lets it go on once the drain is back within one word.
+cycles (43.05 M words/s). A feedback group of Nf + LANES - 1 cycles writes
+LANES words, so at Nf = 1 the drain gets no read cycle at all, and at small
+Nf it reads fewer words than the link takes. The coefficient buffer
+therefore counts the words ahead of the pins as the core sees them: the
+FIFO's fill from the core's copy of its read pointer, the queue and the
+reads in flight. While a packet is being drained, the buffer holds the
+solver at its next feedback dump once that count falls below ``HOLD_ON``,
+and lets it go on once the count is back at ``HOLD_OFF``.
 
-A dump reaches the buffer 26 cycles after the sequencer starts it, so the
-hold takes effect late. At Nf = 1 it is raised at most 9 cycles after the
-first write that blocks a read, and the groups already dumped then write for
-at most 35 cycles, in which the link takes 13 words. The FIFO, the queue and
-the reads in flight hold at least 17 words when the first write blocks a
-read, so at least 4 words are left. At larger Nf the groups leave the drain
-read cycles between their writes, and fewer words are lost.
+The threshold covers the worst case, Nf = 1, where the writes leave no read
+cycle. The count falls by at most one word a core cycle, and the hold is a
+register, so a dump may still start in the cycle in which the count first
+reads ``HOLD_ON - 1``. The dumps already started write for the dump latency
+of ``T + 23`` cycles and their own LANES cycles, and no word is read
+meanwhile. The first word read after them is in the FIFO 5 cycles later
+(read, memory, pipeline, queue and FIFO write) and can leave the pins at the
+fourth ``clk_link`` edge after that (two synchronizer stages, the empty flag
+and the output register). The core's copy of the read pointer is at most
+two core cycles old and so misses at most one word that the link has taken.
+With B = T + 23 + LANES + 5 blocked core cycles and the link taking a word
+every R core cycles, the packet stays continuous if
+
+.. math::
+
+   \mathrm{HOLD\_ON} \ge \lceil B / R \rceil + 6 .
+
+The ratio R is smallest with ``clk_core`` at the slow edge of its range and
+``clk_link`` at the fast edge of its own, which the integration notes give
+as 0.5% each: R = (23.228 / 8.447) x 0.995 / 1.005 = 2.7225. The buffer takes
+R as 2.722. It adds four words
+of margin to the bound and releases the hold six words above it:
+
+======  =====  ===========  ==========  ===========  ==========
+LANES   B      bound        HOLD_ON     HOLD_OFF     margin
+======  =====  ===========  ==========  ===========  ==========
+7       38     20 words     24          30           4 words
+8       39     21 words     25          31           4 words
+9       41     22 words     26          32           4 words
+======  =====  ===========  ==========  ===========  ==========
+
+The margin of four words is four link clocks, about 11 core cycles, beyond
+the worst phase of both clocks. ``HOLD_OFF`` must not exceed the 36 words
+that the FIFO and the queue hold. With a FIFO of 16 words the count reaches
+20 at most, below the bound at nine lanes and with no room to release the
+hold above it, so the FIFO holds 32 words. ``model/dfe_model.py --drain``
+evaluates the table. On copies of the RTL of commit ``194f59c`` with the
+threshold lowered, the chip bench's ``nf2`` run still passed with it two
+words below the bound and broke a packet with it four words below at 7 lanes
+and six words below at 9.
 
 The hold costs the solve at least the cycles that the drain needs. With
 Nf = 1 and Nb = 448 behind a 512-word packet, the 448 write cycles of the
 feedback phase grow by h cycles with (448 + h) / 2.75 <= h, so h >= 256.
-With Nf = 2 the 512 cycles of the phase, of which 64 are free, grow by at
-least 192. Each restart after a hold adds to this.
+Each restart after a hold adds to this.
+
+A solve waits for the drain only in three places: before its back
+substitution, until the drain has read word Nf - 1, and at each feedback
+dump, until the drain has read the last word of the group and while the
+hold is raised. These cycles are ``hold_cycles``. A solve that no packet
+ahead of it holds back has ``hold_cycles`` = 0. Behind a packet whose first
+word leaves the pins at link edge P, the dump of the last group waits until
+the drain has read the solve's last word a = min(Nf + Nb, packet length) - 1,
+which is no earlier than link edge P + a - 36, and the solve then ends
+``((Nb - 1) mod LANES) + 1 + T + 26`` cycles later. This gives the lower
+bound of ``hold_cycles``.
 
 A write is held only until the previous packet has been read, which is
 before its last word leaves the pins 13,312 + 512 link clocks after its CIR,
 or at most 1,792 link clocks (4,928 core cycles) after the next CIR at the
 minimum spacing. A solve is held only in its back substitution and feedback
-phases, so one that is held at all ends within 4,928 + 4,355 + 4,546 =
-13,829 core cycles, the longest of those two phases added. That is far
-inside the budget of 32,888. A held solve grows by at most 4,928 cycles less
-those before its back substitution, 4,186 at Nf = 1. The longest solve (Nf = 64, Nb = 448) writes its
-first coefficient more than 22,000 cycles after its start and is never held,
-so it keeps its margin of 1,867 cycles.
+phases, so ``hold_cycles`` is at most 4,928 cycles less its build and
+factorization, 4,186 at Nf = 1, and one that is held at all ends within
+4,928 + 4,355 + 4,546 = 13,829 core cycles, the longest of those two phases
+added. That is far inside the budget of 32,888. The longest solve (Nf = 64,
+Nb = 448) writes its first coefficient more than 22,000 cycles after its
+start and is never held, so it keeps its margin of 1,867 cycles.
 
 Clocks and resets
 =================
@@ -443,7 +490,7 @@ instruction       code    data register
 EXTEST            0000    boundary register
 SAMPLE/PRELOAD    0001    boundary register
 STATUS            0011    status, 16 bits
-PERF              0100    solve and build cycle counts, 32 bits
+PERF              0100    hold, solve and build cycle counts, 48 bits
 MBIST             0101    BIST result, 13 bits
 SCAN              0110    bypass; holds ``test_mode``
 BYPASS            1111    bypass; also every unused code
@@ -472,10 +519,13 @@ bit   name             set when
 7     bist_fail        memory BIST found a fault
 ====  ===============  ====================================================
 
-The PERF register holds ``solve_cycles`` in bits 31 to 16 and
-``build_cycles`` in bits 15 to 0, both of the last finished solve, counted
-in core cycles from the solve's start (the CIR's last word reaching the
-core).
+The PERF register holds ``hold_cycles`` in bits 47 to 32, ``solve_cycles``
+in bits 31 to 16 and ``build_cycles`` in bits 15 to 0, all of the last
+finished solve. ``solve_cycles`` and ``build_cycles`` are counted in core
+cycles from the solve's start (the CIR's last word reaching the core), and
+``hold_cycles`` is the number of those cycles in which the drain held the
+solve back (see Coefficient drain). ``solve_cycles`` less ``hold_cycles``
+is exactly the solve cycle count of the schedule.
 
 The MBIST result register holds ``done`` in bit 12, ``fail`` in bit 11 and
 one fail bit per macro in bits 10 to 0 (lane banks 0 to 7, CIR buffers 0

@@ -4,6 +4,7 @@
 python3 model/dfe_model.py --cases tests/cases   writes the test vectors
 python3 model/dfe_model.py --cycles              prints the solve cycle table
 python3 model/dfe_model.py --accuracy            prints the error of every case
+python3 model/dfe_model.py --drain               prints the drain hold thresholds
 """
 
 import argparse
@@ -285,6 +286,38 @@ def cycles(nf, nb, lanes=LANES):
     return {"build": build, "fact": fact, "back": back, "feed": feed, "total": total}
 
 
+# coefficient drain: words ahead of the pins as the core counts them
+
+TX_FIFO = 32
+DRAIN_QUEUE = 4
+READ_AHEAD = TX_FIFO + DRAIN_QUEUE   # words read before the deadline
+CLOCK_RANGE = 0.005                 # each clock's tolerance, integration notes
+LINK_WORD = 23.228 / 8.447          # core cycles a link word takes, nominal
+HOLD_MARGIN = 4                     # words above the bound
+HOLD_HYSTERESIS = 6                 # release above the hold
+
+
+def drain_hold(lanes):
+    """Thresholds of the drain hold. Dumps already started block reads for the dump
+    latency and their own lanes, a word read after them is in the FIFO 5 cycles later,
+    and leaves at the fourth link edge after that; the core's copy of the read
+    pointer misses at most one word, and the hold register lets one more dump start."""
+    blocked = tree_levels(lanes) + 23 + lanes + 5
+    ratio = LINK_WORD * (1 - CLOCK_RANGE) / (1 + CLOCK_RANGE)
+    bound = math.ceil(blocked / ratio) + 6
+    hold_on = bound + HOLD_MARGIN
+    hold_off = hold_on + HOLD_HYSTERESIS
+    return {"blocked": blocked, "ratio": ratio, "bound": bound, "on": hold_on, "off": hold_off}
+
+
+def hold_limit(nf, lanes=LANES):
+    """Largest hold_cycles: 1,792 link clocks after the next CIR at the minimum
+    spacing the previous packet is read, and no solve is held before its back
+    substitution."""
+    count = cycles(nf, 1, lanes)
+    return 4928 - count["build"] - count["fact"]
+
+
 # test vectors
 
 def multipath_cir(rng, ntaps=TAPS, cursor=30, energy=1.0):
@@ -350,9 +383,10 @@ def main():
     parser.add_argument("--cases", metavar="DIR", help="write the test vectors into DIR")
     parser.add_argument("--cycles", action="store_true", help="print the solve cycle table")
     parser.add_argument("--accuracy", action="store_true", help="print every case's error")
+    parser.add_argument("--drain", action="store_true", help="print the drain hold thresholds")
     parser.add_argument("--lanes", type=int, default=LANES)
     args = parser.parse_args()
-    if not (args.cases or args.cycles or args.accuracy):
+    if not (args.cases or args.cycles or args.accuracy or args.drain):
         parser.error("nothing to do")
 
     if args.cases or args.accuracy:
@@ -370,6 +404,17 @@ def main():
         print("largest error of the noise-loaded cases: %.3f LSB (target %d)" % (worst, ACCURACY_TARGET))
         if worst > ACCURACY_TARGET:
             return 1
+
+    if args.drain:
+        for lanes in (7, 8, 9):
+            hold = drain_hold(lanes)
+            print("lanes %d: %d blocked cycles, a word every %.4f cycles, bound %d words, hold below %d, "
+                  "release at %d, margin %d words" % (lanes, hold["blocked"], hold["ratio"], hold["bound"],
+                                                       hold["on"], hold["off"], hold["on"] - hold["bound"]))
+            if hold["off"] > READ_AHEAD:
+                print("release above the %d words that the FIFO and queue hold" % READ_AHEAD)
+                return 1
+        print("hold_cycles at most %d, at Nf 1" % max(hold_limit(nf) for nf in range(1, NF_MAX + 1)))
 
     if args.cycles:
         worst = None
