@@ -95,3 +95,23 @@ the solve schedule. The command's run in a CI check of commit ``07bbc21`` gave::
 
 Mutant 104 is drawn only in the control set, so the count over all modules
 stays at 23 of 30 and open in the pending list.
+
+Fourth run
+==========
+
+The specification now fixes how far ahead of the pins the drain reads (36
+words before the deadline), and the PERF register counts the cycles in
+which the drain holds a solve back. The ``nf2`` run ends with a short solve
+(``short_cir``) whose first feedback dump comes four link clocks before a
+packet's deadline, and checks that it is held for no cycle. On a copy of the
+RTL with mutant 24's change (bit 2 of the feedback group counter stuck at 1
+in the group end) that solve was held for 14 cycles and the run failed.
+``signoff run signoff/dfe_chip.toml --only mutants`` on commit ``977a4a7``
+gave::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+with 24 caught by ``test=nf2``, and 18 of 20 in control. The survivors are
+0, 1, 5, 9, 15 and 25 as above, and the check over all modules stays open
+in the pending list.
+
