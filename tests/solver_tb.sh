@@ -73,6 +73,8 @@ c=tests/cases
 check spacing +case=$c/full_d0.hex +case2=$c/cfg_b.hex +case3=$c/short_cir.hex +gap=33088
 check slow_drain +case=$c/nf2_nb448_a.hex +case2=$c/nf2_nb448_b.hex +case3=$c/short_cir.hex \
   +case4=$c/nf2_nb448_a.hex +gap=3000 +stall=85
+check withheld +case=$c/two_path.hex +case2=$c/short_cir.hex +case3=$c/two_path.hex \
+  +case4=$c/load_reject.hex +gap=3600 +stall=85
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -138,7 +138,7 @@ module solver_tb #(parameter int LANES = 7);
     end
   end
 
-  // drain: compare every packet with its case
+  // drain: compare every packet with its case; a case with overflow leaves a skip marker
   int packet = 0;
   int word = 0;
   int status_now = 0;
@@ -155,16 +155,23 @@ module solver_tb #(parameter int LANES = 7);
     end
     if (drain_valid && drain_ready && packet < cases) begin
       int expected_len;
+      bit withheld;
       expected_len = int'(vec[packet][0]) + int'(vec[packet][1]);
-      if (drain_skip) begin
-        $display("ERROR %s: skip marker", name[packet]);
+      withheld = (int'(vec[packet][6]) & 32) != 0;
+      if (drain_skip != withheld) begin
+        $display("ERROR %s: word %0d skip marker %0d, expected %0d", name[packet], word, drain_skip, withheld);
         errors++;
       end
-      if (drain_sop != (word == 0) || drain_eop != (word == expected_len - 1)) begin
+      if (withheld) begin
+        if (!drain_sop || !drain_eop) begin
+          $display("ERROR %s: skip marker sop %0d eop %0d", name[packet], drain_sop, drain_eop);
+          errors++;
+        end
+      end else if (drain_sop != (word == 0) || drain_eop != (word == expected_len - 1)) begin
         $display("ERROR %s: word %0d sop %0d eop %0d", name[packet], word, drain_sop, drain_eop);
         errors++;
       end
-      if (drain_data !== vec[packet][520 + word]) begin
+      if (!withheld && drain_data !== vec[packet][520 + word]) begin
         if (errors < 20) begin
           $display("ERROR %s: word %0d got %04x expected %04x", name[packet], word, drain_data, vec[packet][520 + word]);
         end
