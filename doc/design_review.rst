@@ -118,3 +118,24 @@ Second review
      - a tdo that is always driven breaks IEEE 1149.1 on a shared TDO line
      - sg13g2_IOPadTriOut30mA, enabled in Shift-IR and Shift-DR only, enable changed on the falling edge
      - bench ``boundary``
+
+As-built review
+===============
+
+The findings below are on the built design, each with the case that showed
+it. The test column names the run that covers the fix and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 24 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test and result
+   * - R2
+     - high
+     - noise 0xFFFF and load 255 give a diagonal load of 7.97, saturated to 2.0; with h[0] = 0.5, Nf = 1, Nb = 0 and d = 0 the exact w[0] is 996 LSBs and the chip sent 4,096 on time, with ``overflow`` seen only through the TAP; R saturates wherever noise x load reaches 2 less the CIR energy
+     - load limited to 0 to 32 (1.0) and a larger load rejected whole with ``cfg_reject``, so the diagonal load stays below 1.0 and R below 2.0 for a CIR energy below 1.0; a solve that still sets ``overflow`` sends no packet, its deadline leaves ``lnk_tx_valid`` low and the next CIR's packet is normal
+     - ``python3 model/dfe_model.py --accuracy`` at 55ba7ab: ``load_reject`` 0.3 LSB, ``load_max`` (noise 0xFFFF, load 32, energy 0.999) 0.6 LSB, loads 1 to 32 at noise 0xFFFF 4.4 LSBs at most, ``two_path`` overflow and no packet. Bench ``cfg_change`` at d664792: loads 33 and 255 rejected and the next packet under load 32, no packet at ``two_path``'s deadline with ``overflow`` in STATUS, the packet after it correct; passes, and fails with the load check or the withheld packet removed

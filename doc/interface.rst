@@ -63,7 +63,9 @@ type   packet          words after the header
 Taps are signed with 15 fractional bits, the noise variance is unsigned with
 16 fractional bits, and the load is unsigned with 5 fractional bits. Taps
 past h[N-1] are zero. In a configuration packet each word's whole 16-bit
-value, read as unsigned, must lie in the field's legal range.
+value, read as unsigned, must lie in the field's legal range, as the
+specification's section Legal ranges gives it. A CIR whose energy is 1.0 or
+more can saturate its solve, which then sends no packet.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +73,7 @@ value, read as unsigned, must lie in the field's legal range.
 
    * - case
      - outcome
-   * - configuration with a field out of range
+   * - configuration with a field out of range, such as a load above 32 (1.0)
      - rejected whole with ``cfg_reject``; the previous configuration stays in force
    * - unknown type, a one-word packet, or a packet of the wrong length (a CIR under 3 or over 514 words, a configuration other than 5 words)
      - ignored with ``format_error``; a bad CIR arms no deadline and gets no coefficient packet
@@ -83,6 +85,8 @@ value, read as unsigned, must lie in the field's legal range.
      - dropped whole with ``cir_drop``; no coefficient packet
    * - configuration packet during a solve
      - applies to the next CIR whose last word comes after the configuration's last word
+   * - accepted CIR whose solve saturates (``overflow``)
+     - no coefficient packet, as in the coefficient packets' table
 
 Coefficient packets
 ===================
@@ -95,12 +99,22 @@ with ``lnk_tx_sop`` on the first and ``lnk_tx_eop`` on the last.
 with 14 fractional bits.
 
 If the rising edge n of ``clk_link`` samples ``lnk_rx_eop`` and
-``lnk_rx_valid`` high on an accepted CIR, edge n + 13,312 launches the first
-word of its packet. Two deadlines can be pending at once, since an accepted
-CIR may end as little as 12,032 link clocks after the one before. A deadline
-that finds its solve unfinished sends nothing and sets ``late``, and the
-coefficients of that solve are then discarded. At the legal spacing this
-cannot happen.
+``lnk_rx_valid`` high on an accepted CIR, edge n + 13,312 is its deadline. Two
+deadlines can be pending at once, since an accepted CIR may end as little as
+12,032 link clocks after the one before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - solve at its deadline
+     - what the pins show
+   * - ended without ``overflow``
+     - the deadline edge launches the first word of the packet
+   * - ended with ``overflow``
+     - no packet; ``lnk_tx_valid`` stays low through the deadline and the demodulator keeps its taps, as for a dropped CIR; ``overflow`` is set; the next CIR's packet is not affected
+   * - not ended (cannot happen at the legal spacing)
+     - no packet; ``late`` is set, and the coefficients of that solve are discarded when they are ready
 
 The drain of one packet and the writes of the next solve share the
 coefficient buffer. The next solve writes word a only after the drain has

@@ -41,7 +41,7 @@ field             range       note
 Nf                1 to 64
 Nb                0 to 448
 d                 0 to Nf+62  the cursor lies in the first 64 taps
-load              0 to 255    unsigned, 5 fractional bits (32 is 1.0)
+load              0 to 32     unsigned, 5 fractional bits (32 is 1.0)
 CIR length        1 to 512    taps in one CIR packet
 ================  ==========  ==========================================
 
@@ -49,6 +49,15 @@ A configuration packet with a field outside its range is rejected whole. The
 decision delay is checked against the Nf of the same packet. The
 previous configuration stays in force and the status bit ``cfg_reject`` is
 set. After reset the configuration is Nf = 64, Nb = 448, d = 63, load = 32.
+
+The load is held to 1.0 because the noise variance is below 1.0 by its
+format, so ``delta`` stays below 1.0 and never saturates. A diagonal element
+of R is at most the CIR energy ``sum of h[k]^2`` plus ``delta``, and any
+other element at most the energy, so no stored element of R can reach 2.0
+while the energy is below 1.0. The demodulator must scale its CIR to keep
+it there. A solve that still saturates (a larger energy, or taps w of 2.0 or
+more for a weak CIR with little loading) sends no coefficient packet, as
+the section Substitution and outputs gives.
 
 Algorithm
 =========
@@ -143,7 +152,8 @@ quantity                      bits    format
 CIR tap ``h``                 16      signed, 15 fractional bits
 noise variance                16      unsigned, 16 fractional bits
 load                          8       unsigned, 5 fractional bits
-diagonal load ``delta``       32      signed, 30 fractional bits, saturated
+diagonal load ``delta``       32      signed, 30 fractional bits, below
+                                      2^30 by the legal ranges
 R, stored                     32      signed, 30 fractional bits, saturated
 accumulator, tree sum         40      signed, 30 fractional bits, wraps
 L, stored                     32      signed, 30 fractional bits, of which
@@ -173,8 +183,8 @@ fractional bits. A CIR tap enters as ``2 h``. The product is shifted right by
 Correlation build
 -----------------
 
-``delta = sat_32(noise load 2^9)``. It is added to ``R[0][0]`` alone, and the
-recurrence carries it along the diagonal. The first column is
+``delta = noise load 2^9``, which is below 2^30. It is added to ``R[0][0]``
+alone, and the recurrence carries it along the diagonal. The first column is
 ``R[g][0] = sat_32(sum over k in [0, 511] \ C of h[k] h[k-g] + delta [g = 0])``.
 Lane l forms ``R[i][l]`` from ``R[i-l][0]`` with S = l, and column j from
 column j - LANES with S = LANES, and each element is saturated to 32 bits
@@ -216,10 +226,13 @@ and scales it with ``r[j]`` as above to give ``w[j]``. The feedback sums are
 ``b[m] = sum over i of floor(2 w[i] h[d + m - i] / 4)``. The coefficients
 are ``sat_16(floor((w[j] + 2) / 4))`` and ``sat_16(floor((b[m] + 2^15) / 2^16))``.
 
-A diagonal clamped to the floor sets ``pivot_floor``. The saturation of
-``delta``, of a stored R element, of a pivot input to 32 bits, of L, y or w
-to 18 bits, or of an output coefficient sets ``overflow``. Both are reported
-once at the end of the solve.
+A diagonal clamped to the floor sets ``pivot_floor``. The saturation of a
+stored R element, of a pivot input to 32 bits, of L, y or w to 18 bits, or
+of an output coefficient sets ``overflow``. Both are reported once at the
+end of the solve. A solve that sets ``overflow`` sends no coefficient packet,
+so that no saturated coefficient reaches the demodulator. Its deadline
+leaves ``lnk_tx_valid`` low, as for a dropped CIR, and the demodulator keeps
+its taps. The packet of the next CIR is not affected.
 
 Accuracy
 ========
@@ -228,25 +241,40 @@ The reference model solves each test case in this fixed point and in double
 precision from the same taps, and reports the largest difference of the
 coefficients in output LSBs (2^-14). The target is 16 LSBs for CIRs with
 noise loading. Most of the error comes from storing L with 16 fractional
-bits. The figures below are from ``model/dfe_model.py --accuracy``.
+bits. The figures below are from ``python3 model/dfe_model.py --accuracy``
+at commit 55ba7ab.
 
-==============  ===  ===  ===  =======  ============
-case            Nf   Nb   d    status   error (LSB)
-==============  ===  ===  ===  =======  ============
-full_d0         64   448  0    0        1.5
-full_d63        64   448  63   0        8.5
-full_d126       64   448  126  0        0.6
-nf2_nb448_a     2    448  1    0        1.4
-nf2_nb448_b     2    448  0    0        0.6
-cfg_a           32   200  20   0        1.0
-cfg_b           48   64   90   0        0.6
-short_cir       16   24   10   0        2.5
-zero_cir        64   448  63   floor    0
-near_singular   64   16   70   0        66.6
-==============  ===  ===  ===  =======  ============
+==============  ===  ===  ===  ====  ======  ========  ============
+case            Nf   Nb   d    load  noise   status    error (LSB)
+==============  ===  ===  ===  ====  ======  ========  ============
+full_d0         64   448  0    32    0x028f  0         1.5
+full_d63        64   448  63   32    0x028f  0         8.5
+full_d126       64   448  126  32    0x028f  0         0.6
+nf2_nb448_a     2    448  1    32    0x028f  0         1.4
+nf2_nb448_b     2    448  0    32    0x028f  0         0.6
+cfg_a           32   200  20   32    0x028f  0         1.0
+cfg_b           48   64   90   32    0x028f  0         0.6
+short_cir       16   24   10   32    0x028f  0         2.5
+zero_cir        64   448  63   0     0       floor     0
+near_singular   64   16   70   0     0       0         66.6
+load_reject     1    0    0    32    0xffff  0         0.3
+load_max        64   448  63   32    0xffff  0         0.6
+two_path        16   24   5    32    0x028f  overflow  no packet
+==============  ===  ===  ===  ====  ======  ========  ============
 
 The largest error of the noise-loaded cases is 8.5 LSBs. ``near_singular``
 has neither noise nor load, and its error follows from the condition of R.
+``load_reject`` is h[0] = 0.5 alone, solved under load 32 after a packet
+with load 255 has been rejected. ``load_max`` is a CIR of energy 0.999 at the
+largest noise and load, and the largest element of its R is 1.96.
+``two_path`` has two taps of 32767, whose ``R[0][0]`` saturates.
+
+The same run solves ``load_max``'s CIR at noise 0xffff for every load from
+1 to 32, and the largest error is 4.4 LSBs (load 1), with no saturation. At
+lighter loading the error grows as R becomes worse conditioned. With noise
+0x1000 the same CIR gives 62.9 LSBs at load 1, 32.5 at load 2 and 13.3 at
+load 4, so the target is met only where ``delta`` is large enough for the
+CIR.
 
 Solve cycle count
 =================
@@ -347,6 +375,11 @@ it ahead of the deadline into the transmit FIFO (16 words) through a queue of
 four words. The next solve writes into the same buffer while the drain reads
 it, and it writes word a only after the drain has read word a. The buffer has
 a single port, and a coefficient write takes the cycle from a read.
+
+The packet of a solve that set ``overflow`` is not read. The buffer passes a
+one-word marker in its place, which the transmitter takes at the deadline
+without sending, and the next solve can write at once. A CIR dropped for
+busy buffers leaves the same marker.
 
 Once the packet is on the pins, the link takes one word every 2.75 core
 cycles (43.05 M words/s). A feedback group of Nf + 6 cycles writes 7 words,
@@ -467,7 +500,7 @@ bit   name             set when
 2     cir_drop         a CIR is dropped (spacing or both buffers busy)
 3     late             a deadline passes before its solve has ended
 4     pivot_floor      a diagonal is clamped to the floor
-5     overflow         a value saturates
+5     overflow         a value saturates in a solve, whose packet is not sent
 6     bist_done        memory BIST has finished
 7     bist_fail        memory BIST found a fault
 ====  ===============  ====================================================
