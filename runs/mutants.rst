@@ -95,3 +95,28 @@ the solve schedule. The command's run in a CI check of commit ``07bbc21`` gave::
 
 Mutant 104 is drawn only in the control set, so the count over all modules
 stays at 23 of 30 and open in the pending list.
+
+Fourth run
+==========
+
+The load's narrowed range and the withheld packet of a saturated solve
+(commits ``329f1be`` and ``d664792``) added logic to the coefficient buffer,
+and the draw now holds one mutant there in place of one that was caught.
+``signoff run signoff/dfe_chip.toml --only mutants`` at ``95a29b4`` gave::
+
+    fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+    pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are those of the earlier runs, renumbered, and one new one.
+The mutant that the earlier runs called 5 (``new_nf`` never reset) is now 6.
+
+======  ==================================================================
+number  why no test at the pins can see it
+======  ==================================================================
+5       ``pending != 0`` stuck true in the coefficient buffer's test for a
+        withheld packet: an overflow flag is held only for a finished
+        packet, so flag 0 is never set while no packet is pending, and
+        the test gives the same value without that term
+======  ==================================================================
+
+The count over all modules stays open in the pending list, at 22 of 30.
