@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: tools-present handoff all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: tools-present handoff handoff-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -159,16 +159,14 @@ signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
 	$(MAKE) --no-print-directory gate-sims THREADS=4 || status=1; \
 	exit $$status
 
-# hand-off views: GDS, abstract LEF, netlists, the constraints of each mode, and a timing view
-# and parasitics at each corner, from the final layout and the last sign-off run's extraction
+# hand-off views at every corner from the final layout and the last whole sign-off run, each one
+# read back, with that run's timing reports and drop maps
 handoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
-	@mkdir -p $(BUILD)/handoff
-	for corner in slow typ fast; do \
-		HANDOFF_CORNER=$$corner openroad -exit -no_init -log $(BUILD)/handoff/$$corner.log flow/handoff.tcl > /dev/null 2>&1 || \
-			{ tail -20 $(BUILD)/handoff/$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/gds/$(TOP).gds $(SDC) $(BUILD)/handoff/
-	ls $(BUILD)/handoff
+	flow/handoff.sh
+
+# each read-back check of the views failing on a broken copy
+handoff-bad:
+	flow/handoff_bad.sh
 
 # each layout check failing on a broken copy of the layout
 check-layout-bad: $(BUILD)/finish/$(TOP).odb
