@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: tools-present handoff handoff-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: tools-present handoff handoff-bad pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -163,6 +163,31 @@ signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
 # read back, with that run's timing reports and drop maps
 handoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
 	flow/handoff.sh
+
+# pinout page from the final layout, held to the pad order of the interface document
+pinout: $(BUILD)/finish/$(TOP).odb
+	python3 scripts/pinout.py --def $(LAYOUT_DEF) --interface doc/interface.rst --out doc/pinout.rst
+
+# the pinout script refusing an interface document with two pads swapped
+pinout-bad: $(BUILD)/finish/$(TOP).odb
+	PINOUT_DEF=$(LAYOUT_DEF) scripts/pinout_bad.sh
+
+# BSDL of the TAP and the boundary register, read back by a BSDL parser from PyPI, which
+# needs Python 3.12 or later and is installed in a folder of its own under build/
+BSDL_PYTHON ?= python3.13
+BSDL_VENV := build/bsdl-venv
+
+$(BSDL_VENV)/bin/python:
+	rm -rf $(BSDL_VENV)
+	$(BSDL_PYTHON) -m venv $(BSDL_VENV)
+	$(BSDL_VENV)/bin/pip install -q cb-bsdl-parser==0.12.0
+
+bsdl: $(BSDL_VENV)/bin/python
+	python3 scripts/bsdl.py --interface doc/interface.rst --spec doc/spec.rst --pinout doc/pinout.rst --out doc/dfe_chip.bsd
+	$(BSDL_VENV)/bin/python scripts/bsdl_check.py doc/dfe_chip.bsd
+
+bsdl-bad: $(BSDL_VENV)/bin/python
+	BSDL_CHECK_PYTHON=$(BSDL_VENV)/bin/python scripts/bsdl_bad.sh
 
 # each read-back check of the views failing on a broken copy
 handoff-bad:
