@@ -5,7 +5,7 @@ GATE_BUILD := build/gatesim
 GATE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_RESET_CASES := both trst_held trst_pulsed
 
-.PHONY: gate-sims gate-scan gate-reset gate-mbist gate-faults gate-scan-fault gate-reset-fault gate-mbist-fault
+.PHONY: gate-sims gate-scan gate-reset gate-mbist gate-faults gate-scan-fault gate-reset-fault gate-mbist-fault gate-mbist-every-fault
 
 # The kit's cell, pad and SRAM models run without their specify blocks, in four states, so
 # every flop and memory word starts unknown. Zero delays were seen to shift every chain intact
@@ -58,10 +58,15 @@ gate-reset:
 			tb/gate/reset_x_tb.sv +reset_case=$$reset,$(GATE_PASS)) || failed=1; \
 	done; done; exit $$failed
 
-# memory BIST through the TAP: the short run, then the testbench's own MBIST test
+# memory BIST through the TAP: the short run, then the testbench's own MBIST test, on a netlist
+# with the seven lane banks, two CIR buffers and the coefficient buffer
+GATE_MACROS := 10
+
 gate-mbist:
 	@rm -rf $(GATE_BUILD)/mbist
 	@$(call gate_netlist,$(GATE_BUILD)/mbist/$(TOP).v)
+	@macros=$$(grep -c -E '^ *RM_IHPSG13_1P_512x(32|16)_c2_bm_bist ' $(GATE_BUILD)/mbist/$(TOP).v); \
+	echo "$$macros macros in the final netlist"; test $$macros -eq $(GATE_MACROS)
 	@$(call gate_sim,$(GATE_BUILD)/mbist/mbist.log,mbist_tb,$(GATE_SRAMS) $(GATE_BUILD)/mbist/$(TOP).v \
 		tb/gate/mbist_tb.sv,$(GATE_PASS))
 	@$(call gate_sim,$(GATE_BUILD)/mbist/bench.log,dfe_chip_tb,$(GATE_SRAMS) $(GATE_BUILD)/mbist/$(TOP).v \
@@ -69,7 +74,7 @@ gate-mbist:
 
 # each check on a copy with one fault; such a target passes only when the check fails there,
 # and for the reason that the fault gives
-gate-faults: gate-scan-fault gate-reset-fault gate-mbist-fault
+gate-faults: gate-scan-fault gate-reset-fault gate-mbist-fault gate-mbist-every-fault
 
 GATE_CUT_CHAIN := 3
 
@@ -119,3 +124,22 @@ gate-mbist-fault:
 	grep -q 'MBIST result 1f00 ' $(GATE_BUILD)/faults/mbist/mbist.log && \
 	echo "memory BIST reported the three 512x16 macros, as it must" || \
 	{ echo "memory BIST failed, but not with result 1f00"; exit 1; }
+
+# one bit of every macro stuck at 0: each of the ten must set its own fail bit, and bit 7 of the
+# absent lane bank must stay clear
+gate-mbist-every-fault:
+	@rm -rf $(GATE_BUILD)/faults/mbist_every && mkdir -p $(GATE_BUILD)/faults/mbist_every
+	@$(call gate_netlist,$(GATE_BUILD)/faults/mbist_every/$(TOP).v)
+	@for width in 32 16; do \
+		sed -e 's/\.A_DOUT(A_DOUT)/.A_DOUT(dout_model)/' \
+			-e 's/^\( *input \['"$$((width - 1))"':0\] A_BIST_BM;\)/\1\n    wire ['"$$((width - 1))"':0] dout_model;\n    assign A_DOUT = dout_model \& ~'"$$width""'"'h8;/' \
+			$(GATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x$${width}_c2_bm_bist.v > $(GATE_BUILD)/faults/mbist_every/sram_512x$$width.v && \
+		test $$(grep -c 'dout_model' $(GATE_BUILD)/faults/mbist_every/sram_512x$$width.v) -eq 4 || exit 1; \
+	done
+	@if $(call gate_sim,$(GATE_BUILD)/faults/mbist_every/mbist.log,mbist_tb, \
+		$(GATE_BUILD)/faults/mbist_every/sram_512x32.v $(GATE_BUILD)/faults/mbist_every/sram_512x16.v \
+		$(GATE_BUILD)/faults/mbist_every/$(TOP).v tb/gate/mbist_tb.sv,$(GATE_PASS)); \
+	then echo "memory BIST passed with a stuck bit in every macro"; exit 1; fi; \
+	grep -q 'MBIST result 1f7f ' $(GATE_BUILD)/faults/mbist_every/mbist.log && \
+	echo "memory BIST reported each of the ten macros, as it must" || \
+	{ echo "memory BIST failed, but not with result 1f7f"; exit 1; }
