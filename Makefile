@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: tools-present handoff handoff-bad pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: tools-present handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -188,6 +188,10 @@ bsdl: $(BSDL_VENV)/bin/python
 
 bsdl-bad: $(BSDL_VENV)/bin/python
 	BSDL_CHECK_PYTHON=$(BSDL_VENV)/bin/python scripts/bsdl_bad.sh
+
+# cells and area by unit from the synthesized netlist and the final layout, into the floorplan document
+cell-table: $(BUILD)/synth/$(TOP).v $(BUILD)/finish/$(TOP).odb
+	python3 scripts/cell_table.py --synth $(BUILD)/synth/$(TOP).v --def $(LAYOUT_DEF) --doc doc/floorplan.rst
 
 # each read-back check of the views failing on a broken copy
 handoff-bad:
