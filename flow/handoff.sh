@@ -89,9 +89,7 @@ done
 # summary of the read-back and the sign-off figures, for the run record
 {
   echo "views of $(git rev-parse --short HEAD 2>/dev/null || echo "an unknown commit"), sign-off run $run"
-  for log in $out/logs/check_*.log; do
-    grep -E '^(PASS|FAIL)|unannotated by design|^worst output' $log | sed "s|^|$(basename $log .log): |"
-  done
+  grep -h -E '^(PASS|FAIL) |: unannotated by design|: worst output' $out/logs/check_*.log
   for mode in $modes; do
     for corner in $corners; do
       for check in setup hold; do

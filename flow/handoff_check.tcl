@@ -90,7 +90,7 @@ if {$check eq "parasitics"} {
     }
     if {$pad_pins} { incr pad_nets } else { lappend others $name }
   }
-  puts "unannotated by design: $open_outputs open outputs, $pad_nets pad nets"
+  puts "$check $corner: unannotated by design, $open_outputs open outputs and $pad_nets pad nets"
   judge [expr {![llength $others] && [lindex $counts 1] == $open_outputs + $pad_nets}] \
     "every driver on a routed net of the final netlist carries $corner parasitics[expr {[llength $others] ? ", not: [lrange $others 0 19]" : ""}]"
   judge [expr {[lindex $counts 4] == 0}] "no driver is partially annotated at $corner"
@@ -163,7 +163,7 @@ dict for {name kind} $lef_pins {
 judge [expr {![llength $misses]}] "[dict size $port_bits] signal ports with the netlist's direction in the abstract and the timing view[expr {[llength $misses] ? ": [join $misses {, }]" : ""}]"
 
 # wrapper around one instance of the view, placed in a die of its own
-set wrapper $views/check_$corner/wrapper.v
+set wrapper $views/logs/check_$corner/wrapper.v
 file mkdir [file dirname $wrapper]
 set channel [open $wrapper w]
 puts $channel "module handoff_top ([join [lmap port $header { lindex $port 2 }] {, }]);"
@@ -192,7 +192,7 @@ judge [expr {![llength $unconnected]}] "every signal pin of the placed block is 
 
 # the chip's own constraints at its ports: the functional SDC without the lines that name
 # cells or pins inside it
-set sdc $views/check_$corner/ports.sdc
+set sdc $views/logs/check_$corner/ports.sdc
 set channel [open sdc/func.sdc]
 set kept {}
 foreach line [split [read $channel] "\n"] {
@@ -221,6 +221,7 @@ judge [expr {![llength $untimed]}] "every port but the clocks is timed through t
 report_checks -path_delay max -to [all_outputs] -group_path_count 40 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1] {
-  puts [format "worst output %s, slack %.3f ns through the view" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  puts [format "%s %s: worst output %s, slack %.3f ns through the view" $check $corner \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 finish
