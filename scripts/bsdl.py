@@ -29,8 +29,8 @@ def section(lines, title, source):
     fail(f"{source} has no section {title}")
 
 
+# rows of the first simple table whose header starts with first_header
 def simple_table(lines, first_header):
-    """Rows of the first simple table whose header starts with first_header, as lists of cells."""
     for index, line in enumerate(lines):
         if not re.fullmatch(r"=+( +=+)+", line) or index + 2 >= len(lines):
             continue
@@ -278,8 +278,8 @@ end dfe_chip;
           f"written to {args.out}")
 
 
+# own reading of what was written: balanced strings and parentheses, every port mapped once
 def check(text, length, names, package):
-    """Own reading of what was written: balanced strings and parentheses, every port mapped once."""
     body = re.sub(r"--[^\n]*", "", text)
     if body.count('"') % 2:
         fail("an unbalanced string in the description")

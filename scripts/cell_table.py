@@ -67,8 +67,8 @@ def read_lefs(paths):
     return masters
 
 
+# instances of a flat structural netlist: master, input nets and output nets
 def read_netlist(path, masters):
-    """Instances of a flat structural netlist: name, master, input nets and output nets."""
     text = open(path).read()
     instances = {}
     statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
@@ -99,9 +99,9 @@ def unit_of(name):
     return None
 
 
+# A named register, macro or pad stands in its unit. Every other cell counts with the unit of
+# the nearest one in its fanout, found by one search back from all of them at once.
 def attribute(instances, masters):
-    """Each named register, macro or pad stands in its unit; every other cell counts with the
-    unit of the nearest one in its fanout, found by a search back from all of them at once."""
     driver = {}
     for name, (_, _, outputs) in instances.items():
         for net in outputs:
