@@ -88,7 +88,7 @@ done
 
 # summary of the read-back and the sign-off figures, for the run record
 {
-  echo "views of $(git rev-parse --short HEAD 2>/dev/null || echo "an unknown commit"), sign-off run $run"
+  echo "views of $(git describe --always --dirty --abbrev=7 2>/dev/null || echo "an unknown commit"), sign-off run $run"
   grep -h -E '^(PASS|FAIL) |: unannotated by design|: worst output' $out/logs/check_*.log
   for mode in $modes; do
     for corner in $corners; do
