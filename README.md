@@ -92,6 +92,10 @@ cores.
 | `make check-layout` | utilization, decap, spares, clock insertion, clock-to-out and pad order on the final layout |
 | `make gate-sims` | scan shift, four-state reset and memory BIST on the final netlist |
 | `make check-layout-bad`, `make gate-faults` | the same checks on broken copies, each of which must fail |
+| `make handoff` | GDS, abstract, netlists, LVS netlist, constraints, and a timing view and parasitics at each corner, each read back, with the sign-off run's reports (after `make signoff`) |
+| `make pinout`, `make bsdl` | the pinout document from the final layout, and the BSDL description read back by a BSDL parser |
+| `make cell-table` | cells and area by unit, into the floorplan document |
+| `make handoff-bad`, `make pinout-bad`, `make bsdl-bad` | the read-back, pinout and BSDL checks on broken inputs, each of which must fail |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make signoff-early` | the sign-off command's early check on the placed layout |
 | `make picture`, `make chip-picture` | the placed layout and the final GDS as pictures in `doc/images/` |
@@ -104,7 +108,8 @@ content of its inputs changes.
 
 The sign-off command measures timing, layout, DRC, LVS and the bench. Short
 scripts of the project cover what it does not, and each was seen to fail on
-a broken input (`make check-layout-bad`, `make gate-faults`):
+a broken input (`make check-layout-bad`, `make gate-faults`, `make handoff-bad`,
+`make pinout-bad`, `make bsdl-bad`):
 
 - `scripts/check_layout.tcl`: utilization against 52%, decap of 6% with a
   decap cell in the 100 um square of every logic cell, spare cells of 1.5%
@@ -113,7 +118,14 @@ a broken input (`make check-layout-bad`, `make gate-faults`):
   the pad order against the interface document;
 - `tb/gate/`: a scan shift through every chain, a four-state simulation in
   which no control output is unknown after reset (also `rst_n` alone with
-  the TAP idle), and memory BIST through the TAP, on the final netlist;
+  the TAP idle), and memory BIST through the TAP on all ten macros, on the
+  final netlist;
+- `flow/handoff_check.tcl`: the abstract and each timing view placed and
+  timed in a wrapper, and each corner's parasitics on the final netlist with
+  no unannotated driver on a routed net;
+- `scripts/pinout.py`: the pads of the final layout against the pad order of
+  the interface document; `scripts/bsdl_check.py`: the BSDL description read
+  by a BSDL parser;
 - `scripts/check_floorplan.tcl`: the placed layout against the floorplan and
   scan targets, in CI.
 
@@ -125,9 +137,12 @@ The project needs these installed tools:
   with the specification's locked limits in `signoff/dfe_chip.limits.toml`;
 - the synthesis, layout, simulation and equivalence tools, with versions and
   the step that each one runs in [tools/README.rst](tools/README.rst);
-- OpenROAD for the sign-off database and the layout checks, KLayout with
-  the kit's technology for the GDS, seal ring, fill and picture, Verilator 5
-  and Python 3 with NumPy.
+- OpenROAD for the sign-off database, the layout checks and the hand-off
+  views, KLayout with the kit's technology for the GDS, seal ring, fill and
+  picture, Verilator 5 and Python 3 with NumPy;
+- Python 3.12 or later (`python3.13`, set by `BSDL_PYTHON`) for the BSDL
+  parser `cb_bsdl_parser` 0.12.0, which `make bsdl` installs from PyPI into
+  `build/bsdl-venv`.
 
 ## Repository
 
@@ -141,6 +156,6 @@ The project needs these installed tools:
 | `flow/` | layout stages from floorplan to the finish stage, the GDS merge and fill |
 | `scripts/` | the floorplan and scan target check, the layout checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, floorplan, integration notes and the design review |
+| `doc/` | specification, interface, floorplan, integration notes, the design review, and the generated pinout and BSDL description |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a tool: make includes, synthesis script, equivalence job |
