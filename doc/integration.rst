@@ -177,7 +177,8 @@ Each view is read back before the target passes:
 
 ``make handoff-bad`` runs the read-back on views with one fault each (a net
 taken out of the parasitics, a pin renamed in the timing view, the abstract
-10 um narrow) and passes only when each fails. The target also copies the
+10 um narrow), and the target against a sign-off run whose netlist differs,
+and passes only when each fails. The target also copies the
 sign-off run's timing reports of every mode and corner, with their worst
 paths, and the drop maps of VDD and VSS, into ``reports/``, and writes
 ``summary.txt`` with the read-back results and the worst slacks, and

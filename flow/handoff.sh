@@ -5,10 +5,10 @@
 set -eu
 build=${FLOW_BUILD:-build/flow}
 run=${SIGNOFF_RUN:-build/signoff/dfe_chip}
-out=$build/handoff
+out=${HANDOFF_VIEWS:-$build/handoff}
 corners="slow typ fast"
 modes="func shift bist jtag"
-export FLOW_BUILD=$build HANDOFF_PARASITICS=$run/parasitics
+export FLOW_BUILD=$build HANDOFF_PARASITICS=$run/parasitics HANDOFF_VIEWS=$out
 
 fail() {
   echo "handoff: $*"

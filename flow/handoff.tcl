@@ -4,7 +4,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(FLOW_BUILD)
 set corner $::env(HANDOFF_CORNER)
 set parasitics $::env(HANDOFF_PARASITICS)
-set out $build/handoff
+set out [expr {[info exists ::env(HANDOFF_VIEWS)] ? $::env(HANDOFF_VIEWS) : "$build/handoff"}]
 file mkdir $out
 
 set corners {

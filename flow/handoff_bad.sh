@@ -53,6 +53,26 @@ awk '/^ *SIZE / && !done { $2 = $2 - 10; done = 1; print "  " $0; next } { print
   $views/dfe_chip.lef > $work/lef_size/dfe_chip.lef
 run_case lef_size abstract slow "the abstract is"
 
+# the whole target against a sign-off run whose netlist has one line more than the layout's
+rm -rf $work/stale_run $work/stale_views
+mkdir -p $work/stale_run/layout
+run=${SIGNOFF_RUN:-build/signoff/dfe_chip}
+for folder in parasitics timing ir; do
+  ln -s $(realpath $run/$folder) $work/stale_run/$folder
+done
+{ cat $run/layout/final.pg.v; echo "// another layout"; } > $work/stale_run/layout/final.pg.v
+echo "== stale_run"
+echo "SIGNOFF_RUN=$work/stale_run HANDOFF_VIEWS=$work/stale_views flow/handoff.sh"
+SIGNOFF_RUN=$work/stale_run HANDOFF_VIEWS=$work/stale_views flow/handoff.sh > $work/stale_run.log 2>&1
+status=$?
+grep '^handoff:' $work/stale_run.log
+if [ $status -ne 0 ] && grep -q 'differs from the final layout' $work/stale_run.log; then
+  echo "-> failed as it must (exit $status)"
+else
+  echo "-> not caught (exit $status)"
+  missed="$missed stale_run"
+fi
+
 if [ -n "$missed" ]; then
   echo "broken views that passed:$missed"
   exit 1
