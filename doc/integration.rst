@@ -184,7 +184,7 @@ paths, and the drop maps of VDD and VSS, into ``reports/``, and writes
 ``summary.txt`` with the read-back results and the worst slacks, and
 ``MANIFEST`` with the sum of every file.
 
-At commit ``7139fe4``, on the layout and sign-off run of the run record
+At commit ``83566a7``, on the layout and sign-off run of the run record
 *First full pass* with the mended fill, ``make handoff`` passed every
 read-back at every corner. Through the slow timing view, the worst link
 output (``lnk_tx_data[9]``) arrived 7.41 ns after the clock at 10 pF, with
