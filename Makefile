@@ -177,16 +177,17 @@ pinout-bad: $(BUILD)/finish/$(TOP).odb
 BSDL_PYTHON ?= python3.13
 BSDL_VENV := build/bsdl-venv
 
-$(BSDL_VENV)/bin/python:
+$(BSDL_VENV)/installed:
 	rm -rf $(BSDL_VENV)
 	$(BSDL_PYTHON) -m venv $(BSDL_VENV)
 	$(BSDL_VENV)/bin/pip install -q cb-bsdl-parser==0.12.0
+	touch $@
 
-bsdl: $(BSDL_VENV)/bin/python
+bsdl: $(BSDL_VENV)/installed
 	python3 scripts/bsdl.py --interface doc/interface.rst --spec doc/spec.rst --pinout doc/pinout.rst --out doc/dfe_chip.bsd
 	$(BSDL_VENV)/bin/python scripts/bsdl_check.py doc/dfe_chip.bsd
 
-bsdl-bad: $(BSDL_VENV)/bin/python
+bsdl-bad: $(BSDL_VENV)/installed
 	BSDL_CHECK_PYTHON=$(BSDL_VENV)/bin/python scripts/bsdl_bad.sh
 
 # cells and area by unit from the synthesized netlist and the final layout, into the floorplan document
