@@ -39,8 +39,8 @@ Frequency range
 
 The layout is timed at the periods above only: 8.447 ns for ``clk_core``,
 23.228 ns for ``clk_link`` and 100 ns for ``tck``, at every corner. No range
-around them is specified or timed yet, so a board must not run either
-functional clock faster than its period above.
+around the two functional clocks is specified or timed yet, so a board must
+run them at these periods. ``tck`` may run at any rate up to 10 MHz.
 
 Reset and JTAG
 ==============
