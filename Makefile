@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: tools-present handoff all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: tools-present handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -160,16 +160,44 @@ signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
 	$(MAKE) --no-print-directory gate-sims THREADS=4 || status=1; \
 	exit $$status
 
-# hand-off views: GDS, abstract LEF, netlists, the constraints of each mode, and a timing view
-# and parasitics at each corner, from the final layout and the last sign-off run's extraction
+# hand-off views at every corner from the final layout and the last whole sign-off run, each one
+# read back, with that run's timing reports and drop maps
 handoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
-	@mkdir -p $(BUILD)/handoff
-	for corner in slow typ fast; do \
-		HANDOFF_CORNER=$$corner openroad -exit -no_init -log $(BUILD)/handoff/$$corner.log flow/handoff.tcl > /dev/null 2>&1 || \
-			{ tail -20 $(BUILD)/handoff/$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/gds/$(TOP).gds $(SDC) $(BUILD)/handoff/
-	ls $(BUILD)/handoff
+	flow/handoff.sh
+
+# pinout page from the final layout, held to the pad order of the interface document
+pinout: $(BUILD)/finish/$(TOP).odb
+	python3 scripts/pinout.py --def $(LAYOUT_DEF) --interface doc/interface.rst --out doc/pinout.rst
+
+# the pinout script refusing an interface document with two pads swapped
+pinout-bad: $(BUILD)/finish/$(TOP).odb
+	PINOUT_DEF=$(LAYOUT_DEF) scripts/pinout_bad.sh
+
+# BSDL of the TAP and the boundary register, read back by a BSDL parser from PyPI, which
+# needs Python 3.12 or later and is installed in a folder of its own under build/
+BSDL_PYTHON ?= python3.13
+BSDL_VENV := build/bsdl-venv
+
+$(BSDL_VENV)/installed:
+	rm -rf $(BSDL_VENV)
+	$(BSDL_PYTHON) -m venv $(BSDL_VENV)
+	$(BSDL_VENV)/bin/pip install -q cb-bsdl-parser==0.12.0
+	touch $@
+
+bsdl: $(BSDL_VENV)/installed
+	python3 scripts/bsdl.py --interface doc/interface.rst --spec doc/spec.rst --pinout doc/pinout.rst --out doc/dfe_chip.bsd
+	$(BSDL_VENV)/bin/python scripts/bsdl_check.py doc/dfe_chip.bsd
+
+bsdl-bad: $(BSDL_VENV)/installed
+	BSDL_CHECK_PYTHON=$(BSDL_VENV)/bin/python scripts/bsdl_bad.sh
+
+# cells and area by unit from the synthesized netlist and the final layout, into the floorplan document
+cell-table: $(BUILD)/synth/$(TOP).v $(BUILD)/finish/$(TOP).odb
+	python3 scripts/cell_table.py --synth $(BUILD)/synth/$(TOP).v --def $(LAYOUT_DEF) --doc doc/floorplan.rst
+
+# each read-back check of the views failing on a broken copy
+handoff-bad:
+	flow/handoff_bad.sh
 
 # each layout check failing on a broken copy of the layout
 check-layout-bad: $(BUILD)/finish/$(TOP).odb
