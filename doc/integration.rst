@@ -45,10 +45,11 @@ short.
 Frequency range
 ---------------
 
-The layout is timed at the periods above only: 8.447 ns for ``clk_core``,
-23.228 ns for ``clk_link`` and 100 ns for ``tck``, at every corner. No range
-around the two functional clocks is specified or timed yet, so a board must
-run them at these periods. ``tck`` may run at any rate up to 10 MHz.
+The layout is timed at the nominal periods only: 8.447 ns for ``clk_core``,
+23.228 ns for ``clk_link`` and 100 ns for ``tck``, at every corner. The 0.5%
+range above rests on that setup slack (0.042 ns of an 8.447 ns period) and on
+the drain hold's derivation, not on a timing run at the edges of the range.
+``tck`` may run at any rate up to 10 MHz.
 
 Reset and JTAG
 ==============

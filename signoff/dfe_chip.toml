@@ -1,6 +1,9 @@
 include = "signoff/dfe_chip.limits.toml"
 design = "design.json"
 
+# the mutant check's proofs of the survivors did not end within the default time-out on this design
+patience = 30
+
 [files]
 synth = "build/flow/synth/dfe_chip.v"
 odb = "build/flow/finish/dfe_chip_signoff.odb"
