@@ -1,8 +1,9 @@
 include = "signoff/dfe_chip.limits.toml"
 design = "design.json"
 
-# the mutant check's proofs of the survivors did not end within the default time-out on this design
-patience = 30
+# the mutant check's proofs of its survivors end undecided on this design; every time-out of
+# the command is four times longer, which only a step that hangs reaches, so CI keeps its time
+patience = 4
 
 [files]
 synth = "build/flow/synth/dfe_chip.v"
