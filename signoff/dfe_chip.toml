@@ -68,15 +68,17 @@ output_ns = [0.0, 20.0]
 name = ["tms", "tdi"]
 input_ns = [50.0, 60.0]
 
+# tdo drives a JTAG line with one receiver (integration notes, Output loads)
 [[timing.port]]
 name = ["tdo"]
 output_ns = [0.0, 20.0]
+load_ff = 8000.0
 
-# outside pins of the output pads carry the 10 pF board load, above their Liberty limit;
-# the pads' tables reach 30 pF
+# outside pins of the output pads carry the board loads, above their Liberty limit; the link
+# pads' tables reach 15 pF and the tdo pad's 10 pF
 [[timing.macro_pin]]
 name = ["u_pad_e_lnk_tx_*/pad", "u_pad_n_tdo/pad"]
-reason = "the 10 pF board load exceeds the pad's Liberty max_capacitance; its delay tables reach 30 pF"
+reason = "the board load (10 pF on the link outputs, 8 pF on tdo) exceeds the pad's Liberty max_capacitance; its delay tables cover it"
 
 # scan flops and chains are added in the layout; functional mode holds their scan enable and the
 # select of the scan output multiplexers low, so the chains stand aside
