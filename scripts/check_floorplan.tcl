@@ -28,10 +28,10 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 if {abs($utilization - 52.0) > 2.0} { fail [format "utilization %.1f%% is not 52%%" $utilization] }
 
-# die: the core side with 355 um on each side, or the pad-limited side of 2,340 um,
+# die: the core side with 355 um on each side, or the pad-limited side of 2,664 um,
 # whichever is larger, rounded up to the 80 um pad pitch; core ring room inside the pad rows
 set core_side [expr {max([$core dx], [$core dy]) / $dbu}]
-set wanted_die [expr {80.0 * ceil(max($core_side + 2 * 355.0, 2340.0) / 80.0)}]
+set wanted_die [expr {80.0 * ceil(max($core_side + 2 * 355.0, 2664.0) / 80.0)}]
 puts [format "die %.0f x %.0f um, core %.1f x %.1f um, derived die %.0f um" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $wanted_die]
 if {[$die dx] != round($wanted_die * $dbu) || [$die dy] != round($wanted_die * $dbu)} {
   fail "die is [expr {[$die dx] / $dbu}] x [expr {[$die dy] / $dbu}] um, not the derived [format %.0f $wanted_die] um square"
