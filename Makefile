@@ -104,7 +104,7 @@ ci:
 
 # clock trees with setup and hold repair, then the routed layout
 $(eval $(call stage_sums,cts,$(BUILD)/place/$(TOP).odb flow/cts.tcl $(SDC) $(LAYOUT_COMMON)))
-$(eval $(call stage_sums,route,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(SDC) $(LAYOUT_COMMON)))
+$(eval $(call stage_sums,route,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/pad_diodes.tcl $(SDC) $(LAYOUT_COMMON)))
 
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb

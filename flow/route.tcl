@@ -36,6 +36,8 @@ proc report_slack {file} {
   close $out
 }
 
+source flow/pad_diodes.tcl
+
 # global route as in the groute stage; it stops here on any overflow
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
