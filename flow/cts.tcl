@@ -99,11 +99,15 @@ report_slack $build/cts/slack_tree.txt
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 
-# hold in the test modes too, one mode at a time; their setup is left as the constraints give it
+# hold in the test modes too, one mode at a time
+# Setup is repaired in shift alone. Its reset bypass takes rst_n to every register of both
+# domains within the 8 ns bound, through a tree that the functional mode times only from the
+# synchronizers; the other test modes keep their setup as the constraints give it.
 foreach mode {shift bist jtag} {
   add_mode $mode sdc/$mode.sdc
   set_mode $mode
   set_propagated_clock [all_clocks]
+  if {$mode eq "shift"} { repair_timing -setup -setup_margin 0.05 -skip_pin_swap }
   repair_timing -hold -hold_margin 0.1
 }
 set_mode func
