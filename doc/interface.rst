@@ -164,10 +164,11 @@ bits     pin                  cell
 Pad order
 =========
 
-The die carries 68 pads, 21 on the west and east edges, 16 on the north and
-10 on the south, spread evenly along each edge with I/O fillers between
-them. The west and east rows are listed from south to north, the north and
-south rows from west to east. The layout flow places the pads in this order.
+The die carries 68 pads, 23 on the west edge, 25 on the east, 16 on the
+north and 4 on the south, spread evenly along each edge with I/O fillers
+between them. The west and east rows are listed from south to north, the
+north and south rows from west to east. The layout flow places the pads in
+this order.
 
 .. list-table::
    :header-rows: 1
@@ -176,13 +177,16 @@ south rows from west to east. The layout flow places the pads in this order.
    * - edge
      - pads in order
    * - west
-     - lnk_rx_data[0] to lnk_rx_data[7], VDD, VSS, lnk_rx_data[8] to
-       lnk_rx_data[15], lnk_rx_eop, lnk_rx_sop, lnk_rx_valid
+     - lnk_rx_data[0] to lnk_rx_data[3], IOVDD, IOVSS, lnk_rx_data[4] to
+       lnk_rx_data[7], VDD, VSS, lnk_rx_data[8] to lnk_rx_data[15],
+       lnk_rx_eop, lnk_rx_sop, lnk_rx_valid
    * - east
-     - lnk_tx_data[0] to lnk_tx_data[7], VDD, VSS, lnk_tx_data[8] to
-       lnk_tx_data[15], lnk_tx_eop, lnk_tx_sop, lnk_tx_valid
+     - lnk_tx_data[0] to lnk_tx_data[4], IOVDD, IOVSS, lnk_tx_data[5] to
+       lnk_tx_data[8], VDD, VSS, lnk_tx_data[9] to lnk_tx_data[13], IOVDD,
+       IOVSS, lnk_tx_data[14], lnk_tx_data[15], lnk_tx_eop, lnk_tx_sop,
+       lnk_tx_valid
    * - north
      - IOVDD, IOVSS, trst_n, tck, tms, tdi, tdo, VDD, VSS, clk_core,
        clk_link, rst_n, IOVDD, IOVSS, IOVDD, IOVSS
    * - south
-     - IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, VDD, VSS, IOVDD, IOVSS
+     - VDD, VSS, VDD, VSS

@@ -61,18 +61,27 @@ awk '/^NETS/ { nets = 1 }
   { print }' "$layout" > $work/clock_wires.def
 run_case clock_wires clocks clocks $work/clock_wires.def doc/interface.rst
 
-# clock-to-out: the final layout meets 12 ns even with the 4 mA pad on an output (11.9 ns),
-# and a slower driver cannot be put in without new routing, so the bad input is a limit
-# below the measured figure
+# clock-to-out: even the kit's slowest output pad (4 mA) misses 12 ns by only about 0.1 ns in
+# the pad drive study, too little to be sure of a failure, so the bad input is a limit below
+# the measured figure
 CHECK_CLOCK_TO_OUT_NS=7.0 run_case tight_limit clock_to_out clock_to_out "$layout" doc/interface.rst
 
+# two pads of the layout change places, $1 and $2 instances, $3 output
+swap_pads() {
+  awk -v first="$1" -v second="$2" 'NR == FNR { if ($2 == first) a = $7 " " $8 " " $9 " " $10; if ($2 == second) b = $7 " " $8 " " $9 " " $10; next }
+    $2 == first { sub(/\( .* \) [A-Z0-9]+ ;$/, "( " b " ;") }
+    $2 == second { sub(/\( .* \) [A-Z0-9]+ ;$/, "( " a " ;") }
+    { print }' "$layout" "$layout" > "$3"
+  grep -E "^    - ($1|$2) " "$3"
+}
+
 # pad order: lnk_rx_data[3] and lnk_rx_data[4] change places
-awk 'NR == FNR { if ($2 == "u_pad_w_lnk_rx_data_3") a = $7 " " $8 " " $9 " " $10; if ($2 == "u_pad_w_lnk_rx_data_4") b = $7 " " $8 " " $9 " " $10; next }
-  $2 == "u_pad_w_lnk_rx_data_3" { sub(/\( .* \) [A-Z0-9]+ ;$/, "( " b " ;") }
-  $2 == "u_pad_w_lnk_rx_data_4" { sub(/\( .* \) [A-Z0-9]+ ;$/, "( " a " ;") }
-  { print }' "$layout" "$layout" > $work/pad_swap.def
-grep -E '^    - u_pad_w_lnk_rx_data_(3|4) ' $work/pad_swap.def
+swap_pads u_pad_w_lnk_rx_data_3 u_pad_w_lnk_rx_data_4 $work/pad_swap.def
 run_case pad_swap pad_order pad_order $work/pad_swap.def doc/interface.rst
+
+# pad order: the southern I/O supply of the east row and lnk_tx_data[5] change places
+swap_pads u_pad_e_iovdd_3 u_pad_e_lnk_tx_data_5 $work/supply_swap.def
+run_case supply_swap pad_order pad_order $work/supply_swap.def doc/interface.rst
 
 # pad order: the document's table without its south row
 awk '/^   \* - south$/ { skip = 2 } skip { skip--; next } { print }' doc/interface.rst > $work/interface.rst
