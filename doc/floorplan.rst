@@ -34,15 +34,16 @@ side (see Core size) as
     die side = max(core side + 2 x (70 + 70 + 180 + 35) um, pad-limited side)
 
 rounded up to a whole number of pad pitches (80 um). The pad-limited side is
-the one at which the longest row (21 pads of 80 um) still has 1 um of filler
-between neighbouring pads: 2 x 320 + 21 x 80 + 20 x 1 = 2,340 um. The
-2,320 um of the first floorplan, at which the west and east rows were full
-and their supply pads abutted, is no longer allowed.
+the one at which the longest row (25 pads of 80 um on the east edge) still
+has 1 um of filler between neighbouring pads: 2 x 320 + 25 x 80 + 24 x 1 =
+2,664 um. The 2,320 um of the first floorplan, at which the west and east
+rows were full and their supply pads abutted, is no longer allowed.
 
-With the seven-lane RTL the core side is 1,993 um, which gives
-1,993 + 710 = 2,703 um, rounded up to 2,720 um. The die is core-limited: the
-cells take about twice the area that the architecture planned, and the pad
-ring alone would fit a die of 2,400 um.
+With the seven-lane RTL the core is 1,995.8 um on its longer side, which
+gives 1,995.8 + 710 = 2,705.8 um, rounded up to 2,720 um. The die is core-limited: the
+cells take about twice the area that the architecture planned. The pad ring
+alone needs 2,664 um, which also rounds up to 2,720 um, so a row of the
+2,720 um die has room for 25 pads and no more.
 
 Each row is cut into equal slots of whole micrometres, one for each pad, and
 every pad stands in the middle of its slot. The gaps between neighbouring
@@ -54,19 +55,27 @@ between the corners is 2,080 um long:
 side    pads   slot    gap     order (west and east from south, north and
                                south from west)
 ======  =====  ======  ======  ==============================================
-west    21     99 um   19 um   ``lnk_rx_data[0..7]``, VDD, VSS,
+west    23     90 um   10 um   ``lnk_rx_data[0..3]``, IOVDD, IOVSS,
+                               ``lnk_rx_data[4..7]``, VDD, VSS,
                                ``lnk_rx_data[8..15]``, ``lnk_rx_eop``,
                                ``lnk_rx_sop``, ``lnk_rx_valid``
-east    21     99 um   19 um   ``lnk_tx_data[0..7]``, VDD, VSS,
-                               ``lnk_tx_data[8..15]``, ``lnk_tx_eop``,
+east    25     83 um   3 um    ``lnk_tx_data[0..4]``, IOVDD, IOVSS,
+                               ``lnk_tx_data[5..8]``, VDD, VSS,
+                               ``lnk_tx_data[9..13]``, IOVDD, IOVSS,
+                               ``lnk_tx_data[14..15]``, ``lnk_tx_eop``,
                                ``lnk_tx_sop``, ``lnk_tx_valid``
 north   16     130 um  50 um   IOVDD, IOVSS, ``trst_n``, ``tck``, ``tms``,
                                ``tdi``, ``tdo``, VDD, VSS, ``clk_core``,
                                ``clk_link``, ``rst_n``, IOVDD, IOVSS, IOVDD,
                                IOVSS
-south   10     208 um  128 um  IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, VDD, VSS,
-                               IOVDD, IOVSS
+south   4      520 um  440 um  VDD, VSS, VDD, VSS
 ======  =====  ======  ======  ==============================================
+
+Three I/O supply pairs stand among the link pads, two on the east edge and
+one on the west, so that the output pads draw their current close by. They
+were taken from the south edge, which has no signal pad, so the ring keeps
+68 pads, and the five core supply pairs stay on all four edges. The
+integration notes give the outputs per pair and the reasoning.
 
 Signal pads are found from their ports, supply pads by instance name (those
 named for their side first). A row whose slots leave less than 1 um between
@@ -96,21 +105,21 @@ core), so the floorplan stage stops if the centred core box comes within 30 um
 of a pad row.
 
 The RTL built with seven lanes gives these figures (synthesis at 8.447 ns,
-the run of the run record *First full pass*):
+the run of the run record *Pad ring and antennas*, commit ``00d4efc``):
 
 =========================================  ==============
 figure                                     value
 =========================================  ==============
-standard-cell area after synthesis         1,061,108 um2
-scan flops                                 12,046
-scan swap area                             174,850 um2
-allowed for repair, trees and hold         135,955 um2
-standard-cell area to place                1,371,914 um2
+standard-cell area after synthesis         1,064,846 um2
+scan flops                                 12,047
+scan swap area                             174,865 um2
+allowed for repair, trees and hold         136,368 um2
+standard-cell area to place                1,376,079 um2
 macro area                                 693,967 um2
-core side at 52%                           1,993.2 um
-core box (528 rows of 4,153 sites)         1,993.4 x 1,995.8 um
+core side at 52%                           1,995.2 um
+core box (528 rows of 4,157 sites)         1,995.4 x 1,995.8 um
 core-limited die side                      2,705.8 um
-pad-limited die side                       2,340 um
+pad-limited die side                       2,664 um
 die side                                   2,720 um
 =========================================  ==============
 
