@@ -79,7 +79,7 @@ First review
      - medium
      - the output pads' Liberty load limit is below the 10 pF board load
      - sg13g2_IOPadOut30mA, whose tables reach 30 pF; outside pins listed as macro pins with the board load as the reason
-     - sign-off electrical and slack checks on the routed layout: the link outputs pass; ``tdo`` needs a tri-state pad, whose tables end at 10 pF, and its 10.35 pF stays open (run record *First full pass*)
+     - sign-off electrical and slack checks on the routed layout: the link outputs pass; ``tdo`` needs a tri-state pad, whose tables end at 10 pF, and its 10.35 pF stayed open (run record *First full pass*) until ``tdo`` got a JTAG load of its own, 8 pF, and the pads were chosen again under R4 (run record *Pad ring and antennas*)
 
 Second review
 =============
@@ -118,3 +118,23 @@ Second review
      - a tdo that is always driven breaks IEEE 1149.1 on a shared TDO line
      - sg13g2_IOPadTriOut30mA, enabled in Shift-IR and Shift-DR only, enable changed on the falling edge
      - bench ``boundary``
+
+As-built review
+===============
+
+Findings on the layout of the first full pass, with the fix and its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 24 30 24
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - R4
+     - medium
+     - the east edge carries 19 outputs on 30 mA pads and no IOVDD or IOVSS pad; the nearest I/O supply pads stand about 1 mm along the ring on the north and south edges (not shown to fail, since no package or ring resistance model exists)
+     - output pads chosen from the clock-to-out budget: ``sg13g2_IOPadOut16mA`` on the link outputs and ``sg13g2_IOPadTriOut4mA`` on ``tdo``, the weakest that meet their budgets; three I/O supply pairs moved from the south edge among the link pads, two on the east and one on the west, 68 pads and a 2,720 um die as before
+     - pad drive study, 7.73 ns worst link clock-to-out into 10 pF (4.3 ns margin); ``make check-layout`` pad order and clock-to-out, and the pad order check failing on a copy with an east supply pad moved; sign-off slack and electrical pass (run record *Pad ring and antennas*). Simultaneous switching and the package are not analysed (integration notes, Supplies)
