@@ -93,7 +93,10 @@ Each of these had one cause:
   output, ``tdo`` too, while the requirements give it for the link outputs.
   ``tdo`` must be a tri-state pad (second review, case 5), and the kit's
   tri-state pads are characterized to 10 pF, to which the bond pad adds
-  0.35 pF. These twelve items stay open in ``signoff/pending``.
+  0.35 pF. These twelve items stay open in ``signoff/pending``. (The
+  0.35 pF is in fact the 30 mA tri-state pad's own pin capacitance from its
+  Liberty; the bond pad is in no timing view. The items were closed in the
+  run record *Pad ring and antennas*.)
 
 Run 2
 =====
@@ -253,15 +256,18 @@ Not run or open
   Mutant 24 shows only in how far ahead the drain reads, which the
   specification does not fix, and 15 only in scan capture, which the RTL
   bench cannot reach.
-- The 10 pF on ``tdo`` stays open, as above.
+- The 10 pF on ``tdo`` stays open, as above (closed since, with a load of
+  its own on ``tdo``; run record *Pad ring and antennas*).
 - GFil.j: a DRC run of the sign-off command on the mended GDS
   (``signoff run signoff/dfe_chip.toml --only drc``, 62 minutes) passed, 3 of
   3 items, with Activ at 38.41%; the 939 Pad.fR markers of the bond pads
   were noted and not counted. The other checks were not rerun on that GDS,
   whose fill alone changed.
-- The layout's antenna check does not see the pins of the SRAMs, the output
-  pads and the bond pads, whose LEFs give no gate area; no diodes were put at
-  them. The kit's stricter antenna deck was not run on the GDS.
+- The layout's antenna check does not see the inputs of the output pads and
+  the bond pads, whose LEFs give no gate area; no diodes were put at them.
+  The SRAM inputs do have a gate area in the kit's LEFs and were checked (an
+  earlier version of this record said otherwise; run record *Pad ring and
+  antennas*). The kit's stricter antenna deck was not run on the GDS.
 - No ATPG was run, and the scan run covers shift only, not capture.
 - The gate-level runs are zero-delay functional simulations; timing rests on
   the sign-off command's static analysis.

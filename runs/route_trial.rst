@@ -78,7 +78,9 @@ Open problems
   there at placement and come from the constraints of those modes.
 - The ``clk_core`` latency of about 4 ns on extracted wires moves the link
   port budgets, which sign-off counts from the mean arrival.
-- The SRAM abstracts carry no antenna values, so nets into the macros are not
-  protected by the antenna check. No diodes were placed at their pins.
+- The SRAM LEFs give a gate area for every input pin, and the antenna check
+  counts them (run record *Pad ring and antennas*); an earlier version of this
+  record said they carry none. The pads' core-side inputs have no gate area,
+  so their nets were not protected in this run.
 - Not run: filler insertion, sign-off extraction and timing, DRC and LVS on
   GDS, IR drop, equivalence of the routed netlist.

@@ -58,6 +58,14 @@ standard-cell area (fill and decap included) and the die.
      - none
      - GFil.j (fill, mended)
      - cells 1.37 mm2, die 2,720 um, 51.9% with macros
+   * - Pad ring and antennas
+     - GDS, seven sign-off groups
+     - +0.98
+     - 0.00
+     - +0.114
+     - none
+     - not run
+     - cells 1.38 mm2, die 2,720 um, 51.95% with macros
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
 hand, before the die was derived from the core. Its only setup miss was the
@@ -65,4 +73,6 @@ boundary cell that observes ``clk_core``. Hold is before hold repair in those tw
 wires estimated after global route (its extraction annotated nothing; see
 *First full pass*), its hold at the fast corner after repair. The sign-off
 runs give the command's own figures over every mode and corner; run 1's setup
-slack lacked the wires of a third of the nets.
+slack lacked the wires of a third of the nets. *Pad ring and antennas* ran the
+command's slack, electrical, antenna, size, placement, routing and parasitics
+checks only.

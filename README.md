@@ -19,13 +19,19 @@ markers of the GatPoly fill rule GFil.j, since mended in the fill (a DRC run of
 the sign-off command on the new GDS then passed, 3 of 3 items), and the
 record check, which had no recorded figures yet and now has them in
 `runs/signoff.csv`. What is open stands in
-`signoff/pending`: the mutant check over all modules, the capacitance of the
-`tdo` pad, where the locked limits put the link outputs' 10 pF board load on
-a tri-state pad whose tables end at 10 pF, and the fill rule until a DRC run
-confirms the mended fill.
+`signoff/pending`: the mutant check over all modules.
 
-The RTL is frozen at commit `e5cde50`. A later RTL change needs a reason
-from a report, a review or a failing test, given in its commit.
+The pad ring has changed since (run record *Pad ring and antennas*): `tdo`
+has a JTAG load of its own, the link outputs use 16 mA pads and `tdo` a 4 mA
+three-state pad, three I/O supply pairs stand among the link pads, and every
+core-side pad input has an antenna diode. On that layout the sign-off
+command's slack, electrical, antenna, size, placement, routing and
+parasitics checks pass; no whole sign-off has run on it yet.
+
+The RTL is frozen at commit `e5cde50`, apart from the pad cells and supply
+pad names of `dfe_chip` (commit `437a381`, design review R4). A later RTL
+change needs a reason from a report, a review or a failing test, given in
+its commit.
 
 ## Targets
 
@@ -40,7 +46,7 @@ parasitics extracted by the command and the SRAMs' Liberty at each corner.
 | solve time | at most the CIR interval, 36,608 core cycles | 31,021 cycles at Nf 64, Nb 448 (`FIGURE solve_cycles`) | sign-off bench, `workload` |
 | coefficient latency | exactly 13,312 link clocks | 13,312 on every packet (`FIGURE coef_latency`) | sign-off bench, all runs |
 | accuracy | within 16 output LSBs of double precision, with noise loading | 8.5 LSBs worst | `model/dfe_model.py --accuracy` |
-| link clock-to-out | at most 12 ns into 10 pF | 7.32 ns worst (`lnk_tx_data[9]`), slow corner, extracted | `make check-layout` |
+| link clock-to-out | at most 12 ns into 10 pF | 7.73 ns worst (`lnk_tx_data[0]`), 16 mA pads, slow corner, extracted | `make check-layout`, commit `cd02981` |
 | bench | twelve runs pass on RTL and netlists | 12 of 12 on the RTL, the synthesized and the final netlist | make signoff, bench and gatesim |
 | coverage | 90% of lines and branches | 97.4% of lines, 95.7% of branches | make signoff, coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 23 of 30 (open), 18 of 20 | make signoff, mutants |
@@ -48,12 +54,12 @@ parasitics extracted by the command and the SRAMs' Liberty at each corner.
 | crossings | every crossing listed with its scheme | 14 of 14 items | make signoff, crossings |
 | cells | about 31,000 planned, 62,000 in the locked limits | 62,266 after synthesis, 58,430 logic cells | make signoff, size |
 | SRAM macros | one bank a lane and three buffers | 10 (seven lanes) | synthesis |
-| die | 68 pads, near-square | 2,720 um square, core-limited | floorplan stage |
+| die | 68 pads, near-square | 2,720 um square, core-limited (the pad ring alone needs 2,664 um) | floorplan stage, commit `00d4efc` |
 | core utilization | 52% with macros | 51.9% | `make check-layout` |
 | decap | 6% of standard-cell area, every 100 um square | 6.83%, no logic cell without decap in its 100 um square | `make check-layout` |
 | spare cells | 1.5% of instances, every flop within 300 um | 1.82% in 49 groups, farthest flop 196 um | `make check-layout` |
 | IR drop | 1.6% at 1.25 times the correlation-build power | 0.75% (8.9 mV) at 108 mW | make signoff, power and ir |
-| antennas | none | 0 by the technology LEF's rules (SRAM, output pad and bond pad pins not covered) | make signoff, antenna |
+| antennas | none | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each core-side pad input, which no check sees; bond pad pins not covered | `signoff run --only antenna`, commit `00d4efc` |
 | routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short, 4.40 m of wire on Metal2 to Metal5 | make signoff, routing |
 | fill | every density window | every window; Activ 40.2%, GatPoly 21.4%, Metal1 to Metal5 42.0 to 46.6%, TopMetal 37.5 and 42.6% | make signoff, drc |
 | seal ring, DRC, LVS | clean on the final GDS | LVS clean; DRC clean but for GFil.j (207,736 markers), then clean on the mended fill | make signoff, drc and lvs; `signoff run --only drc` on the mended GDS |
@@ -116,6 +122,11 @@ a broken input (`make check-layout-bad`, `make gate-faults`):
   the TAP idle), and memory BIST through the TAP, on the final netlist;
 - `scripts/check_floorplan.tcl`: the placed layout against the floorplan and
   scan targets, in CI.
+
+`scripts/pad_drive.tcl` judges nothing: it times each of the kit's output
+and three-state pads in place of the chosen ones on the final layout, the
+study behind the pad choice in the integration notes
+(`FLOW_BUILD=build/flow openroad -exit -no_init scripts/pad_drive.tcl`).
 
 ## Tools
 
