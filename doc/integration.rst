@@ -112,7 +112,7 @@ The pad drive study (``scripts/pad_drive.tcl``) puts each candidate on all
 extracted wires at the slow corner with the functional constraints and their
 derates. Clock-to-out counts from the clock edge at the pin, the clock tree
 and the last register included. The figures below are from
-``openroad -exit -no_init scripts/pad_drive.tcl`` on the layout of commit
+``FLOW_BUILD=build/flow openroad -exit -no_init scripts/pad_drive.tcl`` on the layout of commit
 ``00d4efc`` (run record *Pad ring and antennas*).
 
 ======================  =======  ==========  ===========  ============  =========

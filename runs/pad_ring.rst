@@ -30,7 +30,7 @@ Runs
    * - ``signoff run signoff/dfe_chip.toml --only slack,electrical,antenna,size,placement,routing,parasitics``
      - ``00d4efc``
      - all seven pass
-   * - ``openroad -exit -no_init scripts/pad_drive.tcl``
+   * - ``FLOW_BUILD=build/flow openroad -exit -no_init scripts/pad_drive.tcl``
      - ``00d4efc``
      - clock-to-out of each candidate pad (integration notes, Output drive)
    * - ``make check-layout``, ``make check-layout-bad``
