@@ -179,9 +179,27 @@ Results
     PASS clock_to_out: worst 7.725 ns at lnk_tx_data[0] from the rising edge at the clk_link pin
     PASS pad_order: 68 pads, 4 of 4 edges in the order of the interface document, section Pad order
 
-Synthesis gave 637 more cells than in the first full pass, from the same
-core RTL. It ran on 6 threads where that run used 8; the cause was not
-looked into.
+Synthesis gave 637 more cells (+3,738 um2) than in the first full pass. The
+pad cells alone cause it: the new RTL with the old pad cells gives the old
+count, the old RTL with the new pad cells the new one, and the thread count
+changes nothing.
+
+The steps of ``make ci`` and the gate-level runs were also run on this
+layout (commit ``cd02981``). The sign-off design and bench checks, ``make
+equiv``, ``make signoff-early`` (sdc, constrained and exceptions with the new
+``tdo`` load) and ``make gate-sims`` (16 chains shift, reset, memory BIST)
+pass. ``make check-floorplan`` fails::
+
+    utilization 50.0% (cells 1296449 um2, macros 693967 um2, core 3982419 um2)
+    FAIL utilization 50.0% is not 52%
+
+The placed cells (before the clock trees and hold repair) cover 49.98% of
+the core, against a lower bound of 50%. The first full pass stood at 50.2%.
+The new pads gave 3,738 um2 more cells after synthesis, which widened the
+core by four sites, while the placed cells came to 5,706 um2 less than in
+the first full pass. The
+routed layout stands at 51.95%, within its own check. This miss is left
+open; neither the check nor the core sizing was changed for it.
 
 Not run or open
 ===============
@@ -192,3 +210,8 @@ Not run or open
 - The stricter antenna deck of the kit: see below.
 - No package, bond wire or pad-ring resistance model, and no
   simultaneous-switching analysis (integration notes, Supplies).
+- ``make check-floorplan`` fails on the placed utilization, as above.
+- ``runs/signoff.csv`` still holds the figures of the first full pass. The
+  setup slack has moved from +0.612 to +0.984 ns, 4.4% of the period, so the
+  record check of the next whole sign-off will fail until the figures are
+  recorded again on this layout.
