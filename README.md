@@ -26,7 +26,9 @@ has a JTAG load of its own, the link outputs use 16 mA pads and `tdo` a 4 mA
 three-state pad, three I/O supply pairs stand among the link pads, and every
 core-side pad input has an antenna diode. On that layout the sign-off
 command's slack, electrical, antenna, size, placement, routing and
-parasitics checks pass; no whole sign-off has run on it yet.
+parasitics checks pass; no whole sign-off has run on it yet. `make
+check-floorplan`, a step of `make ci`, now fails on the placed utilization
+(49.98% against its lower bound of 50%), which is open.
 
 The RTL is frozen at commit `e5cde50`, apart from the pad cells and supply
 pad names of `dfe_chip` (commit `437a381`, design review R4). A later RTL
