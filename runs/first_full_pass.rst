@@ -267,7 +267,8 @@ Not run or open
   the bond pads, whose LEFs give no gate area; no diodes were put at them.
   The SRAM inputs do have a gate area in the kit's LEFs and were checked (an
   earlier version of this record said otherwise; run record *Pad ring and
-  antennas*). The kit's stricter antenna deck was not run on the GDS.
+  antennas*). The kit's stricter antenna deck was not run on the GDS; it ran
+  later on the GDS of the new pad ring, with no marker (same record).
 - No ATPG was run, and the scan run covers shift only, not capture.
 - The gate-level runs are zero-delay functional simulations; timing rests on
   the sign-off command's static analysis.

@@ -129,6 +129,16 @@ legalization moved cells by 3.8 um at most::
     pad diodes: 21
     antenna violations 0, wiring faults 0
 
+The kit's antenna deck was also run on the final GDS (commit ``00d4efc``)
+in a stricter copy, which takes a diode into account only on the net it
+stands on and so sees a gate that only a higher metal joins to its driver.
+The copy is made from the kit's ``antenna.drc`` as the sign-off command's
+notes on closing describe, and run with
+``klayout -b -r strict.drc -rd input=dfe_chip.gds -rd topcell=dfe_chip``.
+It read the whole chip with the pads' and SRAMs' own layout, took 23 minutes,
+and wrote no marker in any of its 31 rules (Ant.a to Ant.i, each metal and
+via layer).
+
 Results
 =======
 
@@ -163,8 +173,8 @@ Results
      - 4.40 m
      - 4.36 m, 0 router violations
    * - antenna
-     - 0, pad inputs unprotected
-     - 0, 21 pad diodes
+     - 0, pad inputs unprotected; stricter deck not run
+     - 0, 21 pad diodes; stricter deck 0 markers
    * - die
      - 2,720 um square
      - 2,720 um square
@@ -207,7 +217,6 @@ Not run or open
 - No whole sign-off was run. DRC, LVS, power, IR drop, equivalence, the
   bench on the netlists and the gate-level simulations were not rerun on this
   layout, whose pads, supply pads and netlist changed.
-- The stricter antenna deck of the kit: see below.
 - No package, bond wire or pad-ring resistance model, and no
   simultaneous-switching analysis (integration notes, Supplies).
 - ``make check-floorplan`` fails on the placed utilization, as above.

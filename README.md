@@ -61,7 +61,7 @@ parasitics extracted by the command and the SRAMs' Liberty at each corner.
 | decap | 6% of standard-cell area, every 100 um square | 6.83%, no logic cell without decap in its 100 um square | `make check-layout` |
 | spare cells | 1.5% of instances, every flop within 300 um | 1.82% in 49 groups, farthest flop 196 um | `make check-layout` |
 | IR drop | 1.6% at 1.25 times the correlation-build power | 0.75% (8.9 mV) at 108 mW | make signoff, power and ir |
-| antennas | none | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each core-side pad input, which no check sees; bond pad pins not covered | `signoff run --only antenna`, commit `00d4efc` |
+| antennas | none | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each core-side pad input, which no check sees; bond pad pins not covered; no marker from the kit's stricter antenna deck on the GDS | `signoff run --only antenna` and the stricter deck, commit `00d4efc` |
 | routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short, 4.40 m of wire on Metal2 to Metal5 | make signoff, routing |
 | fill | every density window | every window; Activ 40.2%, GatPoly 21.4%, Metal1 to Metal5 42.0 to 46.6%, TopMetal 37.5 and 42.6% | make signoff, drc |
 | seal ring, DRC, LVS | clean on the final GDS | LVS clean; DRC clean but for GFil.j (207,736 markers), then clean on the mended fill | make signoff, drc and lvs; `signoff run --only drc` on the mended GDS |
