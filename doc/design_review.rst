@@ -79,7 +79,7 @@ First review
      - medium
      - the output pads' Liberty load limit is below the 10 pF board load
      - sg13g2_IOPadOut30mA, whose tables reach 30 pF; outside pins listed as macro pins with the board load as the reason
-     - sign-off electrical and slack checks on the routed layout: the link outputs pass; ``tdo`` needs a tri-state pad, whose tables end at 10 pF, and its 10.35 pF stays open (run record *First full pass*)
+     - sign-off electrical and slack checks on the routed layout: the link outputs pass; ``tdo`` needs a tri-state pad, whose tables end at 10 pF, and its 10.35 pF stayed open (run record *First full pass*) until ``tdo`` got a JTAG load of its own, 8 pF, and the pads were chosen again under R4 (run record *Pad ring and antennas*)
 
 Second review
 =============
@@ -148,3 +148,8 @@ Findings against the design as built, with the same columns.
      - a STATUS capture 20 ``tck`` cycles into an ``rst_n`` that fell with the view request out returns 0x0008, the status from before the reset; with the acknowledge out, the clear of the held copy can land on the ``tck`` edge that loads it
      - view loop reset by ``trst_n`` alone; the core reset synchronized into ``tck`` clears the view and stops its loads; restart with a fresh copy; a third acknowledge stage behind the reset flag; captures around a reset specified edge by edge
      - bench ``reset``: eight resets one ``tck`` cycle apart, PERF and STATUS captured with ``rst_n`` low and STATUS on the first edge after it rises; 6 errors on the RTL of ca038b6, none at f217a54 (``signoff run signoff/dfe_chip.toml --only design,bench,coverage,crossings``); the crossing check ran on the synthesized netlist, the layout was not rebuilt
+   * - R4
+     - medium
+     - the east edge carries 19 outputs on 30 mA pads and no IOVDD or IOVSS pad; the nearest I/O supply pads stand about 1 mm along the ring on the north and south edges (not shown to fail, since no package or ring resistance model exists)
+     - output pads chosen from the clock-to-out budget: ``sg13g2_IOPadOut16mA`` on the link outputs and ``sg13g2_IOPadTriOut4mA`` on ``tdo``, the weakest that meet their budgets; three I/O supply pairs moved from the south edge among the link pads, two on the east and one on the west, 68 pads and a 2,720 um die as before
+     - pad drive study, 7.73 ns worst link clock-to-out into 10 pF (4.3 ns margin); ``make check-layout`` pad order and clock-to-out, and the pad order check failing on a copy with an east supply pad moved; sign-off slack and electrical pass (run record *Pad ring and antennas*). Simultaneous switching and the package are not analysed (integration notes, Supplies)
