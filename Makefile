@@ -41,7 +41,7 @@ synth: $(BUILD)/synth/$(TOP).v
 
 # layout stages, each from the database of the one before
 LAYOUT_STAGES := floorplan macros scan pdn gplace stitch spares place groute
-floorplan_inputs := $(BUILD)/synth/$(TOP).v sdc/func.sdc flow/floorplan.tcl flow/pad_order.tcl flow/pads.tcl
+floorplan_inputs := $(BUILD)/synth/$(TOP).v sdc/func.sdc flow/floorplan.tcl flow/pad_order.tcl flow/pads.tcl signoff/dfe_chip.limits.toml
 macros_inputs := $(BUILD)/floorplan/$(TOP).odb flow/macros.tcl
 scan_inputs := $(BUILD)/macros/$(TOP).odb flow/scan_swap.tcl
 pdn_inputs := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl

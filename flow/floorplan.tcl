@@ -57,28 +57,48 @@ set placed_area [expr {$cell_area + $scan_area + $added_area}]
 set utilization 0.52
 set core_side [expr {sqrt(($placed_area + $macro_area) / $utilization)}]
 
-# rows of 3.78 um and sites of 0.48 um
-set site_width 0.48
-set row_height 3.78
-set rows [expr {int(ceil($core_side / $row_height))}]
-set sites [expr {int(ceil($core_side / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-
-# die from the core: seal ring, bond pad, pad row and core ring room on each side,
-# and at least the pad-limited side, in steps of one pad pitch
+# seal ring, bond pad, pad row and core ring room on each side of the core
 set pad_width 80.0
 set pad_row_start [expr {70.0 + 70.0}]
 set pad_row_depth 180.0
 set ring_room 35.0
 set edge [expr {$pad_row_start + $pad_row_depth + $ring_room}]
+
+# The specification's outline goal bounds the die. Where the core for 52% would not fit it, the
+# largest core that does is taken, and utilization rises above 52% within the layout check's
+# one point.
+set limits [open signoff/dfe_chip.limits.toml]
+set limits_text [read $limits]
+close $limits
+if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limits_text -> die_area_max]} {
+  error "no die_area_um2 goal in signoff/dfe_chip.limits.toml"
+}
+set die_max [expr {sqrt($die_area_max)}]
+set core_max [expr {$die_max - 2 * $edge}]
+set core_bound [expr {$core_side > $core_max}]
+if {$core_bound} { set core_side $core_max }
+set expected_utilization [expr {($placed_area + $macro_area) / ($core_side * $core_side)}]
+if {$expected_utilization > 0.53} {
+  error [format "the outline goal leaves a core of %.1f um, %.1f%% utilized" $core_side [expr {100 * $expected_utilization}]]
+}
+
+# rows of 3.78 um and sites of 0.48 um, rounded down where the outline binds
+set site_width 0.48
+set row_height 3.78
+set round [expr {$core_bound ? "floor" : "ceil"}]
+set rows [expr {int([tcl::mathfunc::$round [expr {$core_side / $row_height}]])}]
+set sites [expr {int([tcl::mathfunc::$round [expr {$core_side / $site_width}]])}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+# die from the core and at least the pad-limited side, in steps of one pad pitch
 set core_limited [expr {max($core_width, $core_height) + 2 * $edge}]
 
 # the longest row keeps a filler of 1 um between neighbouring pads, so that no supply pads abut
 source flow/pad_order.tcl
 set longest_row [tcl::mathfunc::max {*}[lmap {row order} $pad_rows { llength $order }]]
 set pad_limited [expr {2 * ($pad_row_start + $pad_row_depth) + $longest_row * $pad_width + ($longest_row - 1) * 1.0}]
-set die [expr {$pad_width * ceil(max($core_limited, $pad_limited) / $pad_width)}]
+set die [expr {$pad_width * ceil(max($core_limited, $pad_limited) / $pad_width - 1e-6)}]
 
 # a trial of another netlist may set the die; the design's die is derived
 if {[info exists ::env(FLOW_DIE_UM)]} { set die $::env(FLOW_DIE_UM) }
@@ -96,7 +116,9 @@ foreach {label value} [list \
     "standard-cell area to place (um2)" [format %.0f $placed_area] \
     "macro area (um2)" [format %.0f $macro_area] \
     "target utilization" $utilization \
+    "core side for the outline goal (um)" [format %.1f $core_max] \
     "core side (um)" [format %.1f $core_side] \
+    "expected utilization" [format %.3f $expected_utilization] \
     "core box (um)" [format "%.2f %.2f %.2f %.2f" $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
     "rows x sites" "$rows x $sites" \
     "core-limited die side (um)" [format %.1f $core_limited] \
