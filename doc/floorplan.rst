@@ -39,11 +39,10 @@ has 1 um of filler between neighbouring pads: 2 x 320 + 25 x 80 + 24 x 1 =
 2,664 um. The 2,320 um of the first floorplan, at which the west and east
 rows were full and their supply pads abutted, is no longer allowed.
 
-With the seven-lane RTL the core is 1,995.8 um on its longer side, which
-gives 1,995.8 + 710 = 2,705.8 um, rounded up to 2,720 um. The die is core-limited: the
-cells take about twice the area that the architecture planned. The pad ring
-alone needs 2,664 um, which also rounds up to 2,720 um, so a row of the
-2,720 um die has room for 25 pads and no more.
+The specification's outline goal bounds the die to 2,720 um, which leaves a
+core of at most 2,720 - 710 = 2,010 um. The pad ring alone needs 2,664 um,
+which rounds up to 2,720 um, so a row of the 2,720 um die has room for 25 pads
+and no more.
 
 Each row is cut into equal slots of whole micrometres, one for each pad, and
 every pad stands in the middle of its slot. The gaps between neighbouring
@@ -97,7 +96,11 @@ the synthesized netlist and writes the figures to
   (10.6%), most of it delay cells on the macro inputs (1,855 cells) and clock
   buffers, and the routed core then stood at 55.1%;
 * the core side is the square root of (cells + macros) / 0.52, rounded up to
-  whole rows (3.78 um) and sites (0.48 um) and centred in the die.
+  whole rows (3.78 um) and sites (0.48 um) and centred in the die;
+* where that side exceeds the 2,010 um that the outline goal allows, the core
+  is 2,010 um, rounded down to whole rows and sites, and utilization rises
+  above 52%. The stage stops if the expected utilization exceeds 53%, the
+  layout check's limit.
 
 The die is then derived from the core side as described under Die and pad
 ring. The ring itself takes 30 um (two 10 um rings, 5 um apart, 5 um off the
@@ -105,23 +108,31 @@ core), so the floorplan stage stops if the centred core box comes within 30 um
 of a pad row.
 
 The RTL built with seven lanes gives these figures (synthesis at 8.447 ns,
-the run of the run record *Pad ring and antennas*, commit ``00d4efc``):
+``make gds`` of the closure build, recorded in the run record *Closure*):
 
 =========================================  ==============
 figure                                     value
 =========================================  ==============
-standard-cell area after synthesis         1,064,846 um2
-scan flops                                 12,047
-scan swap area                             174,865 um2
-allowed for repair, trees and hold         136,368 um2
-standard-cell area to place                1,376,079 um2
+standard-cell area after synthesis         1,102,540 um2
+scan flops                                 12,442
+scan swap area                             180,598 um2
+allowed for repair, trees and hold         141,145 um2
+standard-cell area to place                1,424,283 um2
 macro area                                 693,967 um2
-core side at 52%                           1,995.2 um
-core box (528 rows of 4,157 sites)         1,995.4 x 1,995.8 um
-core-limited die side                      2,705.8 um
+core side at 52%                           2,018.3 um
+core side for the outline goal             2,010.0 um
+core box (531 rows of 4,187 sites)         2,009.8 x 2,007.2 um
+expected utilization                       52.4%
+core-limited die side                      2,719.8 um
 pad-limited die side                       2,664 um
 die side                                   2,720 um
 =========================================  ==============
+
+The core of 52% grew from 1,995 um to 2,018 um with the closure's RTL: the
+transmit FIFO of 32 words and the drain's word count (review finding R1) and
+the TAP's reset flag (R3) added 37,700 um2 after synthesis and 395 flops. A
+52% core would have needed a 2,800 um die, so the outline goal now sets the
+core, and the routed layout stands at 52.25%.
 
 The architecture planned about 31,000 cells and 570,000 um2 to place, which
 fitted a 1,610 um core in the pad-limited die. Any change of the cell area

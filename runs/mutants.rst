@@ -96,43 +96,75 @@ the solve schedule. The command's run in a CI check of commit ``07bbc21`` gave::
 Mutant 104 is drawn only in the control set, so the count over all modules
 stays at 23 of 30 and open in the pending list.
 
-Fourth run
-==========
+Closure runs
+============
 
-The specification now fixes how far ahead of the pins the drain reads (36
-words before the deadline), and the PERF register counts the cycles in
-which the drain holds a solve back. The ``nf2`` run ends with a short solve
+The closure changed the RTL three times for the as-built review (R1, R2,
+R3), and each change moved the draw where it touched an expression.
+
+The drain's PERF count (R1, commit ``977a4a7``) lets the ``nf2`` run check
+the cycles that the drain holds a solve back. The run ends with a short solve
 (``short_cir``) whose first feedback dump comes four link clocks before a
 packet's deadline, and checks that it is held for no cycle. On a copy of the
 RTL with mutant 24's change (bit 2 of the feedback group counter stuck at 1
-in the group end) that solve was held for 14 cycles and the run failed.
-``signoff run signoff/dfe_chip.toml --only mutants`` on commit ``977a4a7``
-gave::
+in the group end) that solve was held for 14 cycles and the run failed, and
+the mutant check at ``977a4a7`` caught 24 of 30.
 
-    fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
-
-with 24 caught by ``test=nf2``, and 18 of 20 in control. The survivors are
-0, 1, 5, 9, 15 and 25 as above, and the check over all modules stays open
-in the pending list.
-
-The load's narrowed range and the withheld packet of a saturated solve
-(commits ``329f1be`` and ``d664792``) added logic to the coefficient buffer,
-and the draw now holds one mutant there in place of one that was caught.
-``signoff run signoff/dfe_chip.toml --only mutants`` at ``95a29b4`` gave::
-
-    fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
-    pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
-
-The survivors are those of the earlier runs, renumbered, and one new one.
-The mutant that the earlier runs called 5 (``new_nf`` never reset) is now 6.
+The load's narrowed range and the withheld packet of a saturated solve (R2,
+commits ``329f1be`` and ``d664792``) added a test to the coefficient buffer,
+and the draw now holds a mutant there that no input can reach:
 
 ======  ==================================================================
 number  why no test at the pins can see it
 ======  ==================================================================
 5       ``pending != 0`` stuck true in the coefficient buffer's test for a
         withheld packet: an overflow flag is held only for a finished
-        packet, so flag 0 is never set while no packet is pending, and
-        the test gives the same value without that term
+        packet, so no flag is set while no packet is pending, and the test
+        gives the same value without that term
 ======  ==================================================================
 
-The count over all modules stays open in the pending list, at 22 of 30.
+The mutant that the earlier runs called 5 (``new_nf`` never reset) is now 6.
+On the merged RTL of commit ``98174c0`` the check gave::
+
+    fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+with survivors 0, 1, 5, 6, 9, 15 and 25 over all modules and 99 and 103 in
+control.
+
+Patience and longer proofs
+--------------------------
+
+The sign-off command's help gives ``patience`` as the multiplier of every
+tool's time-out for a large design, and the configuration now sets it to 4.
+The mutant check was run at patience 5 and 30 on the RTL of ``ca038b6``: it
+took 230 s and 287 s, and gave 23 of 30 both times. In both runs, and in the
+earlier run at the default, the proof of each survivor was started with a
+CPU limit of 20 s (``prlimit --cpu=20`` in its ``.log.cmd``) and left an
+empty log, so patience did not reach these proofs.
+
+The same proofs were then run by hand from the command's own proof files,
+with the CPU limit raised:
+
+=============  ===========  ===============  =======================================
+RTL            survivors    CPU limit        result
+=============  ===========  ===============  =======================================
+``ca038b6``    15           600 s            not equal, an output differs in frame
+                                             10, after 116 s
+``ca038b6``    0            600 s            undecided, stopped at the limit
+``98174c0``    0, 1, 5, 9,  1,200 s each     undecided, each stopped at the limit
+               15, 25
+=============  ===========  ===============  =======================================
+
+Mutant 15 differs only with ``test_mode`` high, which the SCAN instruction
+sets, and there the RTL's scan outputs are tied low, so no bench run that
+the specification can predict shows it. None of the survivors was proved
+equal or set aside.
+
+The check over all modules stays open in the pending list at 23 of 30. Three
+attempts stand behind that figure: tests that catch what an input can show
+(24 by the PERF check, and 3, 13, 91, 100 and 104 earlier), the raised
+patience, and proofs by hand at sixty times the command's CPU limit. What
+limits it is the draw itself: 0, 1, 6, 9 and 25 change registers that are
+loaded again before any output reads them or that are constant at seven
+lanes, 5 is a redundant term, and 15 shows only in scan mode.
