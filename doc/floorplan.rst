@@ -150,48 +150,49 @@ instance name, and every other gate of the flat netlist counts with the unit
 of the nearest register, macro or pad that it drives. The BIST collars of the
 macros count as test logic. Areas are the cells' LEF sizes. Pads, SRAM macros,
 decap and fill cells are left out, and the script prints the decap and fill
-beside the table (7,366 decap cells of 93,554 um2 here). The figures are from
-``make cell-table`` on the build of commit ``ca038b6``, whose synthesis and
-layout inputs are those of the run record *First full pass* with the mended
-fill.
+beside the table (7,394 decap cells of 93,910 um2 here). The figures are from
+``make cell-table`` on the closure build of commit ``e26d30c`` (run record
+*Closure*). The 21 other added cells are the antenna diodes at the pads'
+core-side inputs.
 
 .. cells by unit: scripts/cell_table.py
 
 ==============================  ============  ======  ===============  =============  ======
 unit or step                           cells   flops  flop area (um2)     area (um2)   share
 ==============================  ============  ======  ===============  =============  ======
-lanes                                 34,426   5,992          293,652        558,592   40.8%
-reduction tree                         1,975     628           30,776         43,691    3.2%
-pivot                                  9,902   1,173           57,497        140,870   10.3%
-solver sequencer                       3,510     696           34,098         60,037    4.4%
-CIR and coefficient buffers            5,010   1,682           82,401        113,282    8.3%
-link                                   4,189     959           47,006         75,631    5.5%
-test logic                             3,200     923           45,338         66,775    4.9%
-resets and clock roots                     8       4              196            243    0.0%
-after synthesis                       62,220  12,057          590,963      1,059,122   77.3%
-scan swap, flops to scan flops                11,882         +172,584       +172,584  +12.6%
+lanes                                 35,029   5,992          293,619        565,773   40.0%
+reduction tree                         2,022     628           30,765         44,079    3.1%
+pivot                                  9,983   1,173           57,480        142,409   10.1%
+solver sequencer                       3,663     727           35,626         62,726    4.4%
+CIR and coefficient buffers            5,071   1,684           82,499        114,389    8.1%
+link                                   5,608   1,271           62,268        101,064    7.1%
+test logic                             3,565     977           48,013         71,861    5.1%
+resets and clock roots                     9       4              196            240    0.0%
+after synthesis                       64,950  12,456          610,466      1,102,540   78.0%
+scan swap, flops to scan flops                12,243         +177,902       +177,902  +12.6%
 scan                                      17                                    +270   +0.0%
-clock trees                            3,015                                 +44,761   +3.3%
-hold repair                            2,390                                 +30,486   +2.2%
-timing repair                          9,951                                 +67,490   +4.9%
-spare cells                            1,372                                 +26,938   +2.0%
+clock trees                            2,611                                 +40,506   +2.9%
+hold repair                            2,820                                 +35,386   +2.5%
+timing repair                         10,073                                 +68,280   +4.8%
+spare cells                            1,421                                 +27,472   +1.9%
 macro pin ties                           554                                  +4,021   +0.3%
-antenna diodes                             8                                     +44   +0.0%
-synthesis buffers removed             -4,130                                 -36,041   -2.6%
-cells resized in repair                                                         +499   +0.0%
-final layout                          75,397                               1,370,173  100.0%
+antenna diodes                             6                                     +33   +0.0%
+other added cells                         21                                    +114   +0.0%
+synthesis buffers removed             -4,735                                 -42,130   -3.0%
+cells resized in repair                                                         -414   -0.0%
+final layout                          77,738                               1,413,980  100.0%
 architecture's plan             about 31,000                           about 570,000
 ==============================  ============  ======  ===============  =============  ======
 
-The final layout holds 2.4 times the planned cells and area, and the share
+The final layout holds 2.5 times the planned cells and area, and the share
 column gives each part against its cell area. Most of the difference is
-registers. Synthesis keeps 12,057 flops, each with a reset pin and of 49 um2,
-so the flops alone take 591,000 um2 after synthesis and 764,000 um2 once the
+registers. Synthesis keeps 12,456 flops, each with a reset pin and of 49 um2,
+so the flops alone take 610,000 um2 after synthesis and 788,000 um2 once the
 scan stage has made them scan flops, more than the plan gave to all cells.
 The seven lanes hold half of the flops and more cells than the plan gave the
 whole chip. The pivot unit and the CIR and coefficient buffers come next. The
-layout then adds 173,000 um2 for scan and 170,000 um2 for clock trees, timing
-and hold repair and spare cells, less the 36,000 um2 of synthesis buffers that
+layout then adds 178,000 um2 for scan and 172,000 um2 for clock trees, timing
+and hold repair and spare cells, less the 42,000 um2 of synthesis buffers that
 placement removed. The core is sized for this area (see Core size), so the
 die is core-limited.
 
