@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: tools-present handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -153,9 +153,11 @@ check-layout: $(BUILD)/finish/$(TOP).odb
 
 # the whole chip from the RTL to GDS, then sign-off in every mode at every corner and the
 # project's own checks; each part runs whatever the one before gave, and any failure fails it
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory gate-sims THREADS=4 || status=1; \
 	exit $$status
@@ -194,6 +196,13 @@ bsdl-bad: $(BSDL_VENV)/installed
 # cells and area by unit from the synthesized netlist and the final layout, into the floorplan document
 cell-table: $(BUILD)/synth/$(TOP).v $(BUILD)/finish/$(TOP).odb
 	python3 scripts/cell_table.py --synth $(BUILD)/synth/$(TOP).v --def $(LAYOUT_DEF) --doc doc/floorplan.rst
+
+# the release: the whole chip and the sign-off command's release bars, then the hand-off views
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 # each read-back check of the views failing on a broken copy
 handoff-bad:
