@@ -49,6 +49,21 @@ report_slack $build/route/slack_groute.txt
 set setup [worst_slack -max -scene func_slow]
 if {$setup < -0.1} { error "setup misses by [format %.3f [expr {-$setup}]] ns on the global routes" }
 
+# The functional mode holds the TAP's scan and EXTEST decodes at 0, and the repair leaves the
+# nets that this makes constant, such as the test enable of the seven lanes' clock gates,
+# whose slew sign-off judges in every mode. The place stage repairs them on estimated wires;
+# they are repaired again here on the global routes, with the decodes free.
+set decodes [get_pins {u_core.u_tap.sel_scan*/Q u_core.u_tap.sel_extest*/Q}]
+global_route -start_incremental
+unset_case_analysis $decodes
+estimate_parasitics -global_routing
+repair_design
+set_case_analysis 0 $decodes
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack $build/route/slack_repair.txt
+
 # antenna diodes on the global routes, with margin below the kit's ratios
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
