@@ -137,19 +137,19 @@ Findings against the design as built, with the same columns.
      - high
      - the drain hold, raised from the four-word queue alone, breaks a packet on the pins at 8 and 9 lanes: at LANES = 8, Nf = 6, Nb = 448, with the feedback starting 152 core cycles after a 512-word packet starts on the pins, ``lnk_tx_valid`` drops for one link clock and ``late`` is set
      - the hold is raised from the words ahead of the pins as the core counts them (transmit FIFO, queue and reads in flight), below a threshold derived from LANES, the dump latency and the refill delay at the edge of the clock range, with four words of margin and release six words higher; transmit FIFO deepened from 16 to 32 words; PERF gains ``hold_cycles`` (specification, Coefficient drain)
-     - bench ``nf2``, which fails on any gap between ``lnk_tx_sop`` and ``lnk_tx_eop``: 27 drain points (Nf 3 to 5 across a packet on the pins, Nf 1 and 4 with both clocks at the edge of their range, a short solve that must not wait) and PERF checked on every held solve, passing at 7 lanes in the sign-off command's bench check and at 8 and 9 in ``make bench-lanes``, both at commit ``b93c497``; on copies of that RTL the old hold rule fails the run at 8 lanes, and a threshold of one word at 7
+     - bench ``nf2``, which fails on any gap between ``lnk_tx_sop`` and ``lnk_tx_eop``: 27 drain points (Nf 3 to 5 across a packet on the pins, Nf 1 and 4 with both clocks at the edge of their range, a short solve that must not wait) and PERF checked on every held solve, passing at 7 lanes in the sign-off command's bench check and at 8 and 9 in ``make bench-lanes``, both at commit ``b93c497``; on copies of that RTL the old hold rule fails the run at 8 lanes, and a threshold of one word at 7; all bench runs pass on the RTL and both netlists in the closure's ``make signoff`` of ``6bc99e6`` (run record *Closure*)
    * - R2
      - high
      - noise 0xFFFF and load 255 give a diagonal load of 7.97, saturated to 2.0; with h[0] = 0.5, Nf = 1, Nb = 0 and d = 0 the exact w[0] is 996 LSBs and the chip sent 4,096 on time, with ``overflow`` seen only through the TAP; R saturates wherever noise x load reaches 2 less the CIR energy
      - load limited to 0 to 32 (1.0) and a larger load rejected whole with ``cfg_reject``, so the diagonal load stays below 1.0 and R below 2.0 for a CIR energy below 1.0; a solve that still sets ``overflow`` sends no packet, its deadline leaves ``lnk_tx_valid`` low and the next CIR's packet is normal
-     - ``python3 model/dfe_model.py --accuracy`` at 55ba7ab: ``load_reject`` 0.3 LSB, ``load_max`` (noise 0xFFFF, load 32, energy 0.999) 0.6 LSB, loads 1 to 32 at noise 0xFFFF 4.4 LSBs at most, ``two_path`` overflow and no packet. Bench ``cfg_change`` at d664792: loads 33 and 255 rejected and the next packet under load 32, no packet at ``two_path``'s deadline with ``overflow`` in STATUS, the packet after it correct; passes, and fails with the load check or the withheld packet removed
+     - ``python3 model/dfe_model.py --accuracy`` at 55ba7ab: ``load_reject`` 0.3 LSB, ``load_max`` (noise 0xFFFF, load 32, energy 0.999) 0.6 LSB, loads 1 to 32 at noise 0xFFFF 4.4 LSBs at most, ``two_path`` overflow and no packet. Bench ``cfg_change`` at d664792: loads 33 and 255 rejected and the next packet under load 32, no packet at ``two_path``'s deadline with ``overflow`` in STATUS, the packet after it correct; passes, and fails with the load check or the withheld packet removed; all bench runs pass on the RTL and both netlists in the closure's ``make signoff`` of ``6bc99e6`` (run record *Closure*)
    * - R3
      - medium
      - a STATUS capture 20 ``tck`` cycles into an ``rst_n`` that fell with the view request out returns 0x0008, the status from before the reset; with the acknowledge out, the clear of the held copy can land on the ``tck`` edge that loads it
      - view loop reset by ``trst_n`` alone; the core reset synchronized into ``tck`` clears the view and stops its loads; restart with a fresh copy; a third acknowledge stage behind the reset flag; captures around a reset specified edge by edge
-     - bench ``reset``: eight resets one ``tck`` cycle apart, PERF and STATUS captured with ``rst_n`` low and STATUS on the first edge after it rises; 6 errors on the RTL of ca038b6, none at f217a54 (``signoff run signoff/dfe_chip.toml --only design,bench,coverage,crossings``); the crossing check ran on the synthesized netlist, the layout was not rebuilt
+     - bench ``reset``: eight resets one ``tck`` cycle apart, PERF and STATUS captured with ``rst_n`` low and STATUS on the first edge after it rises; 6 errors on the RTL of ca038b6, none at f217a54 (``signoff run signoff/dfe_chip.toml --only design,bench,coverage,crossings``); the crossing check ran on the synthesized netlist, the layout was not rebuilt; all bench runs pass on the RTL and both netlists in the closure's ``make signoff`` of ``6bc99e6`` (run record *Closure*)
    * - R4
      - medium
      - the east edge carries 19 outputs on 30 mA pads and no IOVDD or IOVSS pad; the nearest I/O supply pads stand about 1 mm along the ring on the north and south edges (not shown to fail, since no package or ring resistance model exists)
      - output pads chosen from the clock-to-out budget: ``sg13g2_IOPadOut16mA`` on the link outputs and ``sg13g2_IOPadTriOut4mA`` on ``tdo``, the weakest that meet their budgets; three I/O supply pairs moved from the south edge among the link pads, two on the east and one on the west, 68 pads and a 2,720 um die as before
-     - pad drive study, 7.73 ns worst link clock-to-out into 10 pF (4.3 ns margin); ``make check-layout`` pad order and clock-to-out, and the pad order check failing on a copy with an east supply pad moved; sign-off slack and electrical pass (run record *Pad ring and antennas*). Simultaneous switching and the package are not analysed (integration notes, Supplies)
+     - pad drive study, 7.73 ns worst link clock-to-out into 10 pF (4.3 ns margin); ``make check-layout`` pad order and clock-to-out, and the pad order check failing on a copy with an east supply pad moved; sign-off slack and electrical pass (run record *Pad ring and antennas*). Simultaneous switching and the package are not analysed (integration notes, Supplies); in the closure's ``make signoff`` of ``6bc99e6``, clock-to-out 7.79 ns, pad order, electrical 37 of 37 (run record *Closure*)

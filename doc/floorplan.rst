@@ -132,7 +132,7 @@ The core of 52% grew from 1,995 um to 2,018 um with the closure's RTL: the
 transmit FIFO of 32 words and the drain's word count (review finding R1) and
 the TAP's reset flag (R3) added 37,700 um2 after synthesis and 395 flops. A
 52% core would have needed a 2,800 um die, so the outline goal now sets the
-core, and the routed layout stands at 52.25%.
+core, and the routed layout stands at 52.40%.
 
 The architecture planned about 31,000 cells and 570,000 um2 to place, which
 fitted a 1,610 um core in the pad-limited die. Any change of the cell area
@@ -151,7 +151,7 @@ of the nearest register, macro or pad that it drives. The BIST collars of the
 macros count as test logic. Areas are the cells' LEF sizes. Pads, SRAM macros,
 decap and fill cells are left out, and the script prints the decap and fill
 beside the table (7,394 decap cells of 93,910 um2 here). The figures are from
-``make cell-table`` on the closure build of commit ``e26d30c`` (run record
+``make cell-table`` on the closure build of commit ``26032b9`` (run record
 *Closure*). The 21 other added cells are the antenna diodes at the pads'
 core-side inputs.
 
@@ -160,27 +160,27 @@ core-side inputs.
 ==============================  ============  ======  ===============  =============  ======
 unit or step                           cells   flops  flop area (um2)     area (um2)   share
 ==============================  ============  ======  ===============  =============  ======
-lanes                                 35,029   5,992          293,619        565,773   40.0%
+lanes                                 35,029   5,992          293,619        565,773   39.8%
 reduction tree                         2,022     628           30,765         44,079    3.1%
-pivot                                  9,983   1,173           57,480        142,409   10.1%
+pivot                                  9,983   1,173           57,480        142,409   10.0%
 solver sequencer                       3,663     727           35,626         62,726    4.4%
 CIR and coefficient buffers            5,071   1,684           82,499        114,389    8.1%
 link                                   5,608   1,271           62,268        101,064    7.1%
 test logic                             3,565     977           48,013         71,861    5.1%
 resets and clock roots                     9       4              196            240    0.0%
-after synthesis                       64,950  12,456          610,466      1,102,540   78.0%
-scan swap, flops to scan flops                12,243         +177,902       +177,902  +12.6%
+after synthesis                       64,950  12,456          610,466      1,102,540   77.6%
+scan swap, flops to scan flops                12,243         +177,902       +177,902  +12.5%
 scan                                      17                                    +270   +0.0%
 clock trees                            2,611                                 +40,506   +2.9%
 hold repair                            2,820                                 +35,386   +2.5%
-timing repair                         10,073                                 +68,280   +4.8%
+timing repair                         10,679                                 +74,142   +5.2%
 spare cells                            1,421                                 +27,472   +1.9%
 macro pin ties                           554                                  +4,021   +0.3%
 antenna diodes                             6                                     +33   +0.0%
 other added cells                         21                                    +114   +0.0%
 synthesis buffers removed             -4,735                                 -42,130   -3.0%
-cells resized in repair                                                         -414   -0.0%
-final layout                          77,738                               1,413,980  100.0%
+cells resized in repair                                                         -357   -0.0%
+final layout                          78,344                               1,419,899  100.0%
 architecture's plan             about 31,000                           about 570,000
 ==============================  ============  ======  ===============  =============  ======
 
@@ -191,7 +191,7 @@ so the flops alone take 610,000 um2 after synthesis and 788,000 um2 once the
 scan stage has made them scan flops, more than the plan gave to all cells.
 The seven lanes hold half of the flops and more cells than the plan gave the
 whole chip. The pivot unit and the CIR and coefficient buffers come next. The
-layout then adds 178,000 um2 for scan and 172,000 um2 for clock trees, timing
+layout then adds 178,000 um2 for scan and 178,000 um2 for clock trees, timing
 and hold repair and spare cells, less the 42,000 um2 of synthesis buffers that
 placement removed. The core is sized for this area (see Core size), so the
 die is core-limited.

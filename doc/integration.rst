@@ -46,9 +46,9 @@ per pair rests on the placement above and on the weaker drive, not on a
 simulation. A board that needs the noise on IOVSS must simulate it with the
 package model.
 
-The static drop on the core grid, fed at the supply pads, was 0.75% on VDD
-(8.9 mV) and 0.67% on VSS (8.1 mV) in the sign-off run of the run record
-*First full pass*. The drop map of each net is handed off with the views
+The static drop on the core grid, fed at the supply pads, was 0.91% on VDD
+(10.9 mV) and 0.87% on VSS (10.5 mV) in the closure's sign-off run (run
+record *Closure*). The drop map of each net is handed off with the views
 (see Hand-off views).
 
 Clocks
@@ -65,7 +65,7 @@ Each of ``clk_core`` and ``clk_link`` must stay within 0.5% of its nominal
 frequency, in any combination of the two. The coefficient drain's hold
 threshold and margin are derived for a slow ``clk_core`` against a fast
 ``clk_link`` at that edge, and the longest solve then still fits the minimum
-CIR spacing. The chip is timed at the nominal periods, with more than 0.6 ns
+CIR spacing. The chip is timed at the nominal periods, with more than 1.0 ns
 of setup slack on every clock in every mode, which covers a period 0.5%
 short.
 
@@ -125,10 +125,11 @@ coefficient buffer). Bit 7 always reads 0, since there is no lane bank 7. A
 passing chip reads 1000 (hex). Entering MBIST aborts a solve and drops
 pending coefficient packets, as the interface document says.
 
-On the final netlist the run through the TAP read 1000 after 17 polls, and a
-copy with one data bit stuck in every macro read 1f7f, every macro's own bit
-(``make gate-mbist`` and ``make gate-mbist-every-fault`` at commit
-``a4bf037``).
+On the final netlist the run through the TAP read 1000 after 17 polls, with
+all ten macros in the netlist (``make gate-mbist`` in the closure's ``make
+signoff``, run record *Closure*). A copy with one data bit stuck in every
+macro read 1f7f, every macro's own bit (``make gate-mbist-every-fault`` at
+commit ``a4bf037``, on the layout of the first full pass).
 
 Output loads
 ============
@@ -263,8 +264,7 @@ paths, and the drop maps of VDD and VSS, into ``reports/``, and writes
 ``summary.txt`` with the read-back results and the worst slacks, and
 ``MANIFEST`` with the sum of every file.
 
-At commit ``83566a7``, on the layout and sign-off run of the run record
-*First full pass* with the mended fill, ``make handoff`` passed every
-read-back at every corner. Through the slow timing view, the worst link
-output (``lnk_tx_data[9]``) arrived 7.41 ns after the clock at 10 pF, with
-3.92 ns of slack, against 7.32 ns on the extracted layout.
+On the closure layout and its sign-off run (run record *Closure*), ``make
+handoff`` passed every read-back at every corner. Through the slow timing
+view, the worst link output (``lnk_tx_data[9]``) had 3.44 ns of slack at
+10 pF, and ``tdo`` 19.2 ns.

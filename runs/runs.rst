@@ -66,6 +66,22 @@ standard-cell area (fill and decap included) and the die.
      - none
      - not run
      - cells 1.38 mm2, die 2,720 um, 51.95% with macros
+   * - Closure, first make signoff
+     - GDS and sign-off
+     - +1.066
+     - 0.00
+     - +0.098
+     - none
+     - not reached (stopped in DRC); electrical failed on test-enable slew
+     - cells 1.41 mm2, die 2,720 um, 52.25% with macros
+   * - Closure, make signoff
+     - GDS and sign-off
+     - +1.056
+     - 0.00
+     - +0.102
+     - none
+     - 0 (extra rules included), LVS clean
+     - cells 1.42 mm2, die 2,720 um, 52.40% with macros
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
 hand, before the die was derived from the core. Its only setup miss was the
@@ -75,4 +91,6 @@ wires estimated after global route (its extraction annotated nothing; see
 runs give the command's own figures over every mode and corner; run 1's setup
 slack lacked the wires of a third of the nets. *Pad ring and antennas* ran the
 command's slack, electrical, antenna, size, placement, routing and parasitics
-checks only.
+checks only. The closure's second ``make signoff`` row stands for the two
+clean runs of ``26032b9`` and ``6bc99e6``, whose layouts are the same (run
+record *Closure*).

@@ -6,67 +6,85 @@ variance over a 16-bit link at 43.05 MHz, builds the noise-loaded
 correlation matrix, factors it by Cholesky on seven multiply-accumulate
 lanes at 118.38 MHz, and returns up to 64 feedforward and 448 feedback taps
 exactly 13,312 link clocks after the last CIR word. The chip is one flat
-block, `dfe_chip`, with its 68-pad ring and 10 SRAM macros.
+block, `dfe_chip`, with its 68-pad ring and 10 SRAM macros, on a die of
+2,720 um square.
 
 ![final GDS](doc/images/chip.png)
 
-The design is **not signed off**. The first full pass has built the whole
-chip from the RTL to a GDS with pad ring, bond pads, seal ring and fill, and
-the sign-off command has run on it in every mode at every corner
-(`runs/first_full_pass.rst`). The `make signoff` run from a clean checkout of
-commit `8154595` ended SIGNOFF FAIL on two items beyond the open ones: 207,736
-markers of the GatPoly fill rule GFil.j, since mended in the fill (a DRC run of
-the sign-off command on the new GDS then passed, 3 of 3 items), and the
-record check, which had no recorded figures yet and now has them in
-`runs/signoff.csv`. What is open stands in
-`signoff/pending`: the mutant check over all modules.
+The chip is **not signed off**. The closure's `make signoff` from a clean
+checkout of commit `6bc99e6` (run record *Closure*, `runs/closure.rst`)
+ended SIGNOFF OPEN: every check of the sign-off command passed in every
+mode at every corner, DRC with the extra rules and LVS on the final GDS
+included, except the mutant check over all modules, which stays open in
+`signoff/pending` at 23 of 30 caught against 26, after three attempts
+(`runs/mutants.rst`). The project's own layout checks and gate-level runs
+passed in the same run.
 
-The pad ring has changed since (run record *Pad ring and antennas*): `tdo`
-has a JTAG load of its own, the link outputs use 16 mA pads and `tdo` a 4 mA
-three-state pad, three I/O supply pairs stand among the link pads, and every
-core-side pad input has an antenna diode. On that layout the sign-off
-command's slack, electrical, antenna, size, placement, routing and
-parasitics checks pass; no whole sign-off has run on it yet. `make
-check-floorplan`, a step of `make ci`, now fails on the placed utilization
-(49.98% against its lower bound of 50%), which is open.
+The RTL changed during the closure for the as-built review, each change with
+its reason in its commit and in the design review: the drain hold and the
+32-word transmit FIFO (R1), the load's range and the withheld packet of a
+saturated solve (R2), the TAP's captures during `rst_n` (R3), and the pad
+cells of the link edges (R4). A later RTL change needs a reason from a
+report, a review or a failing test.
 
-The RTL is frozen at commit `e5cde50`, apart from the pad cells and supply
-pad names of `dfe_chip` (commit `437a381`, design review R4). A later RTL
-change needs a reason from a report, a review or a failing test, given in
-its commit.
+No release has been made yet.
 
 ## Targets
 
-Measured figures name the run that gave them. Sign-off figures are from the
-`make signoff` run of commit `8154595` (`runs/first_full_pass.rst`), with
-parasitics extracted by the command and the SRAMs' Liberty at each corner.
+Sign-off figures are from the closure's `make signoff` of commit `6bc99e6`,
+with parasitics extracted by the command and the SRAMs' Liberty at each
+corner. The other rows name their run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 118.38 MHz (8.447 ns), slow corner | worst setup slack +1.027 ns in `func`, `bist` and `jtag`, +0.612 ns in `shift` | make signoff, slack |
-| hold, slow and fast corners | no violation, 50 ps uncertainty | worst hold slack +0.100 ns, fast corner, every mode | make signoff, slack |
-| solve time | at most the CIR interval, 36,608 core cycles | 31,021 cycles at Nf 64, Nb 448 (`FIGURE solve_cycles`) | sign-off bench, `workload` |
-| coefficient latency | exactly 13,312 link clocks | 13,312 on every packet (`FIGURE coef_latency`) | sign-off bench, all runs |
-| accuracy | within 16 output LSBs of double precision, with noise loading | 8.5 LSBs worst | `model/dfe_model.py --accuracy` |
-| link clock-to-out | at most 12 ns into 10 pF | 7.73 ns worst (`lnk_tx_data[0]`), 16 mA pads, slow corner, extracted | `make check-layout`, commit `cd02981` |
-| bench | twelve runs pass on RTL and netlists | 12 of 12 on the RTL, the synthesized and the final netlist | make signoff, bench and gatesim |
-| coverage | 90% of lines and branches | 97.4% of lines, 95.7% of branches | make signoff, coverage |
+| core clock | 118.38 MHz (8.447 ns), slow corner | worst setup slack +1.056 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | make signoff, slack |
+| hold, slow and fast corners | no violation, 50 ps uncertainty | worst hold slack +0.102 ns, fast corner | make signoff, slack |
+| solve time | at most the CIR interval, 36,608 core cycles | 31,021 cycles at Nf 64, Nb 448 (`FIGURE solve_cycles`) | make signoff, bench `workload` |
+| coefficient latency | exactly 13,312 link clocks | 13,312 on every packet (`FIGURE coef_latency`) | make signoff, bench |
+| accuracy | within 16 output LSBs of double precision, with noise loading | 8.5 LSBs worst over the cases; 4.4 at the largest noise over every legal load; missed at light loading (62.9 LSBs at noise 0x1000, load 1), which stays open | `model/dfe_model.py --accuracy` |
+| link clock-to-out | at most 12 ns into 10 pF | 7.79 ns worst (`lnk_tx_data[9]`), 16 mA pads, slow corner, extracted | make signoff, `make check-layout` |
+| `tdo` | the project's 8 pF JTAG line, within the pad's tables | 8.17 pF at the pad pin, slack +19.0 ns against `tck` | make signoff, slack and electrical |
+| bench | every run passes on RTL and netlists | 12 of 12 runs on the RTL, the synthesized and the final netlist; `nf2` also at 8 and 9 lanes | make signoff, bench and gatesim; `make bench-lanes` |
+| coverage | 90% of lines and branches | 98.0% of lines, 96.5% of branches | make signoff, coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 23 of 30 (open), 18 of 20 | make signoff, mutants |
-| equivalence | final netlist equal to synthesis and RTL | equal to synthesis; equal to the RTL, 728 of 37,544 points on 20,000 random cycles | make signoff, equiv and rtl |
-| crossings | every crossing listed with its scheme | 14 of 14 items | make signoff, crossings |
-| cells | about 31,000 planned, 62,000 in the locked limits | 62,266 after synthesis, 58,430 logic cells | make signoff, size |
+| equivalence | final netlist equal to synthesis and RTL | equal to synthesis; equal to the RTL, 499 of 38,741 points on 20,000 random cycles | make signoff, equiv and rtl |
+| crossings | every crossing listed with its scheme | 16 of 16 items | make signoff, crossings |
+| electrical | slew, capacitance and fanout | 37 of 37 items | make signoff, electrical |
+| cells | about 31,000 planned, 62,000 in the locked limits | 64,996 after synthesis, 60,573 logic cells | make signoff, size |
 | SRAM macros | one bank a lane and three buffers | 10 (seven lanes) | synthesis |
-| die | 68 pads, near-square | 2,720 um square, core-limited (the pad ring alone needs 2,664 um) | floorplan stage, commit `00d4efc` |
-| core utilization | 52% with macros | 51.9% | `make check-layout` |
-| decap | 6% of standard-cell area, every 100 um square | 6.83%, no logic cell without decap in its 100 um square | `make check-layout` |
-| spare cells | 1.5% of instances, every flop within 300 um | 1.82% in 49 groups, farthest flop 196 um | `make check-layout` |
-| IR drop | 1.6% at 1.25 times the correlation-build power | 0.75% (8.9 mV) at 108 mW | make signoff, power and ir |
-| antennas | none | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each core-side pad input, which no check sees; bond pad pins not covered; no marker from the kit's stricter antenna deck on the GDS | `signoff run --only antenna` and the stricter deck, commit `00d4efc` |
-| routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short, 4.40 m of wire on Metal2 to Metal5 | make signoff, routing |
-| fill | every density window | every window; Activ 40.2%, GatPoly 21.4%, Metal1 to Metal5 42.0 to 46.6%, TopMetal 37.5 and 42.6% | make signoff, drc |
-| seal ring, DRC, LVS | clean on the final GDS | LVS clean; DRC clean but for GFil.j (207,736 markers), then clean on the mended fill | make signoff, drc and lvs; `signoff run --only drc` on the mended GDS |
-| scan | chains in every core and link domain, shifted on the final netlist | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | `make gate-sims` |
-| memory BIST | passes on every macro through the TAP, final netlist | result 1000 (done, no fail) | `make gate-sims` |
+| die | 68 pads, near-square; at most 7,398,400 um2 | 2,720 um square, 7,398,400 um2; the core bounded by it | make signoff, placement and goals |
+| core utilization | 52% with macros | 52.40% | make signoff, `make check-layout` |
+| decap | 6% of standard-cell area, every 100 um square | 6.61%, no logic cell without decap in its 100 um square | make signoff, `make check-layout` |
+| spare cells | 1.5% of instances, every flop within 300 um | 1.81% in 49 groups, farthest flop 194 um | make signoff, `make check-layout` |
+| IR drop | 1.6% at 1.25 times the correlation-build power | 0.91% (10.9 mV) at 106.6 mW | make signoff, power and ir |
+| antennas | none | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each of the 21 core-side pad inputs, which no check sees; no marker from the kit's stricter antenna deck | make signoff, antenna; the stricter deck on the layout of `00d4efc` (run record *Pad ring and antennas*) |
+| routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short, 4.36 m of wire on Metal2 to Metal5 | make signoff, routing |
+| fill | every density window | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | make signoff, drc |
+| seal ring, DRC, LVS | clean on the final GDS | DRC clean with the extra rules (876 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted); LVS 26 of 26 | make signoff, drc and lvs |
+| scan | chains in every core and link domain, shifted on the final netlist | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | make signoff, `make gate-sims` |
+| memory BIST | passes on every macro through the TAP, final netlist | all ten macros, result 1000 (done, no fail) | make signoff, `make gate-sims` |
+
+## Hand-off views
+
+`make handoff` writes every view of the final layout into
+`build/flow/handoff`, reads each one back, and gathers the sign-off run's
+timing reports and drop maps beside them. The integration notes give the
+corner and mode of each view and what it leaves out.
+
+| view | file | make target |
+|---|---|---|
+| GDS with pad ring, seal ring and fill | `dfe_chip.gds` | `make gds`, copied by `make handoff` |
+| abstract | `dfe_chip.lef` | `make handoff` |
+| timing view, each corner | `dfe_chip_slow.lib`, `dfe_chip_typ.lib`, `dfe_chip_fast.lib` | `make handoff` |
+| parasitics, each corner | `dfe_chip_slow.spef`, `dfe_chip_typ.spef`, `dfe_chip_fast.spef` | `make handoff`, from `make signoff` |
+| netlist, with and without supplies | `dfe_chip_power.v`, `dfe_chip.v` | `make handoff` |
+| LVS netlist | `dfe_chip_lvs.v` | `make handoff` |
+| constraints, each mode | `dfe_chip_func.sdc`, `dfe_chip_shift.sdc`, `dfe_chip_bist.sdc`, `dfe_chip_jtag.sdc` | `make handoff` |
+| pinout and pad order | `doc/pinout.rst` | `make pinout` |
+| BSDL | `doc/dfe_chip.bsd` | `make bsdl` |
+
+`make release` runs `make signoff` under the sign-off command's release
+bars and then `make handoff`.
 
 ## Building and testing
 
@@ -75,17 +93,21 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the chip bench's `nf2` run at 8 and 9 lanes, synthesis and the layout flow through global placement,
-the equivalence check of the placed netlist against the RTL, the early
-sign-off check of the placed layout, and the floorplan and scan target check.
+checks on the RTL, the chip bench's `nf2` run at 8 and 9 lanes, synthesis
+and the layout flow through global placement, the equivalence check of the
+placed netlist against the RTL, the early sign-off check of the placed
+layout, and the floorplan and scan target check. It took 330 s on a clean
+checkout of commit `26032b9`, with an empty home folder. The mutant check
+runs at the configuration's patience of 4, which multiplies the command's
+time-outs and so costs CI nothing unless a step hangs.
 
     make signoff
 
 builds the chip from a clean checkout to GDS, runs
 `signoff run signoff/dfe_chip.toml` in every mode at every corner, and then
 the project's own checks. Its results are under `build/signoff/dfe_chip`,
-`build/checks` and `build/gatesim`. The run of commit `8154595` took 73 minutes on 15
-cores.
+`build/checks` and `build/gatesim`. The closure's run of commit `6bc99e6`
+took 72 minutes on 15 cores, most of it in the DRC's extra rules.
 
 | target | what it does |
 |---|---|
@@ -101,6 +123,7 @@ cores.
 | `make gate-sims` | scan shift, four-state reset and memory BIST on the final netlist |
 | `make check-layout-bad`, `make gate-faults` | the same checks on broken copies, each of which must fail |
 | `make handoff` | GDS, abstract, netlists, LVS netlist, constraints, and a timing view and parasitics at each corner, each read back, with the sign-off run's reports (after `make signoff`) |
+| `make release` | `make signoff` under the sign-off command's release bars, then `make handoff` |
 | `make pinout`, `make bsdl` | the pinout document from the final layout, and the BSDL description read back by a BSDL parser |
 | `make cell-table` | cells and area by unit, into the floorplan document |
 | `make handoff-bad`, `make pinout-bad`, `make bsdl-bad` | the read-back, pinout and BSDL checks on broken inputs, each of which must fail |
