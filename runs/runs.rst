@@ -82,6 +82,14 @@ standard-cell area (fill and decap included) and the die.
      - none
      - 0 (extra rules included), LVS clean
      - cells 1.42 mm2, die 2,720 um, 52.40% with macros
+   * - Release 1.0, make release
+     - sign-off under the release bars, hand-off views
+     - +1.056
+     - 0.00
+     - +0.102
+     - none
+     - 0 (extra rules left out at a release), LVS clean
+     - the closure layout
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
 hand, before the die was derived from the core. Its only setup miss was the

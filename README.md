@@ -27,7 +27,12 @@ saturated solve (R2), the TAP's captures during `rst_n` (R3), and the pad
 cells of the link edges (R4). A later RTL change needs a reason from a
 report, a review or a failing test.
 
-No release has been made yet.
+Release 1.0 is commit `6bc99e6`, the closure layout (run record *Release
+1.0*, `runs/release.rst`). `make release` on that checkout ran the sign-off
+command with `--release`, which judges the mutant check without the pending
+list and so ended SIGNOFF FAIL on it alone, and built and read back every
+hand-off view below. The views are handed off from this layout with that
+verdict.
 
 ## Targets
 
