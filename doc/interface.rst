@@ -185,6 +185,37 @@ This holds for an ``rst_n`` low for at least two ``tck`` periods. A shorter
 pulse may pass unseen by the TAP, and a capture in the 8 ``tck`` cycles
 after it can then read such a mixture.
 
+Memory BIST captures
+--------------------
+
+An MBIST capture reads the result register of the specification, section
+Test access, at most 8 ``tck`` cycles old. Times below are counted from the
+Update-IR that loads MBIST, with ``clk_core`` at its period, the solver
+idle within a few cycles of the abort, and no fault in any macro. A test then
+ends about 43.4 us after its entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - sequence
+     - captures read
+   * - MBIST loaded and held
+     - 0 until the test ends, then 1000 (hex) while MBIST is held
+   * - MBIST left and loaded again while the test runs
+     - 0 until a second test ends, about 43.4 us after the first one's end,
+       then 1000
+   * - MBIST left while the test runs, not loaded again before its end
+     - after a later entry, 0 until that entry's own test ends
+   * - MBIST left and loaded again after the test has ended
+     - 0 until the new test ends, then 1000
+   * - MBIST left and loaded again before the test starts, a few core cycles
+       after the entry (possible only with ``clk_core`` slow or stopped)
+     - as for MBIST loaded and held: one test
+
+Release 1.0 reads 1000 from the end of the first test in the second row, and
+runs no second test.
+
 Boundary register
 -----------------
 

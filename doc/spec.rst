@@ -592,11 +592,40 @@ the pins. Output cells capture the value that the core drives, after the scan
 multiplexer, and their update stage loads in both SAMPLE/PRELOAD and EXTEST.
 In EXTEST the output pads are driven from the update stage.
 
-Memory BIST runs once for each entry into the MBIST instruction. On entry the
-solver is aborted, and once it has been idle for three core cycles every
-macro's ``A_BIST_EN`` rises and the March C- test starts on all 10 macros
-together. It takes 5,124 core cycles. The test always runs to its end, even
-if the instruction changes meanwhile. ``A_BIST_EN`` then falls, and the abort
-is released three cycles later. The result is cleared at each start, kept
-after exit and cleared by ``rst_n``. An ``rst_n`` during BIST restarts it if
-the MBIST instruction is still held.
+Memory BIST runs once for each entry into the MBIST instruction. The
+instruction's decode reaches ``clk_core`` through a two-flop synchronizer,
+and below the instruction counts as held in a core cycle in which that
+decode is high and as left in one in which it is low. On entry the solver is
+aborted, and once it has been idle for three core cycles every macro's
+``A_BIST_EN`` rises. Three cycles later the result is cleared and the March
+C- test starts on all 10 macros together. It takes 5,124 core cycles. The
+test always runs to its end, whatever the instruction does meanwhile, and
+what follows its end depends on the instruction at that point and in the
+test's cycles.
+
+=============================================  ===============================================
+at the end of a test                           what follows
+=============================================  ===============================================
+MBIST left                                     ``A_BIST_EN`` falls and the abort is released
+                                               three cycles later; the result is kept
+MBIST held, and left in some cycle of the test ``A_BIST_EN`` stays high; three cycles later the
+                                               result is cleared and a further test starts
+MBIST held in every cycle of the test          the result is held, with ``A_BIST_EN`` high,
+                                               until MBIST is left
+=============================================  ===============================================
+
+An exit and re-entry while a test runs therefore get a further test, which
+starts after the re-entry. Several exits in one test give one further test,
+and a further test follows the same rules. Between two tests the first one's
+result shows for four core cycles. An exit and re-entry before a test has
+started need no further test, because the coming test starts after them, and
+an exit without re-entry before the start still lets that test run. After a
+test whose result is held, leaving MBIST ends BIST as in the first row, and a
+later entry starts BIST afresh. A ``trst_n`` selects BYPASS, so it counts as
+an exit. The result is cleared at each start, kept after the exit and cleared
+by ``rst_n``. An ``rst_n`` during BIST restarts it if the MBIST instruction
+is still held.
+
+Release 1.0 lacks the second row: a test in which MBIST was left and loaded
+again is followed by the third row's hold, so a re-entry during a test reads
+that test's result and starts no test of its own.
