@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: eco-src tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -211,6 +211,26 @@ handoff-bad:
 # each layout check failing on a broken copy of the layout
 check-layout-bad: $(BUILD)/finish/$(TOP).odb
 	CHECK_LAYOUT=$(LAYOUT_DEF) scripts/check_layout_bad.sh
+
+# release 1.1: a copy of the RTL and testbench with the patches of eco/, applied in order
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/gate/*.sv))
+
+$(ECO)/src.sums: $(RTL) $(TB_FILES) $(ECO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(RTL) $(TB_FILES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/patched: $(ECO)/src.sums
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
 
 clean:
 	rm -rf $(BUILD)
