@@ -1,7 +1,9 @@
 # gate-level simulations of the flow's netlist, for the top Makefile
 GATE_NETLIST ?= $(BUILD)/route/$(TOP).v
 GATE_CHAINS ?= $(BUILD)/stitch/chains.txt
-GATE_BUILD := build/gatesim
+GATE_BUILD ?= build/gatesim
+GATE_TB ?= tb
+GATE_RTL ?= $(RTL)
 GATE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_RESET_CASES := both trst_held trst_pulsed
 
@@ -10,7 +12,7 @@ GATE_RESET_CASES := both trst_held trst_pulsed
 # The kit's cell, pad and SRAM models run without their specify blocks, in four states, so
 # every flop and memory word starts unknown. Zero delays were seen to shift every chain intact
 # through the clock trees, so Q needs no delay of its own here.
-GATE_MODELS := +define+FUNCTIONAL -nospecify +incdir+tb \
+GATE_MODELS := +define+FUNCTIONAL -nospecify +incdir+$(GATE_TB) \
 	$(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(GATE_KIT)/sg13g2_io/verilog/sg13g2_io.v \
@@ -62,16 +64,16 @@ gate-scan:
 	@$(call gate_netlist,$(GATE_BUILD)/scan/$(TOP).v)
 	@$(call gate_chain_args,$(GATE_BUILD)/scan/chains.f)
 	@$(call gate_sim,$(GATE_BUILD)/scan/scan.log,scan_shift_tb,$(GATE_SRAMS) $(GATE_BUILD)/scan/$(TOP).v \
-		tb/gate/scan_shift_tb.sv -f $(GATE_BUILD)/scan/chains.f,$(GATE_PASS))
+		$(GATE_TB)/gate/scan_shift_tb.sv -f $(GATE_BUILD)/scan/chains.f,$(GATE_PASS))
 
 # outputs known after reset, on the netlist and on the RTL
 gate-reset:
 	@rm -rf $(GATE_BUILD)/reset
 	@$(call gate_netlist,$(GATE_BUILD)/reset/$(TOP).v)
 	@failed=0; for design in netlist rtl; do for reset in $(GATE_RESET_CASES); do \
-		if [ $$design = netlist ]; then sources="$(GATE_BUILD)/reset/$(TOP).v"; else sources="$(RTL)"; fi; \
+		if [ $$design = netlist ]; then sources="$(GATE_BUILD)/reset/$(TOP).v"; else sources="$(GATE_RTL)"; fi; \
 		$(call gate_sim,$(GATE_BUILD)/reset/$${design}_$$reset.log,reset_x_tb,$(GATE_SRAMS) $$sources \
-			tb/gate/reset_x_tb.sv +reset_case=$$reset,$(GATE_PASS)) || failed=1; \
+			$(GATE_TB)/gate/reset_x_tb.sv +reset_case=$$reset,$(GATE_PASS)) || failed=1; \
 	done; done; exit $$failed
 
 # memory BIST through the TAP: the short run, then the testbench's own MBIST test, on a netlist
@@ -84,9 +86,9 @@ gate-mbist:
 	@macros=$$(grep -c -E '^ *RM_IHPSG13_1P_512x(32|16)_c2_bm_bist ' $(GATE_BUILD)/mbist/$(TOP).v); \
 	echo "$$macros macros in the final netlist"; test $$macros -eq $(GATE_MACROS)
 	@$(call gate_sim,$(GATE_BUILD)/mbist/mbist.log,mbist_tb,$(GATE_SRAMS) $(GATE_BUILD)/mbist/$(TOP).v \
-		tb/gate/mbist_tb.sv,$(GATE_PASS))
+		$(GATE_TB)/gate/mbist_tb.sv,$(GATE_PASS))
 	@$(call gate_sim,$(GATE_BUILD)/mbist/bench.log,dfe_chip_tb,$(GATE_SRAMS) $(GATE_BUILD)/mbist/$(TOP).v \
-		tb/dfe_chip_tb.sv +test=mbist,^BENCH PASS$$)
+		$(GATE_TB)/dfe_chip_tb.sv +test=mbist,^BENCH PASS$$)
 
 # each check on a copy with one fault; such a target passes only when the check fails there,
 # and for the reason that the fault gives
@@ -101,7 +103,7 @@ gate-scan-fault:
 	@python3 scripts/netlist_fault.py $(GATE_BUILD)/faults/scan/routed.v $(GATE_BUILD)/faults/scan/$(TOP).v \
 		cut-chain $(GATE_CHAINS) $(GATE_CUT_CHAIN)
 	@if $(call gate_sim,$(GATE_BUILD)/faults/scan/scan.log,scan_shift_tb,$(GATE_SRAMS) \
-		$(GATE_BUILD)/faults/scan/$(TOP).v tb/gate/scan_shift_tb.sv -f $(GATE_BUILD)/faults/scan/chains.f,$(GATE_PASS)); \
+		$(GATE_BUILD)/faults/scan/$(TOP).v $(GATE_TB)/gate/scan_shift_tb.sv -f $(GATE_BUILD)/faults/scan/chains.f,$(GATE_PASS)); \
 	then echo "scan check passed on a cut chain"; exit 1; fi; \
 	grep -q -E '^chain +$(GATE_CUT_CHAIN) .*length +2 .*FAIL$$' $(GATE_BUILD)/faults/scan/scan.log && \
 	grep -q -E '^[0-9]+ passed, 1 failed$$' $(GATE_BUILD)/faults/scan/scan.log && \
@@ -119,7 +121,7 @@ gate-reset-fault:
 	@python3 scripts/netlist_fault.py $(GATE_BUILD)/faults/reset/routed.v $(GATE_BUILD)/faults/reset/$(TOP).v \
 		tie '$(GATE_CUT_RESET)' RESET_B 1
 	@if $(call gate_sim,$(GATE_BUILD)/faults/reset/reset.log,reset_x_tb,$(GATE_SRAMS) \
-		$(GATE_BUILD)/faults/reset/$(TOP).v tb/gate/reset_x_tb.sv +reset_case=trst_held,$(GATE_PASS)); \
+		$(GATE_BUILD)/faults/reset/$(TOP).v $(GATE_TB)/gate/reset_x_tb.sv +reset_case=trst_held,$(GATE_PASS)); \
 	then echo "reset check passed with a flop left out of reset"; exit 1; fi; \
 	grep -q 'ERROR: unknown link control' $(GATE_BUILD)/faults/reset/reset.log && \
 	echo "reset check failed on the unknown link control, as it must" || \
@@ -135,7 +137,7 @@ gate-mbist-fault:
 	test $$(grep -c 'dout_model' $(GATE_BUILD)/faults/mbist/sram_512x16.v) -eq 4
 	@if $(call gate_sim,$(GATE_BUILD)/faults/mbist/mbist.log,mbist_tb, \
 		$(GATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(GATE_BUILD)/faults/mbist/sram_512x16.v \
-		$(GATE_BUILD)/faults/mbist/$(TOP).v tb/gate/mbist_tb.sv,$(GATE_PASS)); \
+		$(GATE_BUILD)/faults/mbist/$(TOP).v $(GATE_TB)/gate/mbist_tb.sv,$(GATE_PASS)); \
 	then echo "memory BIST passed with a stuck bit"; exit 1; fi; \
 	grep -q 'MBIST result 1f00 ' $(GATE_BUILD)/faults/mbist/mbist.log && \
 	echo "memory BIST reported the three 512x16 macros, as it must" || \
@@ -154,7 +156,7 @@ gate-mbist-every-fault:
 	done
 	@if $(call gate_sim,$(GATE_BUILD)/faults/mbist_every/mbist.log,mbist_tb, \
 		$(GATE_BUILD)/faults/mbist_every/sram_512x32.v $(GATE_BUILD)/faults/mbist_every/sram_512x16.v \
-		$(GATE_BUILD)/faults/mbist_every/$(TOP).v tb/gate/mbist_tb.sv,$(GATE_PASS)); \
+		$(GATE_BUILD)/faults/mbist_every/$(TOP).v $(GATE_TB)/gate/mbist_tb.sv,$(GATE_PASS)); \
 	then echo "memory BIST passed with a stuck bit in every macro"; exit 1; fi; \
 	grep -q 'MBIST result 1f7f ' $(GATE_BUILD)/faults/mbist_every/mbist.log && \
 	echo "memory BIST reported each of the ten macros, as it must" || \
