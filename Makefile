@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco-src tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: eco eco-src eco-synth eco-check-layout eco-gate-sims tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -133,23 +133,28 @@ KLAYOUT_KIT := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg1
 
 $(eval $(call stage_sums,gds,$(BUILD)/finish/$(TOP).odb flow/gds.py flow/fill.py))
 
+# $(1) DEF, $(2) GDS
+gds_run = mkdir -p $(dir $(2)) && \
+	$(KLAYOUT_KIT) -r flow/gds.py -rd map_file=$(PLATFORM)/sg13g2.map -rd def_file=$(1) \
+		-rd out_file=$(dir $(2))merged.gds -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" > $(dir $(2))merge.log 2>&1 || \
+		{ tail -20 $(dir $(2))merge.log; exit 1; }; \
+	$(KLAYOUT_KIT) -r flow/fill.py -rd in_file=$(dir $(2))merged.gds -rd out_file=$(2) > $(dir $(2))fill.log 2>&1 || \
+		{ tail -20 $(dir $(2))fill.log; exit 1; }; \
+	grep -v 'Box.destroy' $(dir $(2))fill.log | grep 'fill shapes'
+
 $(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.sums $(BUILD)/finish/$(TOP)_signoff.odb
-	@mkdir -p $(@D)
-	$(KLAYOUT_KIT) -r flow/gds.py -rd map_file=$(PLATFORM)/sg13g2.map -rd def_file=$(BUILD)/finish/$(TOP).def \
-		-rd out_file=$(@D)/merged.gds -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" > $(@D)/merge.log 2>&1 || \
-		{ tail -20 $(@D)/merge.log; exit 1; }
-	$(KLAYOUT_KIT) -r flow/fill.py -rd in_file=$(@D)/merged.gds -rd out_file=$@ > $(@D)/fill.log 2>&1 || \
-		{ tail -20 $(@D)/fill.log; exit 1; }
-	@grep -v 'Box.destroy' $(@D)/fill.log | grep 'fill shapes'
+	@$(call gds_run,$(BUILD)/finish/$(TOP).def,$@)
 
 gds: $(BUILD)/gds/$(TOP).gds
 
 # the specification's targets that sign-off does not measure, on the final layout
 LAYOUT_DEF ?= $(BUILD)/finish/$(TOP).def
 
+CHECK_DIR ?= build/checks
+
 check-layout: $(BUILD)/finish/$(TOP).odb
-	@mkdir -p build/checks
-	CHECK_LAYOUT=$(LAYOUT_DEF) openroad -threads 4 -exit -no_init -log build/checks/check_layout.log scripts/check_layout.tcl
+	@mkdir -p $(CHECK_DIR)
+	CHECK_LAYOUT=$(LAYOUT_DEF) CHECK_WORK=$(CHECK_DIR) openroad -threads 4 -exit -no_init -log $(CHECK_DIR)/check_layout.log scripts/check_layout.tcl
 
 # the whole chip from the RTL to GDS, then sign-off in every mode at every corner and the
 # project's own checks; each part runs whatever the one before gave, and any failure fails it
@@ -231,6 +236,44 @@ $(ECO_SRC)/patched: $(ECO)/src.sums
 	touch $@
 
 eco-src: $(ECO_SRC)/patched
+
+# synthesis of the patched RTL, the reference of the ECO level's equivalence
+$(ECO)/synth.sums: $(ECO_SRC)/patched sdc/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	@sha256sum $(ECO_RTL) sdc/func.sdc tools/synth.tcl tools/tools.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/synth/$(TOP).v: $(ECO)/synth.sums
+	$(call synth_run,$(TOP),$(ECO_RTL),sdc/func.sdc,$(ECO)/synth)
+
+eco-synth: $(ECO)/synth/$(TOP).v
+
+# the ECO on the routed and filled 1.0 layout, then its database for sign-off and its GDS
+$(ECO)/layout.sums: $(BUILD)/finish/$(TOP).odb eco/eco1.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(BUILD)/finish/$(TOP).odb eco/eco1.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/finish/$(TOP).odb: $(ECO)/layout.sums
+	@mkdir -p $(@D)
+	ECO_BUILD=$(ECO) $(call pnr_run,eco/eco1.tcl,$(@D)/eco1.log)
+
+$(ECO)/finish/$(TOP)_signoff.odb: $(ECO)/finish/$(TOP).odb flow/export.tcl
+	FLOW_BUILD=$(ECO) openroad -exit -no_init -log $(ECO)/finish/export.log flow/export.tcl > /dev/null 2>&1 || \
+		{ tail -20 $(ECO)/finish/export.log; exit 1; }
+
+$(ECO)/gds/$(TOP).gds: $(ECO)/finish/$(TOP)_signoff.odb flow/gds.py flow/fill.py
+	@$(call gds_run,$(ECO)/finish/$(TOP).def,$@)
+
+eco: $(ECO)/gds/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO_SRC)/patched
+
+# the project's layout checks and gate-level runs on the 1.1 layout and netlist, with the
+# patched testbench
+eco-check-layout: $(ECO)/finish/$(TOP).odb
+	@$(MAKE) --no-print-directory check-layout LAYOUT_DEF=$(ECO)/finish/$(TOP).def CHECK_DIR=$(ECO)/checks
+
+eco-gate-sims: $(ECO)/finish/$(TOP).odb $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory gate-sims THREADS=4 GATE_NETLIST=$(ECO)/finish/$(TOP).v GATE_BUILD=$(ECO)/gatesim \
+		GATE_TB=$(ECO_SRC)/tb GATE_RTL="$(ECO_RTL)"
 
 clean:
 	rm -rf $(BUILD)

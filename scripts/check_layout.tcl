@@ -2,7 +2,7 @@ set layout [expr {[info exists ::env(CHECK_LAYOUT)] ? $::env(CHECK_LAYOUT) : "bu
 set pinout [expr {[info exists ::env(CHECK_PINOUT)] ? $::env(CHECK_PINOUT) : "doc/interface.rst"}]
 set all_checks {utilization decap spares clocks clock_to_out pad_order}
 set checks [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : $all_checks}]
-set work build/checks
+set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks"}]
 file mkdir $work
 
 set failures {}

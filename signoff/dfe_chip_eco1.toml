@@ -10,6 +10,41 @@ synth = "build/eco/synth/dfe_chip.v"
 odb = "build/eco/finish/dfe_chip_signoff.odb"
 gds = "build/eco/gds/dfe_chip.gds"
 
+# Release 1.1 is a metal-only change of the routed and filled 1.0 layout: eleven spare cells
+# of the group nearest to the BIST sequencer are rewired and renamed into it, and 21 nets are
+# routed again (the 11 new nets, the 9 existing nets that gain or lose a pin, and the group's tie
+# net, which loses 22 inputs)
+[frozen]
+start = "build/flow/finish/dfe_chip_signoff.odb"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2"]
+# the spares by their 1.0 names, as eco/eco1.tcl picks them: the register (u_spare_18_23) and
+# the ten gates; the clock tree names the register's new sink by its new name
+except = ["u_core.u_mbist.rerun$_DFFE_PP0P_", "u_spare_18_23", "u_spare_18_2", "u_spare_18_3", "u_spare_18_6", "u_spare_18_8", "u_spare_18_9", "u_spare_18_13", "u_spare_18_20", "u_spare_18_21", "u_spare_18_26", "u_spare_18_27"]
+reason = "the spare cells that the ECO rewires are renamed into the BIST sequencer, the register by the patched RTL's name; they stay in their places with their masters, and the register is one new sink of the clock leaf that clocks the sequencer's state"
+
+# the frozen check counts each renamed spare as one cell removed and one added: the patch
+# takes one register and ten gates, and nothing else may be added or removed
+[[goal]]
+figure = "cells_added"
+max = 11
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 21
+
 # pad views at each corner
 [[corner]]
 name = "slow_1p08V_125C"
