@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco-src tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: eco-src xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -231,6 +231,19 @@ $(ECO_SRC)/patched: $(ECO)/src.sums
 	touch $@
 
 eco-src: $(ECO_SRC)/patched
+
+# every layer below Metal1 of release 1.1 against release 1.0, by XOR of the two GDS files
+XOR_OLD ?= $(BUILD)/gds/$(TOP).gds
+XOR_NEW ?= $(ECO)/gds/$(TOP).gds
+XOR_REPORT ?= $(ECO)/xor/xor.txt
+
+xor-base:
+	klayout -zz -r scripts/xor_base.py -rd old_file=$(XOR_OLD) -rd new_file=$(XOR_NEW) \
+		-rd report_file=$(XOR_REPORT) -rd threads=4
+
+# the same XOR failing on a copy of the release GDS with one standard cell moved one site
+xor-base-bad:
+	XOR_OLD=$(XOR_OLD) XOR_BAD_DIR=$(ECO)/xor/bad scripts/xor_bad.sh
 
 clean:
 	rm -rf $(BUILD)
