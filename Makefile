@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco eco-src eco-synth eco-check-layout eco-gate-sims tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: eco eco-src eco-synth eco-check-layout eco-gate-sims xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -274,6 +274,19 @@ eco-check-layout: $(ECO)/finish/$(TOP).odb
 eco-gate-sims: $(ECO)/finish/$(TOP).odb $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory gate-sims THREADS=4 GATE_NETLIST=$(ECO)/finish/$(TOP).v GATE_BUILD=$(ECO)/gatesim \
 		GATE_TB=$(ECO_SRC)/tb GATE_RTL="$(ECO_RTL)"
+
+# every layer below Metal1 of release 1.1 against release 1.0, by XOR of the two GDS files
+XOR_OLD ?= $(BUILD)/gds/$(TOP).gds
+XOR_NEW ?= $(ECO)/gds/$(TOP).gds
+XOR_REPORT ?= $(ECO)/xor/xor.txt
+
+xor-base:
+	klayout -zz -r scripts/xor_base.py -rd old_file=$(XOR_OLD) -rd new_file=$(XOR_NEW) \
+		-rd report_file=$(XOR_REPORT) -rd threads=4
+
+# the same XOR failing on a copy of the release GDS with one standard cell moved one site
+xor-base-bad:
+	XOR_OLD=$(XOR_OLD) XOR_BAD_DIR=$(ECO)/xor/bad scripts/xor_bad.sh
 
 clean:
 	rm -rf $(BUILD)
