@@ -4,6 +4,7 @@ GATE_CHAINS ?= $(BUILD)/stitch/chains.txt
 GATE_BUILD ?= build/gatesim
 GATE_TB ?= tb
 GATE_RTL ?= $(RTL)
+GATE_BENCH_TESTS ?= mbist
 GATE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_RESET_CASES := both trst_held trst_pulsed
 
@@ -87,8 +88,10 @@ gate-mbist:
 	echo "$$macros macros in the final netlist"; test $$macros -eq $(GATE_MACROS)
 	@$(call gate_sim,$(GATE_BUILD)/mbist/mbist.log,mbist_tb,$(GATE_SRAMS) $(GATE_BUILD)/mbist/$(TOP).v \
 		$(GATE_TB)/gate/mbist_tb.sv,$(GATE_PASS))
-	@$(call gate_sim,$(GATE_BUILD)/mbist/bench.log,dfe_chip_tb,$(GATE_SRAMS) $(GATE_BUILD)/mbist/$(TOP).v \
-		$(GATE_TB)/dfe_chip_tb.sv +test=mbist,^BENCH PASS$$)
+	@failed=0; for test in $(GATE_BENCH_TESTS); do \
+		$(call gate_sim,$(GATE_BUILD)/mbist/bench_$$test.log,dfe_chip_tb,$(GATE_SRAMS) $(GATE_BUILD)/mbist/$(TOP).v \
+			$(GATE_TB)/dfe_chip_tb.sv +test=$$test,^BENCH PASS$$) || failed=1; \
+	done; exit $$failed
 
 # each check on a copy with one fault; such a target passes only when the check fails there,
 # and for the reason that the fault gives
@@ -161,3 +164,23 @@ gate-mbist-every-fault:
 	grep -q 'MBIST result 1f7f ' $(GATE_BUILD)/faults/mbist_every/mbist.log && \
 	echo "memory BIST reported each of the ten macros, as it must" || \
 	{ echo "memory BIST failed, but not with result 1f7f"; exit 1; }
+
+# The re-entry runs of release 1.1 on release 1.0, which lacks the fix: the chip testbench's
+# mbist_reentry on the 1.0 RTL and the gate-level memory BIST run on the 1.0 netlist must
+# both fail, and on the re-entry, while the single run before it still passes.
+ECO_OLD_NETLIST ?= $(BUILD)/finish/$(TOP).v
+
+eco-reentry-on-1v0:
+	@rm -rf $(GATE_BUILD)/reentry_1v0
+	@mkdir -p $(GATE_BUILD)/reentry_1v0
+	@if $(call gate_sim,$(GATE_BUILD)/reentry_1v0/bench.log,dfe_chip_tb,--timescale 1ns/1ps $(GATE_SRAMS) $(RTL) \
+		$(GATE_TB)/dfe_chip_tb.sv +test=mbist_reentry,^BENCH PASS$$); \
+	then echo "mbist_reentry passed on the 1.0 RTL"; exit 1; fi; \
+	grep -q -E '^BENCH FAIL: [0-9]+ errors in test mbist_reentry' $(GATE_BUILD)/reentry_1v0/bench.log && \
+	echo "mbist_reentry failed on the 1.0 RTL, as it must" || { echo "mbist_reentry did not end in its own failure"; exit 1; }
+	@awk '/^ *bondpad_70x70 / { next } { print }' $(ECO_OLD_NETLIST) > $(GATE_BUILD)/reentry_1v0/$(TOP).v
+	@if $(call gate_sim,$(GATE_BUILD)/reentry_1v0/mbist.log,mbist_tb,$(GATE_SRAMS) $(GATE_BUILD)/reentry_1v0/$(TOP).v \
+		$(GATE_TB)/gate/mbist_tb.sv,$(GATE_PASS)); \
+	then echo "the gate-level re-entry run passed on the 1.0 netlist"; exit 1; fi; \
+	grep -q -E '^1 passed, 1 failed$$' $(GATE_BUILD)/reentry_1v0/mbist.log && grep -q 're-entry: capture' $(GATE_BUILD)/reentry_1v0/mbist.log && \
+	echo "the gate-level re-entry run failed on the 1.0 netlist, as it must" || { echo "the gate-level run did not fail on the re-entry alone"; exit 1; }
