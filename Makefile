@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco eco-src eco-synth eco-check-layout eco-gate-sims xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -133,13 +133,16 @@ KLAYOUT_KIT := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg1
 
 $(eval $(call stage_sums,gds,$(BUILD)/finish/$(TOP).odb flow/gds.py flow/fill.py))
 
-# $(1) DEF, $(2) GDS
-gds_run = mkdir -p $(dir $(2)) && \
+# $(1) DEF, $(2) GDS; KLayout exits with 0 where a script stops with a message, so each
+# step's output is removed first and must exist after it
+gds_run = mkdir -p $(dir $(2)) && rm -f $(dir $(2))merged.gds $(2) && \
 	$(KLAYOUT_KIT) -r flow/gds.py -rd map_file=$(PLATFORM)/sg13g2.map -rd def_file=$(1) \
 		-rd out_file=$(dir $(2))merged.gds -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_LIBRARIES)" > $(dir $(2))merge.log 2>&1 || \
 		{ tail -20 $(dir $(2))merge.log; exit 1; }; \
+	test -s $(dir $(2))merged.gds || { tail -20 $(dir $(2))merge.log; exit 1; }; \
 	$(KLAYOUT_KIT) -r flow/fill.py -rd in_file=$(dir $(2))merged.gds -rd out_file=$(2) > $(dir $(2))fill.log 2>&1 || \
 		{ tail -20 $(dir $(2))fill.log; exit 1; }; \
+	test -s $(2) || { tail -20 $(dir $(2))fill.log; exit 1; }; \
 	grep -v 'Box.destroy' $(dir $(2))fill.log | grep 'fill shapes'
 
 $(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.sums $(BUILD)/finish/$(TOP)_signoff.odb
@@ -273,7 +276,11 @@ eco-check-layout: $(ECO)/finish/$(TOP).odb
 
 eco-gate-sims: $(ECO)/finish/$(TOP).odb $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory gate-sims THREADS=4 GATE_NETLIST=$(ECO)/finish/$(TOP).v GATE_BUILD=$(ECO)/gatesim \
-		GATE_TB=$(ECO_SRC)/tb GATE_RTL="$(ECO_RTL)"
+		GATE_TB=$(ECO_SRC)/tb GATE_RTL="$(ECO_RTL)" GATE_BENCH_TESTS="mbist mbist_reentry"
+
+# the patched testbench's re-entry runs failing on the 1.0 RTL and netlist
+eco-bench-1v0: $(BUILD)/finish/$(TOP).odb $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory eco-reentry-on-1v0 THREADS=4 GATE_BUILD=$(ECO)/gatesim GATE_TB=$(ECO_SRC)/tb
 
 # every layer below Metal1 of release 1.1 against release 1.0, by XOR of the two GDS files
 XOR_OLD ?= $(BUILD)/gds/$(TOP).gds

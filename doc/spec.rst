@@ -594,14 +594,15 @@ In EXTEST the output pads are driven from the update stage.
 
 Memory BIST runs once for each entry into the MBIST instruction. The
 instruction's decode reaches ``clk_core`` through a two-flop synchronizer,
-and below the instruction counts as held in a core cycle in which that
-decode is high and as left in one in which it is low. On entry the solver is
+and below the instruction counts as held in a core cycle in which the
+synchronizer's output is high and as left in one in which it is low. On entry the solver is
 aborted, and once it has been idle for three core cycles every macro's
 ``A_BIST_EN`` rises. Three cycles later the result is cleared and the March
 C- test starts on all 10 macros together. It takes 5,124 core cycles. The
 test always runs to its end, whatever the instruction does meanwhile, and
 what follows its end depends on the instruction at that point and in the
-test's cycles.
+test's cycles, which run from the second cycle after the clear to the one in
+which the result is loaded.
 
 =============================================  ===============================================
 at the end of a test                           what follows
