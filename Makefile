@@ -1,6 +1,7 @@
 # arete-dfe: synthesis and layout of dfe_chip
 THREADS ?= 8
 BUILD := build/flow
+ECO := build/eco
 TOP := dfe_chip
 
 include tools/tools.mk
@@ -18,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -88,6 +89,10 @@ equiv: $(BUILD)/place/$(TOP).odb
 signoff-early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
 
+# the same early checks of release 1.1, whose layout CI does not build, on its synthesized netlist
+signoff-early-eco1: $(ECO)/synth/$(TOP).v
+	signoff run signoff/$(TOP)_eco1.toml --early $(ECO)/synth/$(TOP).v
+
 # the installed tools that the build calls
 tools-present:
 	@missing=0; for tool in signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) openroad klayout verilator python3; do \
@@ -96,12 +101,21 @@ tools-present:
 
 # what CI runs on every landing, one step after the other, each stopping it on failure
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-src
+	$(MAKE) -j 2 --output-sync=target ci-signoff-chip ci-signoff-eco1
 	$(MAKE) bench-lanes
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early
+	$(MAKE) signoff-early-eco1
 	$(MAKE) check-floorplan
+
+# the two levels' quick checks run side by side, release 1.1 on the patched copy
+ci-signoff-chip:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+
+ci-signoff-eco1:
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants
 
 # clock trees with setup and hold repair, then the routed layout
 $(eval $(call stage_sums,cts,$(BUILD)/place/$(TOP).odb flow/cts.tcl $(SDC) $(LAYOUT_COMMON)))
@@ -163,17 +177,29 @@ check-layout: $(BUILD)/finish/$(TOP).odb
 # project's own checks; each part runs whatever the one before gave, and any failure fails it
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
+# Release 1.0 and its ECO, release 1.1, are two levels; each has its sign-off run and the
+# project's own checks, and 1.1 adds the XOR of its base layers against 1.0 and the re-entry
+# runs on 1.0.
+signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb eco
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory gate-sims THREADS=4 || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-check-layout || status=1; \
+	$(MAKE) --no-print-directory eco-gate-sims || status=1; \
+	$(MAKE) --no-print-directory eco-bench-1v0 || status=1; \
+	$(MAKE) --no-print-directory xor-base || status=1; \
 	exit $$status
 
 # hand-off views at every corner from the final layout and the last whole sign-off run, each one
 # read back, with that run's timing reports and drop maps
 handoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
 	flow/handoff.sh
+
+# the same views of release 1.1, from its layout and its level's last whole sign-off run
+eco-handoff: $(ECO)/gds/$(TOP).gds $(ECO)/finish/$(TOP)_signoff.odb
+	FLOW_BUILD=$(ECO) SIGNOFF_RUN=build/signoff/$(TOP)_eco1 flow/handoff.sh
 
 # pinout page from the final layout, held to the pad order of the interface document
 pinout: $(BUILD)/finish/$(TOP).odb
@@ -221,7 +247,6 @@ check-layout-bad: $(BUILD)/finish/$(TOP).odb
 	CHECK_LAYOUT=$(LAYOUT_DEF) scripts/check_layout_bad.sh
 
 # release 1.1: a copy of the RTL and testbench with the patches of eco/, applied in order
-ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))

@@ -153,3 +153,36 @@ Findings against the design as built, with the same columns.
      - the east edge carries 19 outputs on 30 mA pads and no IOVDD or IOVSS pad; the nearest I/O supply pads stand about 1 mm along the ring on the north and south edges (not shown to fail, since no package or ring resistance model exists)
      - output pads chosen from the clock-to-out budget: ``sg13g2_IOPadOut16mA`` on the link outputs and ``sg13g2_IOPadTriOut4mA`` on ``tdo``, the weakest that meet their budgets; three I/O supply pairs moved from the south edge among the link pads, two on the east and one on the west, 68 pads and a 2,720 um die as before
      - pad drive study, 7.73 ns worst link clock-to-out into 10 pF (4.3 ns margin); ``make check-layout`` pad order and clock-to-out, and the pad order check failing on a copy with an east supply pad moved; sign-off slack and electrical pass (run record *Pad ring and antennas*). Simultaneous switching and the package are not analysed (integration notes, Supplies); in the closure's ``make signoff`` of ``6bc99e6``, clock-to-out 7.79 ns, pad order, electrical 37 of 37 (run record *Closure*)
+
+Functional review of release 1.0
+================================
+
+Findings against the RTL, specification and interface of release 1.0, from
+cases worked at the limits, on errors and around mode changes, with the same
+columns. F1 is fixed in release 1.1 as a metal-only ECO. F2 and F3 are left
+as they are, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 24 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - low
+     - MBIST loaded at t0, BYPASS at t0 + 3 us and MBIST again at t0 + 6 us, all inside the first test of 5,124 core cycles, then a capture at t0 + 60 us: the specification's rule that BIST runs once for each entry wants a second test, whose start clears the result, so the capture should read 0; release 1.0 stays in its hold state, reads 1000 and runs March C- once
+     - a register in the BIST sequencer remembers an exit during the test; if MBIST is held at the test's end, ``A_BIST_EN`` stays high and a further test starts three cycles later; behaviour at exit and re-entry in every phase of the test written into the specification (section Test access) and the interface document (section Memory BIST captures); release 1.1 makes it with eleven spare cells and 21 rerouted nets on the 1.0 layout (run record *Release 1.1 ECO*)
+     - bench ``mbist_reentry`` (seven sequences, captures and ``A_BIST_EN`` predicted from the specification): 13 errors on the 1.0 RTL, passes on the patched RTL and on the 1.1 netlist; the gate-level memory BIST run with the failing case fails on the 1.0 netlist and passes on the 1.1 netlist (``make eco-bench-1v0``, ``make eco-gate-sims``, run record *Release 1.1 ECO*)
+   * - F2
+     - low
+     - ``clk_core`` stopped or far below its range while the link carries traffic: the receive FIFO fills and drops the CIR's last word, but the receiver still arms the deadline, which finds no packet, sets ``late`` and discards the next good packet
+     - none: the integration notes (section Clocks) require ``clk_core`` within 0.5% of its period whenever the chip runs, and with the core clock stopped in traffic the CIR is lost whether or not the deadline is armed, so gating the arm with the FIFO's full flag would only save the packet after it, for a case outside the specification; the ECO is kept to F1
+     - not covered by a test; listed as a known behaviour outside the clock range
+   * - F3
+     - low
+     - a CIR whose start arrives in the core cycle in which a solve frees its CIR buffer, with the other buffer holding a CIR that is ready, is dropped with ``cir_drop``, though a buffer is free one cycle later; possible only below the minimum CIR spacing or with ``clk_core`` below its range
+     - none: the specification (section CIR spacing and drops) drops a CIR that ends closer than 12,032 link clocks after the last accepted one, and at the legal spacing a buffer is always free when a CIR starts, so the drop stays within the specified behaviour
+     - the spacing rule's drops are covered by bench ``spacing``; the exact cycle of F3 is not tested

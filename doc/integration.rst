@@ -125,6 +125,24 @@ coefficient buffer). Bit 7 always reads 0, since there is no lane bank 7. A
 passing chip reads 1000 (hex). Entering MBIST aborts a solve and drops
 pending coefficient packets, as the interface document says.
 
+Each entry into MBIST gets a test that starts after it. In release 1.1 a
+tester that leaves MBIST and loads it again while a test runs gets a further
+test once the first ends, so its captures read 0 until that second test ends,
+about 87 us after the first entry. Several exits in one test give one further
+test, and a test that started after the last entry always decides the result
+that is read. The specification (section Test access) gives the rule for
+every phase of the test, and the interface document (section Memory BIST
+captures) the value of each capture.
+
+Release 1.0 has no such further test. There, a re-entry during a test reads
+that test's result as soon as it ends, about 43 us after the first entry.
+The chip has no IDCODE, and the ECO sets no revision value in STATUS, whose
+bits 15 to 8 read 0 in both releases. A tester tells the two apart by that
+sequence: MBIST, BYPASS about 3 us later, MBIST about 3 us after that, and a
+capture about 60 us after the first entry, which reads 1000 on release 1.0
+and 0 on release 1.1. The sequence costs about 90 us and leaves the chip as
+any other BIST does.
+
 On the final netlist the run through the TAP read 1000 after 17 polls, with
 all ten macros in the netlist (``make gate-mbist`` in the closure's ``make
 signoff``, run record *Closure*). A copy with one data bit stuck in every
