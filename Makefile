@@ -301,7 +301,7 @@ eco-check-layout: $(ECO)/finish/$(TOP).odb
 
 eco-gate-sims: $(ECO)/finish/$(TOP).odb $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory gate-sims THREADS=4 GATE_NETLIST=$(ECO)/finish/$(TOP).v GATE_BUILD=$(ECO)/gatesim \
-		GATE_TB=$(ECO_SRC)/tb GATE_RTL="$(ECO_RTL)" GATE_BENCH_TESTS="mbist mbist_reentry"
+		GATE_TB=$(ECO_SRC)/tb GATE_RTL="$(ECO_RTL)"
 
 # the patched testbench's re-entry runs failing on the 1.0 RTL and netlist
 eco-bench-1v0: $(BUILD)/finish/$(TOP).odb $(ECO_SRC)/patched

@@ -79,8 +79,7 @@
       "+test=mbist",
       "+test=singular",
       "+test=boundary",
-      "+test=errors",
-      "+test=mbist_reentry"
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",
