@@ -16,3 +16,16 @@ dfe_chip,setup_slack_ns,1.05559
 dfe_chip,synth_cells,64996
 dfe_chip,timed_endpoints,110717
 dfe_chip,wire_length_um,4.36405e+06
+dfe_chip_eco1,cell_area_um2,1.4199e+06
+dfe_chip_eco1,core_area_um2,4.03395e+06
+dfe_chip_eco1,die_area_um2,7.3984e+06
+dfe_chip_eco1,excepted_endpoints,8743
+dfe_chip_eco1,exceptions,159
+dfe_chip_eco1,hold_slack_ns,0.1018
+dfe_chip_eco1,max_delays_ns,28
+dfe_chip_eco1,period_ns,8.447
+dfe_chip_eco1,power_mw,106.562
+dfe_chip_eco1,setup_slack_ns,1.05732
+dfe_chip_eco1,synth_cells,64146
+dfe_chip_eco1,timed_endpoints,110725
+dfe_chip_eco1,wire_length_um,4.36707e+06

@@ -1,0 +1,104 @@
+===============
+Release 1.1 ECO
+===============
+
+Release 1.1 fixes finding F1 of the functional review of release 1.0 (design
+review, section Functional review of release 1.0): a re-entry into MBIST
+while a test ran got no test of its own. The fix is one register in the BIST
+sequencer, made as a metal-only ECO on the routed and filled 1.0 layout.
+``make eco`` applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy under
+``build/eco/src``, synthesizes the patched RTL as the reference of the ECO
+level's equivalence check, and runs ``eco/eco1.tcl`` on
+``build/flow/finish/dfe_chip.odb``, which make rebuilds from the frozen 1.0
+RTL and scripts. The ECO level is ``signoff/dfe_chip_eco1.toml``, with the
+chip's limits locked in ``signoff/dfe_chip_eco1.limits.toml``.
+
+RTL change
+==========
+
+In the HOLD state, which holds the result after a test, the sequencer now
+goes back to ENTER when MBIST is held and a new register, ``rerun``, shows
+that MBIST was left during the test. ``rerun`` is set in the RUN state when
+the synchronized MBIST decode is low and cleared in HOLD. The eleven lines
+of ``eco/rtl.patch`` change nothing else. As next-state functions:
+
+- ``rerun`` next = not HOLD and (``rerun`` or (RUN and not request));
+- state next = ENTER (010) when HOLD and request and ``rerun``, else as in
+  1.0, so bits 0 and 2 are ANDed with the inverse of that term and bit 1 is
+  ORed with it.
+
+Netlist change
+==============
+
+``eco/eco1.tcl`` finds the decodes that the 1.0 netlist already holds by
+their function (the inverters of ``state[1]`` and ``state[2]``, the NAND of
+not ``state[1]`` and ``state[0]``, and the NAND3 that is not RUN), and stops
+if synthesis made them otherwise. It takes the spare group nearest to the
+state registers that holds every master the change needs, group 18, 174 um
+away, and uses eleven of its 28 cells. Each spare keeps its master and place
+and is renamed into the sequencer, the register by the patched RTL's name.
+Its inputs leave the group's tie net.
+
+=============  ====================================  ===============  ====================
+1.0 name       1.1 name                              master           place (um)
+=============  ====================================  ===============  ====================
+u_spare_18_21  u_core.u_mbist.eco1_not_hold          sg13g2_or2_1     1126.08, 1708.56
+u_spare_18_26  u_core.u_mbist.eco1_exit_in_run       sg13g2_nor2_2    1127.52, 1719.90
+u_spare_18_6   u_core.u_mbist.eco1_rerun_next_n      sg13g2_o21ai_1   1141.92, 1701.00
+u_spare_18_27  u_core.u_mbist.eco1_rerun_next        sg13g2_inv_4     1130.88, 1719.90
+u_spare_18_23  u_core.u_mbist.rerun$_DFFE_PP0P_      sg13g2_dfrbpq_1  1145.28, 1708.56
+u_spare_18_13  u_core.u_mbist.eco1_reenter_n         sg13g2_nand2_2   1144.32, 1712.34
+u_spare_18_2   u_core.u_mbist.eco1_reenter           sg13g2_nor2_2    1127.04, 1693.44
+u_spare_18_3   u_core.u_mbist.eco1_reenter_not       sg13g2_inv_4     1130.40, 1693.44
+u_spare_18_20  u_core.u_mbist.eco1_state0_next       sg13g2_and2_1    1123.68, 1708.56
+u_spare_18_9   u_core.u_mbist.eco1_state1_next       sg13g2_or2_1     1101.60, 1704.78
+u_spare_18_8   u_core.u_mbist.eco1_state2_next       sg13g2_and2_1    1100.64, 1708.56
+=============  ====================================  ===============  ====================
+
+The register takes the clock leaf that clocks the three state registers
+(``clknet_leaf_379_clk_core_root1``, 6 sinks before) and the core reset from
+the nearest net of that reset's buffer tree with a free load
+(``net13002``), because the state registers' own reset net already drives
+the fanout limit of 8. The register is not a scan flop and joins no chain:
+the chains, their lengths and the tester's shift patterns stay those of 1.0,
+and a chain cannot take one more flop without a new stitch across the
+routed layout. Scan therefore does not test the new register or its gates,
+which the memory BIST runs do.
+
+Routing
+=======
+
+The router works on the changed nets alone. Their wires are removed, the
+global route is redone incrementally for them, and the detailed route adds
+their wires with 0 violations, with every other wire of the design as it
+was. Nets whose wire length changed, counted over the whole design by the
+script, are exactly the 21 that the patch touches:
+
+- 11 new nets, those of the eleven outputs;
+- 9 existing nets that gain or lose a pin: request (the MBIST decode after
+  its synchronizer), not ``state[2]``, the NAND of not ``state[1]`` and
+  ``state[0]``, not RUN, the three 1.0 next-state nets, the clock leaf and
+  the reset net;
+- the group's tie net, which loses 22 inputs.
+
+The router's antenna check found 0 violations and its wiring check 0
+faults, so no wire needed a layer change. No diode was added.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - frozen check (ports, pins, pin order, outline, base layers, placement, clock tree, TopMetal1 and TopMetal2 wires)
+     - not applicable
+     - 10 of 10 items; only the eleven renamed spares and the register's clock sink differ
+   * - cells added, removed, moved, resized
+     - not applicable
+     - 11, 11 (the renamed spares), 0, 0
+   * - nets rerouted
+     - not applicable
+     - 21 (goal at most 21)
