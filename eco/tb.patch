@@ -1,7 +1,7 @@
 --- a/tb/dfe_chip_tb.sv
 +++ b/tb/dfe_chip_tb.sv
-@@ -1185,6 +1185,497 @@
-     finish_test(ST_CIR_DROP | ST_FORMAT_ERROR);
+@@ -989,6 +989,442 @@
+     finish_test();
    endtask
  
 +  // MBIST re-entry
@@ -11,18 +11,12 @@
 +  // of the nominal figures, and a capture may read any value that one of these runs gives.
 +  localparam int BIST_CYCLES = 5124;
 +  localparam logic [12:0] BIST_PASS = 13'h1000;
-+  localparam int BIST_MACROS = LANES + 3;
 +  localparam longint NEVER = 64'sd1 << 60;
 +
 +  typedef struct {
 +    longint cycle;
 +    bit held;
 +  } decode_change_t;
-+
-+  typedef struct {
-+    longint cycle;
-+    bit rise;
-+  } enable_change_t;
 +
 +  typedef struct {
 +    longint cycle;
@@ -34,7 +28,6 @@
 +    longint oldest;
 +    longint newest;
 +    logic [12:0] value;
-+    int enables;
 +  } bist_capture_t;
 +
 +  longint core_edges = 0;
@@ -42,11 +35,12 @@
 +  logic [3:0] ir_shift = '0;
 +  bit mbist_held = 1'b0;
 +  decode_change_t decode_log [$];
-+  enable_change_t enable_log [$];
 +  bist_capture_t capture_log [$];
 +  bist_capture_t capture_now;
-+  int enable_watches = 0;
-+  int enables_high = 0;
++
++  // the model starts from this edge, with MBIST left and the result given
++  longint model_from = 0;
++  logic [12:0] model_result = 13'h0;
 +
 +  always @(posedge clk_core) begin
 +    core_edges++;
@@ -70,7 +64,6 @@
 +      capture_now.when = $realtime;
 +      capture_now.oldest = tck_history[7];
 +      capture_now.newest = core_edges;
-+      capture_now.enables = enables_high;
 +    end
 +    if (core_edges != tck_history[0]) begin
 +      for (int i = 7; i > 0; i--) begin
@@ -92,12 +85,6 @@
 +  always @(negedge trst_n) begin
 +    decode_note(1'b0);
 +  end
-+
-+  // from the A_BIST_EN watch of every macro
-+  function automatic void enable_note(input bit rise);
-+    enables_high += rise ? 1 : -1;
-+    enable_log.push_back('{cycle: core_edges, rise: rise});
-+  endfunction
 +
 +  // the decode that the core acts on at a core edge
 +  function automatic bit decode_seen(input longint cycle, input int delay);
@@ -125,13 +112,12 @@
 +    return NEVER;
 +  endfunction
 +
-+  // An entry acted on at edge e raises A_BIST_EN at e + 3 and starts the test at e + 6, both
-+  // later by the solver's latency. At the end of a test, an exit lowers A_BIST_EN on the next
-+  // edge; MBIST held after an exit in the test starts a further test; MBIST held throughout
-+  // holds the result until an exit. A new entry is acted on from 4 edges after the fall.
++  // An entry acted on at edge e starts the test at e + 6, later by the solver's latency. At the
++  // end of a test, MBIST held after an exit in the test starts a further test, and MBIST held
++  // throughout holds the result until an exit. A new entry is acted on from 4 edges after the
++  // exit.
 +  function automatic void bist_model(input int delay, input int latency, input int length, input int gap,
-+                                     input longint horizon, output result_change_t results [$],
-+                                     output enable_change_t enables [$]);
++                                     input longint horizon, output result_change_t results [$]);
 +    longint from;
 +    longint entry;
 +    longint start;
@@ -140,14 +126,10 @@
 +    bit running;
 +
 +    results = {};
-+    enables = {};
-+    from = 0;
++    results.push_back('{cycle: model_from, value: model_result});
++    from = model_from;
 +    forever begin
 +      entry = decode_first(1'b1, from, delay);
-+      if (entry + 3 + latency > horizon) begin
-+        return;
-+      end
-+      enables.push_back('{cycle: entry + 3 + latency, rise: 1'b1});
 +      start = entry + 6 + latency;
 +      running = 1'b1;
 +      while (running) begin
@@ -173,38 +155,20 @@
 +      if (leave > horizon) begin
 +        return;
 +      end
-+      enables.push_back('{cycle: leave, rise: 1'b0});
 +      from = leave + 4;
 +    end
-+  endfunction
-+
-+  // A_BIST_EN at an edge: 1 high, 0 low, 2 within a cycle of a change
-+  function automatic int enable_state(input enable_change_t enables [$], input longint cycle);
-+    int state;
-+    state = 0;
-+    foreach (enables[i]) begin
-+      if (enables[i].cycle >= cycle - 1 && enables[i].cycle <= cycle + 1) begin
-+        return 2;
-+      end
-+      if (enables[i].cycle < cycle) begin
-+        state = enables[i].rise;
-+      end
-+    end
-+    return state;
 +  endfunction
 +
 +  string sequence_name = "";
 +  realtime sequence_origin = 0.0;
 +  longint sequence_cycle = 0;
 +  int sequence_capture = 0;
-+  int sequence_enable = 0;
 +
 +  task automatic bist_sequence(input string name);
 +    sequence_name = name;
 +    sequence_origin = $realtime + 2000.0;
 +    sequence_cycle = core_edges;
 +    sequence_capture = capture_log.size();
-+    sequence_enable = enable_log.size();
 +  endtask
 +
 +  function automatic real sequence_us(input realtime when);
@@ -251,22 +215,17 @@
 +    core_run = 1'b0;
 +  endtask
 +
-+  // captures and A_BIST_EN changes of the sequence against the model
++  // captures of the sequence against the model
 +  task automatic bist_judge();
 +    int count;
 +    int wrong;
 +    int open;
 +    bit zero_ok [];
 +    bit pass_ok [];
-+    int enable_want [];
-+    int enables_matched [];
-+    int predicted [2];
-+    int predicted_first [2];
 +    int tests;
 +    int tests_first;
 +    bit first_run;
 +    result_change_t results [$];
-+    enable_change_t enables [$];
 +    logic [12:0] value;
 +    bist_capture_t capture;
 +    string expected;
@@ -278,37 +237,26 @@
 +    count = capture_log.size() - sequence_capture;
 +    zero_ok = new[count];
 +    pass_ok = new[count];
-+    enable_want = new[count];
-+    enables_matched = new[enable_log.size() - sequence_enable];
-+    foreach (enable_want[i]) begin
-+      enable_want[i] = -1;
-+    end
 +    first_run = 1'b1;
 +    for (int delay = 2; delay <= 4; delay++) begin
 +      for (int latency = 0; latency <= 4; latency++) begin
 +        for (int length = BIST_CYCLES - 1; length <= BIST_CYCLES + 1; length++) begin
 +          for (int gap = 3; gap <= 5; gap++) begin
-+            bist_model(delay, latency, length, gap, core_edges, results, enables);
++            bist_model(delay, latency, length, gap, core_edges, results);
 +
 +            // every run must give the same tests, or the schedule is too close to an edge
 +            tests = 0;
 +            foreach (results[j]) begin
 +              if (results[j].cycle > sequence_cycle && results[j].value == 13'h0) tests++;
 +            end
-+            predicted = '{0, 0};
-+            foreach (enables[j]) begin
-+              if (enables[j].cycle > sequence_cycle) predicted[enables[j].rise]++;
-+            end
 +            if (first_run) begin
 +              tests_first = tests;
-+              predicted_first = predicted;
 +              first_run = 1'b0;
-+            end else if (tests != tests_first || predicted != predicted_first) begin
-+              bench_error($sformatf("%s: the model's tests or A_BIST_EN changes depend on its timing", sequence_name));
++            end else if (tests != tests_first) begin
++              bench_error($sformatf("%s: the model's tests depend on its timing", sequence_name));
 +            end
 +
 +            for (int i = 0; i < count; i++) begin
-+              int state;
 +              capture = capture_log[sequence_capture + i];
 +              value = 13'h0;
 +              foreach (results[j]) begin
@@ -321,26 +269,12 @@
 +              end
 +              if (value == 13'h0) zero_ok[i] = 1'b1;
 +              else pass_ok[i] = 1'b1;
-+              state = enable_state(enables, capture.newest);
-+              if (enable_want[i] == -1) enable_want[i] = state;
-+              else if (enable_want[i] != state) enable_want[i] = 2;
-+            end
-+
-+            foreach (enables_matched[k]) begin
-+              foreach (enables[j]) begin
-+                if (enables[j].rise == enable_log[sequence_enable + k].rise &&
-+                    enables[j].cycle >= enable_log[sequence_enable + k].cycle - 1 &&
-+                    enables[j].cycle <= enable_log[sequence_enable + k].cycle + 1) begin
-+                  enables_matched[k] = 1;
-+                end
-+              end
 +            end
 +          end
 +        end
 +      end
 +    end
 +
-+    // captures
 +    wrong = 0;
 +    open = 0;
 +    reads = "";
@@ -348,9 +282,9 @@
 +      capture = capture_log[sequence_capture + i];
 +      open += int'(zero_ok[i] && pass_ok[i]);
 +      if (verbose) begin
-+        $display("%t MBIST capture %.1f us into the sequence, edges %0d to %0d: %h, 0000 %s, 1000 %s, A_BIST_EN on %0d",
++        $display("%t MBIST capture %.1f us into the sequence, edges %0d to %0d: %h, 0000 %s, 1000 %s",
 +                 capture.when, sequence_us(capture.when), capture.oldest, capture.newest, capture.value,
-+                 zero_ok[i] ? "allowed" : "not allowed", pass_ok[i] ? "allowed" : "not allowed", capture.enables);
++                 zero_ok[i] ? "allowed" : "not allowed", pass_ok[i] ? "allowed" : "not allowed");
 +      end
 +      if (i == 0 || capture.value !== run_value) begin
 +        if (i > 0) reads = {reads, $sformatf(" %h at %.1f to %.1f us,", run_value, sequence_us(run_start), sequence_us(run_end))};
@@ -366,14 +300,6 @@
 +                         sequence_us(capture.when), capture.value, expected));
 +        end
 +      end
-+      if (enable_want[i] < 2 && capture.enables != (enable_want[i] == 1 ? BIST_MACROS : 0)) begin
-+        wrong++;
-+        if (wrong <= 2) begin
-+          fail($sformatf("%s: %0d of %0d macros with A_BIST_EN high at the capture %.1f us into the sequence, expected %0d",
-+                         sequence_name, capture.enables, BIST_MACROS, sequence_us(capture.when),
-+                         enable_want[i] == 1 ? BIST_MACROS : 0));
-+        end
-+      end
 +    end
 +    if (wrong > 2) begin
 +      fail($sformatf("%s: %0d wrong captures in all", sequence_name, wrong));
@@ -381,48 +307,69 @@
 +    if (count > 0) begin
 +      reads = {reads, $sformatf(" %h at %.1f to %.1f us", run_value, sequence_us(run_start), sequence_us(run_end))};
 +    end
-+
-+    // every A_BIST_EN change is one of the model's, on every macro
-+    wrong = 0;
-+    predicted = '{0, 0};
-+    foreach (enables_matched[k]) begin
-+      predicted[enable_log[sequence_enable + k].rise]++;
-+      if (!enables_matched[k]) wrong++;
-+    end
-+    if (wrong > 0 || predicted[1] != predicted_first[1] * BIST_MACROS || predicted[0] != predicted_first[0] * BIST_MACROS) begin
-+      fail($sformatf("%s: A_BIST_EN rose %0d and fell %0d times over the macros, %0d of them unpredicted; the model gives %0d and %0d on each of %0d macros",
-+                     sequence_name, predicted[1], predicted[0], wrong, predicted_first[1], predicted_first[0], BIST_MACROS));
-+    end
 +    if (tests_first > 0) begin
 +      status_set |= ST_BIST_DONE;
 +    end
-+    $display("%t MBIST %s: %0d tests, A_BIST_EN up %0d down %0d, %0d captures (%0d open to both values):%s", $realtime,
-+             sequence_name, tests_first, predicted_first[1], predicted_first[0], count, open, reads);
++    $display("%t MBIST %s: %0d tests, %0d captures (%0d open to both values):%s", $realtime, sequence_name,
++             tests_first, count, open, reads);
 +  endtask
 +
-+  task automatic test_mbist_reentry();
-+    start_chip();
-+    if (enable_watches != BIST_MACROS) begin
-+      bench_error($sformatf("%0d macros watched, the chip has %0d", enable_watches, BIST_MACROS));
-+    end
-+    if (enables_high != 0) begin
-+      fail($sformatf("A_BIST_EN high on %0d macros after reset", enables_high));
-+    end
++  // The sequences start with MBIST left, the result given and no packet due. The first one
++  // takes a configuration and a CIR in its first test, which the receiver must ignore, so
++  // nothing may leave at that CIR's deadline; the first CIR after the exit is solved.
++  task automatic mbist_reentry(input logic [12:0] result_before);
++    int ignored;
++    int solved;
++    int ignored_eop;
++    int seen_before;
++
++    load_case("short_cir", ignored);
++    load_case("full_d63", solved);
++    model_from = core_edges;
++    model_result = result_before;
 +
 +    // left and loaded again while the test runs: a further test
 +    bist_sequence("exit and re-entry in the test");
++    model_bist_enter();
 +    bist_load(IR_MBIST, 0.0);
 +    bist_load(IR_BYPASS, 3000.0);
 +    bist_load(IR_MBIST, 6000.0);
-+    bist_until(100000.0);
++    fork
++      bist_until(20000.0);
++      begin
++        link_gap(200);
++        send_case_config(ignored);
++        send_cir(ignored);
++        ignored_eop = last_eop_edge;
++      end
++    join
++    bist_load(IR_BYPASS, 100000.0);
++    bist_until(102000.0);
 +    bist_judge();
 +
-+    // then, with the result held, left and loaded again: a new test
++    // traffic around that BIST run
++    model_bist_exit();
++    link_gap(BIST_WINDOW + 40);
++    seen_before = packets_seen;
++    send_case_config(solved);
++    send_cir(solved);
++    while (link_edge < ignored_eop + LATENCY + 600) begin
++      link_slot();
++    end
++    wait_drained(2 * LATENCY);
++    if (packets_seen != seen_before + 1) begin
++      fail($sformatf("%0d coefficient packets after the MBIST exit, expected 1", packets_seen - seen_before));
++    end
++    $display("%t MBIST exit and re-entry in the test: CIR of edge %0d ignored, none left by edge %0d; %0d packet after the exit",
++             $realtime, ignored_eop, link_edge, packets_seen - seen_before);
++
++    // left and loaded again after the end: a new test
 +    bist_sequence("exit and re-entry after the end");
-+    bist_load(IR_BYPASS, 0.0);
-+    bist_load(IR_MBIST, 3000.0);
-+    bist_load(IR_BYPASS, 56000.0);
-+    bist_until(58000.0);
++    bist_load(IR_MBIST, 0.0);
++    bist_load(IR_BYPASS, 60000.0);
++    bist_load(IR_MBIST, 63000.0);
++    bist_load(IR_BYPASS, 116000.0);
++    bist_until(118000.0);
 +    bist_judge();
 +
 +    // several exits in one test: one further test
@@ -491,55 +438,51 @@
 +    bist_load(IR_BYPASS, 60000.0);
 +    bist_until(62000.0);
 +    bist_judge();
++  endtask
 +
+   // one MBIST run; the exit is by instruction or by trst_n
+   task automatic mbist_poll(input int polls, output logic [63:0] result);
+     for (int i = 0; i < polls; i++) begin
+@@ -1182,9 +1618,19 @@
+     send_case_config(ids[1]);
+     send_cir(ids[1]);
+     link_wait_until(last_eop_edge + LATENCY + 8);
++
++    // then the re-entry sequences, from the result of the last run
++    wait_drained(2 * LATENCY);
++    mbist_reentry(BIST_PASS);
+     finish_test(ST_CIR_DROP | ST_FORMAT_ERROR);
+   endtask
+ 
++  task automatic test_mbist_reentry();
++    start_chip();
++    mbist_reentry(13'h0);
 +    finish_test();
 +  endtask
 +
    // singular and near-singular matrices
    task automatic test_singular();
      int ids [2];
-@@ -1522,6 +2013,10 @@
+@@ -1507,7 +1953,7 @@
+         test_trst();
+       end
+       "mbist": begin
+-        watchdog_ns = 2.4e6;
++        watchdog_ns = 4.0e6;
+         test_mbist();
+       end
+       "singular": begin
+@@ -1522,6 +1968,10 @@
          watchdog_ns = 2.7e6;
          test_errors();
        end
 +      "mbist_reentry": begin
-+        watchdog_ns = 0.9e6;
++        watchdog_ns = 1.6e6;
 +        test_mbist_reentry();
 +      end
        default: begin
          bench_error($sformatf("unknown test %s", test_name));
        end
-@@ -1529,3 +2024,30 @@
-   end
- 
- endmodule
-+
-+// A_BIST_EN of every macro, for the MBIST re-entry test
-+module bist_enable_watch (
-+  input logic enable
-+);
-+
-+  bit high = 1'b0;
-+
-+  initial begin
-+    dfe_chip_tb.enable_watches++;
-+  end
-+
-+  always @(enable) begin
-+    if (enable === 1'b1 && !high) begin
-+      high = 1'b1;
-+      dfe_chip_tb.enable_note(1'b1);
-+    end else if (enable !== 1'b1 && high) begin
-+      high = 1'b0;
-+      dfe_chip_tb.enable_note(1'b0);
-+    end
-+  end
-+
-+endmodule
-+
-+// bound to the kit's macro model, which the RTL and the netlist both instantiate
-+bind RM_IHPSG13_1P_512x32_c2_bm_bist bist_enable_watch u_enable_watch (.enable(A_BIST_EN));
-+bind RM_IHPSG13_1P_512x16_c2_bm_bist bist_enable_watch u_enable_watch (.enable(A_BIST_EN));
 --- a/tb/gate/mbist_tb.sv
 +++ b/tb/gate/mbist_tb.sv
 @@ -6,6 +6,7 @@
@@ -550,7 +493,7 @@
  
    real core_period = 8.447;
    real link_period = 23.228;
-@@ -87,6 +88,24 @@
+@@ -87,6 +88,45 @@
      end
    end
  
@@ -568,6 +511,27 @@
 +  realtime second_start [2];
 +  realtime second_end [2];
 +
++  // every macro's A_BIST_EN, watched from the first test's start to the further test's end
++  int enable_watches = 0;
++  int enables_high = 0;
++  realtime enable_from = 0.0;
++  realtime enable_to = 0.0;
++  int enable_misses = 0;
++  int enable_fewest = MACROS;
++  realtime enable_first_miss = 0.0;
++
++  function automatic void enable_note(input bit rise);
++    enables_high += rise ? 1 : -1;
++  endfunction
++
++  always @(posedge clk_core) begin
++    if (enable_to > 0.0 && $realtime >= enable_from && $realtime <= enable_to && enables_high != enable_watches) begin
++      if (enable_misses == 0) enable_first_miss = $realtime;
++      if (enables_high < enable_fewest) enable_fewest = enables_high;
++      enable_misses++;
++    end
++  end
++
 +  function automatic bit overlaps(input realtime low, input realtime high, input realtime from, input realtime to);
 +    return low <= to && high >= from;
 +  endfunction
@@ -575,7 +539,7 @@
    function automatic string macro_name(input int bit_index);
      if (bit_index < 8) return $sformatf("lane bank %0d", bit_index);
      if (bit_index < 10) return $sformatf("CIR buffer %0d", bit_index - 8);
-@@ -99,6 +118,11 @@
+@@ -99,6 +139,11 @@
      logic [15:0] status;
      int polls;
      realtime entry_time;
@@ -587,7 +551,7 @@
  
      $timeformat(-9, 1, " ns", 12);
  
-@@ -154,9 +178,66 @@
+@@ -154,9 +199,78 @@
      end
      ir_scan(IR_BYPASS);
      tap_idle(4);
@@ -604,6 +568,8 @@
 +    second_start[1] = first_end[1] + 5.0 * core_period;
 +    second_end[0] = second_start[0] + real'(BIST_CYCLES - 1) * core_period;
 +    second_end[1] = second_start[1] + real'(BIST_CYCLES + 1) * core_period;
++    enable_from = first_start[1];
++    enable_to = second_end[0];
 +    tap_idle(20);
 +    ir_scan(IR_BYPASS);
 +    exit_time = update_time;
@@ -642,6 +608,16 @@
 +    end
 +    $display("%t re-entry: result %h after %0d captures, 1000 first read %.1f us after the entry", $realtime, result,
 +             reentry_captures, (done_time - entry_time) / 1000.0);
++    if (enable_watches != MACROS - 1) begin
++      fail($sformatf("re-entry: %0d macros watched, the chip has %0d", enable_watches, MACROS - 1));
++    end else if (enable_misses > 0) begin
++      fail($sformatf("re-entry: A_BIST_EN high on only %0d of %0d macros in %0d core cycles from %.1f us after the entry, expected all from %.1f to %.1f us",
++                     enable_fewest, enable_watches, enable_misses, (enable_first_miss - entry_time) / 1000.0,
++                     (enable_from - entry_time) / 1000.0, (enable_to - entry_time) / 1000.0));
++    end else begin
++      $display("%t re-entry: A_BIST_EN high on all %0d macros from %.1f to %.1f us after the entry", $realtime,
++               enable_watches, (enable_from - entry_time) / 1000.0, (enable_to - entry_time) / 1000.0);
++    end
 +    if (result !== RESULT_PASS) begin
 +      fail($sformatf("re-entry: final result %h, expected %h", result, RESULT_PASS));
 +    end
@@ -655,3 +631,33 @@
      if (errors != 0) begin
        $error("memory BIST failed");
      end
+@@ -164,3 +278,29 @@
+   end
+ 
+ endmodule
++
++module bist_enable_watch (
++  input logic enable
++);
++
++  bit high = 1'b0;
++
++  initial begin
++    mbist_tb.enable_watches++;
++  end
++
++  always @(enable) begin
++    if (enable === 1'b1 && !high) begin
++      high = 1'b1;
++      mbist_tb.enable_note(1'b1);
++    end else if (enable !== 1'b1 && high) begin
++      high = 1'b0;
++      mbist_tb.enable_note(1'b0);
++    end
++  end
++
++endmodule
++
++// bound to the kit's macro model, which the RTL and the netlist both instantiate
++bind RM_IHPSG13_1P_512x32_c2_bm_bist bist_enable_watch u_enable_watch (.enable(A_BIST_EN));
++bind RM_IHPSG13_1P_512x16_c2_bm_bist bist_enable_watch u_enable_watch (.enable(A_BIST_EN));
