@@ -175,7 +175,7 @@ as they are, for the reasons given.
      - low
      - MBIST loaded at t0, BYPASS at t0 + 3 us and MBIST again at t0 + 6 us, all inside the first test of 5,124 core cycles, then a capture at t0 + 60 us: the specification's rule that BIST runs once for each entry wants a second test, whose start clears the result, so the capture should read 0; release 1.0 stays in its hold state, reads 1000 and runs March C- once
      - a register in the BIST sequencer remembers an exit during the test; if MBIST is held at the test's end, ``A_BIST_EN`` stays high and a further test starts three cycles later; behaviour at exit and re-entry in every phase of the test written into the specification (section Test access) and the interface document (section Memory BIST captures); release 1.1 makes it with eleven spare cells and 21 rerouted nets on the 1.0 layout (run record *Release 1.1 ECO*)
-     - bench ``mbist_reentry`` (seven sequences, captures and ``A_BIST_EN`` predicted from the specification): 13 errors on the 1.0 RTL, passes on the patched RTL and on the 1.1 netlist; the gate-level memory BIST run with the failing case fails on the 1.0 netlist and passes on the 1.1 netlist (``make eco-bench-1v0``, ``make eco-gate-sims``, run record *Release 1.1 ECO*)
+     - the re-entry sequences of bench ``mbist`` in release 1.1 (seven sequences, each capture predicted from the specification, and a CIR sent during a test whose deadline must pass with no packet): ``+test=mbist_reentry`` alone gives 12 errors on the 1.0 RTL and passes on the patched RTL and on the 1.1 netlist; the gate-level memory BIST run with the failing case, which also holds ``A_BIST_EN`` high on all ten macros between the two tests, fails on the 1.0 netlist and passes on the 1.1 netlist (``make eco-bench-1v0``, ``make eco-gate-sims``, run record *Release 1.1 ECO*)
    * - F2
      - low
      - ``clk_core`` stopped or far below its range while the link carries traffic: the receive FIFO fills and drops the CIR's last word, but the receiver still arms the deadline, which finds no packet, sets ``late`` and discards the next good packet

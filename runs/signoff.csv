@@ -16,6 +16,10 @@ dfe_chip,setup_slack_ns,1.05559
 dfe_chip,synth_cells,64996
 dfe_chip,timed_endpoints,110717
 dfe_chip,wire_length_um,4.36405e+06
+dfe_chip_eco1,bench_build_end_ns,414865
+dfe_chip_eco1,bench_build_start_ns,325905
+dfe_chip_eco1,bench_coef_latency,13312
+dfe_chip_eco1,bench_solve_cycles,31021
 dfe_chip_eco1,cell_area_um2,1.4199e+06
 dfe_chip_eco1,core_area_um2,4.03395e+06
 dfe_chip_eco1,die_area_um2,7.3984e+06

@@ -34,6 +34,20 @@ list and so ended SIGNOFF FAIL on it alone, and built and read back every
 hand-off view below. The views are handed off from this layout with that
 verdict.
 
+Release 1.1 is a metal-only ECO of release 1.0 for finding F1 of the
+functional review (design review; run record *Release 1.1 ECO*,
+`runs/eco1.rst`). In 1.0 an exit from MBIST and a re-entry while a test ran
+got no test of their own, against the specification's rule that BIST runs
+once for each entry. 1.1 adds one register to the BIST sequencer, so such a
+re-entry gets a further test, which starts after it. The RTL and testbench
+changes are patches in `eco/` that make applies to a copy, and
+`eco/eco1.tcl` makes the change on the routed 1.0 layout. Eleven spare
+cells of the nearest group are rewired, 21 nets are rerouted, and no cell is
+added, removed, moved or resized. Every layer below Metal1 is the same as in
+1.0 by XOR. Its sign-off level is `dfe_chip_eco1`, with the chip's limits
+and a frozen table. 1.0 is still built by the same make, from the frozen
+RTL and scripts, and `make signoff` signs off both levels.
+
 ## Targets
 
 Sign-off figures are from the closure's `make signoff` of commit `6bc99e6`,
