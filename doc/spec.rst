@@ -604,16 +604,16 @@ what follows its end depends on the instruction at that point and in the
 test's cycles, which run from the second cycle after the clear to the one in
 which the result is loaded.
 
-=============================================  ===============================================
-at the end of a test                           what follows
-=============================================  ===============================================
-MBIST left                                     ``A_BIST_EN`` falls and the abort is released
-                                               three cycles later; the result is kept
-MBIST held, and left in some cycle of the test ``A_BIST_EN`` stays high; three cycles later the
-                                               result is cleared and a further test starts
-MBIST held in every cycle of the test          the result is held, with ``A_BIST_EN`` high,
-                                               until MBIST is left
-=============================================  ===============================================
+================================================  ===============================================
+at the end of a test                              what follows
+================================================  ===============================================
+MBIST left                                        ``A_BIST_EN`` falls and the abort is released
+                                                  three cycles later; the result is kept
+MBIST held, and left in some cycle of the test    ``A_BIST_EN`` stays high; three cycles later the
+                                                  result is cleared and a further test starts
+MBIST held in every cycle of the test             the result is held, with ``A_BIST_EN`` high,
+                                                  until MBIST is left
+================================================  ===============================================
 
 An exit and re-entry while a test runs therefore get a further test, which
 starts after the re-entry. Several exits in one test give one further test,
