@@ -140,8 +140,14 @@ The chip has no IDCODE, and the ECO sets no revision value in STATUS, whose
 bits 15 to 8 read 0 in both releases. A tester tells the two apart by that
 sequence: MBIST, BYPASS about 3 us later, MBIST about 3 us after that, and a
 capture about 60 us after the first entry, which reads 1000 on release 1.0
-and 0 on release 1.1. The sequence costs about 90 us and leaves the chip as
-any other BIST does.
+and 0 on release 1.1. The sequence takes about 90 us and, like any BIST,
+aborts a solve and drops pending coefficient packets.
+
+On the 1.1 netlist the gate-level run of that sequence read 1000 first
+88.6 us after the entry, with ``A_BIST_EN`` high on all ten macros from
+0.1 to 86.6 us, and on the 1.0 netlist it read 1000 from 44.6 us on
+(``make eco-gate-sims`` and ``make eco-bench-1v0`` on the layouts of
+release 1.1 and 1.0, run record *Release 1.1 ECO*).
 
 On the final netlist the run through the TAP read 1000 after 17 polls, with
 all ten macros in the netlist (``make gate-mbist`` in the closure's ``make
