@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -293,6 +293,12 @@ $(ECO)/gds/$(TOP).gds: $(ECO)/finish/$(TOP)_signoff.odb flow/gds.py flow/fill.py
 	@$(call gds_run,$(ECO)/finish/$(TOP).def,$@)
 
 eco: $(ECO)/gds/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO_SRC)/patched
+
+# picture of the wires that the ECO changed, around the spare group that it used and the BIST sequencer
+eco-picture: $(ECO)/gds/$(TOP).gds $(BUILD)/gds/$(TOP).gds eco/eco_picture.py
+	klayout -zz -r eco/eco_picture.py -rd old_file=$(BUILD)/gds/$(TOP).gds -rd new_file=$(ECO)/gds/$(TOP).gds \
+		-rd png_file=doc/images/eco1.png -rd window=1000,1650,1350,2200 -rd width=500
+	test -s doc/images/eco1.png
 
 # the project's layout checks and gate-level runs on the 1.1 layout and netlist, with the
 # patched testbench

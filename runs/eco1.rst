@@ -102,3 +102,104 @@ Figures
    * - nets rerouted
      - not applicable
      - 21 (goal at most 21)
+   * - setup slack, worst of ``func``, ``bist`` and ``jtag``, slow corner
+     - +1.056 ns
+     - +1.057 ns
+   * - setup slack, ``shift``, slow corner
+     - +2.97 ns
+     - +2.97 ns
+   * - hold slack, fast corner
+     - +0.102 ns
+     - +0.102 ns
+   * - pulse width at the new register's clock pin
+     - not applicable
+     - +3.16 ns at slow, the worst of its corners
+   * - electrical (slew, capacitance, fanout)
+     - 37 of 37
+     - 37 of 37
+   * - spare cells (layout check)
+     - 1.813% in 49 groups, farthest flop 194.4 um
+     - 1.799%, 1,410 unused cells of 78,395 instances, farthest of 12,457 flops 194.4 um
+   * - utilization, decap
+     - 52.40%, 6.61%
+     - 52.40%, 6.61%
+   * - wire
+     - 4.364 m
+     - 4.367 m
+   * - power at the correlation build, IR drop
+     - 106.55 mW, 0.91%
+     - 106.56 mW, 0.91%
+
+The first ECO run took the sequencer's own reset net for the new register.
+Sign-off's electrical check then failed on every mode and corner with
+``rebuffer10264/X 9 (at most 8)``, the fanout limit, so the script now takes
+the nearest net of the same reset tree with a free load, and electrical
+passes 37 of 37.
+
+Base layers
+===========
+
+``make xor-base`` compares every layer below Metal1 of the two GDS files
+after flattening: Activ, GatPoly, Cont, pSD, NWell, ThickGateOx, SalBlock,
+Substrate, their fill datatypes, and the marker layers (17 pairs present, 75
+more of the kit's table absent from both). The metal stack, the metal-level
+markers, the layers above it and the text layer are left out::
+
+    17 pairs, 0 failing, 4 threads, 250 s
+    XOR PASS
+
+``make xor-base-bad`` moves one ``sg13g2_nand2_1`` near the die centre by one
+site in a copy of the 1.0 GDS, and the XOR then fails on Activ, GatPoly,
+Cont and pSD, every difference inside the cell's boxes. A second fill of the
+1.0 merged GDS gives the same front-end fill (48,692 Activ and GatPoly fill
+shapes, XOR PASS), since the fill script places those shapes from the cell
+and macro outlines alone.
+
+Tests of the fix
+================
+
+The patched testbench runs the re-entry sequences after the 1.0 memory
+BIST test within the ``mbist`` run, so the bench keeps the twelve runs that
+the sign-off command allows. A first version with a thirteenth run and a
+bind to the macros' ``A_BIST_EN`` was refused by the design check (``13 runs
+(at most 12)``, ``2 places where the bench reaches inside the design``). The
+``A_BIST_EN`` watch now stands in the gate-level memory BIST run. The
+re-entry sequences alone (``+test=mbist_reentry``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.0
+     - release 1.1
+   * - chip testbench, RTL
+     - ``BENCH FAIL: 12 errors in test mbist_reentry``, captures reading 1000 where 0 is due in four sequences
+     - ``BENCH PASS``
+   * - gate-level memory BIST with the failing case
+     - ``1 passed, 1 failed``: ``re-entry: capture 44.6 us after the entry read 1000, expected 0000``
+     - ``2 passed, 0 failed``: 1000 first read 88.6 us after the entry, ``A_BIST_EN`` high on all 10 macros from 0.1 to 86.6 us
+   * - chip testbench ``mbist`` on the final netlist
+     - not run with the patched testbench
+     - ``BENCH PASS``
+
+``make eco-bench-1v0`` runs the two 1.0 columns and passes only when both
+fail on the re-entry. In the failing case of the chip testbench a CIR is
+sent during the first test; no word may leave at its deadline, and the
+first CIR after the exit must be solved on time. This catches survivor 13 of
+the ECO level's mutant draw, whose abort is released at the test's start.
+
+Mutants
+=======
+
+The ECO level's mutant check draws 30 mutants over all modules of the
+patched RTL and 20 in control logic. 23 of 30 are caught (needs 26) and 18 of
+20 in control. The survivors are 0, 1, 5, 6, 9, 15 and 25, the chip level's
+own survivors at the same places, none in the BIST sequencer. The row stays
+in ``signoff/pending``.
+
+Hand-made mutants of the patched sequencer, run on the testbench: five of
+six fail the ``mbist`` run (rerun never set, never cleared, cleared only on
+leaving, checked before the exit, set in any state). The sixth, a further
+test through QUIESCE with ``A_BIST_EN`` dropped, passes the sign-off bench,
+since at the pins it only adds a few core cycles, and fails the gate-level
+memory BIST run, which sign-off does not run.

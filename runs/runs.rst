@@ -90,6 +90,14 @@ standard-cell area (fill and decap included) and the die.
      - none
      - 0 (extra rules left out at a release), LVS clean
      - the closure layout
+   * - Release 1.1 ECO, make signoff of both levels
+     - metal-only ECO on the closure layout, sign-off of ``dfe_chip`` and ``dfe_chip_eco1``
+     - +1.057
+     - 0.00
+     - +0.102
+     - none (21 nets rerouted, 0 router violations)
+     - RESULT_DRC
+     - the closure layout with eleven spares rewired, 0 cells added or moved
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
 hand, before the die was derived from the core. Its only setup miss was the

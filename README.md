@@ -54,34 +54,34 @@ Sign-off figures are from the closure's `make signoff` of commit `6bc99e6`,
 with parasitics extracted by the command and the SRAMs' Liberty at each
 corner. The other rows name their run.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 118.38 MHz (8.447 ns), slow corner | worst setup slack +1.056 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | make signoff, slack |
-| hold, slow and fast corners | no violation, 50 ps uncertainty | worst hold slack +0.102 ns, fast corner | make signoff, slack |
-| solve time | at most the CIR interval, 36,608 core cycles | 31,021 cycles at Nf 64, Nb 448 (`FIGURE solve_cycles`) | make signoff, bench `workload` |
-| coefficient latency | exactly 13,312 link clocks | 13,312 on every packet (`FIGURE coef_latency`) | make signoff, bench |
-| accuracy | within 16 output LSBs of double precision, with noise loading | 8.5 LSBs worst over the cases; 4.4 at the largest noise over every legal load; missed at light loading (62.9 LSBs at noise 0x1000, load 1), which stays open | `model/dfe_model.py --accuracy` |
-| link clock-to-out | at most 12 ns into 10 pF | 7.79 ns worst (`lnk_tx_data[9]`), 16 mA pads, slow corner, extracted | make signoff, `make check-layout` |
-| `tdo` | the project's 8 pF JTAG line, within the pad's tables | 8.17 pF at the pad pin, slack +19.0 ns against `tck` | make signoff, slack and electrical |
-| bench | every run passes on RTL and netlists | 12 of 12 runs on the RTL, the synthesized and the final netlist; `nf2` also at 8 and 9 lanes | make signoff, bench and gatesim; `make bench-lanes` |
-| coverage | 90% of lines and branches | 98.0% of lines, 96.5% of branches | make signoff, coverage |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 23 of 30 (open), 18 of 20 | make signoff, mutants |
-| equivalence | final netlist equal to synthesis and RTL | equal to synthesis; equal to the RTL, 499 of 38,741 points on 20,000 random cycles | make signoff, equiv and rtl |
-| crossings | every crossing listed with its scheme | 16 of 16 items | make signoff, crossings |
-| electrical | slew, capacitance and fanout | 37 of 37 items | make signoff, electrical |
-| cells | about 31,000 planned, 62,000 in the locked limits | 64,996 after synthesis, 60,573 logic cells | make signoff, size |
-| SRAM macros | one bank a lane and three buffers | 10 (seven lanes) | synthesis |
-| die | 68 pads, near-square; at most 7,398,400 um2 | 2,720 um square, 7,398,400 um2; the core bounded by it | make signoff, placement and goals |
-| core utilization | 52% with macros | 52.40% | make signoff, `make check-layout` |
-| decap | 6% of standard-cell area, every 100 um square | 6.61%, no logic cell without decap in its 100 um square | make signoff, `make check-layout` |
-| spare cells | 1.5% of instances, every flop within 300 um | 1.81% in 49 groups, farthest flop 194 um | make signoff, `make check-layout` |
-| IR drop | 1.6% at 1.25 times the correlation-build power | 0.91% (10.9 mV) at 106.6 mW | make signoff, power and ir |
-| antennas | none | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each of the 21 core-side pad inputs, which no check sees; no marker from the kit's stricter antenna deck | make signoff, antenna; the stricter deck on the layout of `00d4efc` (run record *Pad ring and antennas*) |
-| routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short, 4.36 m of wire on Metal2 to Metal5 | make signoff, routing |
-| fill | every density window | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | make signoff, drc |
-| seal ring, DRC, LVS | clean on the final GDS | DRC clean with the extra rules (876 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted); LVS 26 of 26 | make signoff, drc and lvs |
-| scan | chains in every core and link domain, shifted on the final netlist | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | make signoff, `make gate-sims` |
-| memory BIST | passes on every macro through the TAP, final netlist | all ten macros, result 1000 (done, no fail) | make signoff, `make gate-sims` |
+| target | specification | release 1.0 | release 1.1 | run |
+|---|---|---|---|---|
+| core clock | 118.38 MHz (8.447 ns), slow corner | worst setup slack +1.056 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | +1.057 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | make signoff, slack |
+| hold, slow and fast corners | no violation, 50 ps uncertainty | worst hold slack +0.102 ns, fast corner | +0.102 ns, fast corner | make signoff, slack |
+| solve time | at most the CIR interval, 36,608 core cycles | 31,021 cycles at Nf 64, Nb 448 (`FIGURE solve_cycles`) | as 1.0 | make signoff, bench `workload` |
+| coefficient latency | exactly 13,312 link clocks | 13,312 on every packet (`FIGURE coef_latency`) | as 1.0 | make signoff, bench |
+| accuracy | within 16 output LSBs of double precision, with noise loading | 8.5 LSBs worst over the cases; 4.4 at the largest noise over every legal load; missed at light loading (62.9 LSBs at noise 0x1000, load 1), which stays open | as 1.0 | `model/dfe_model.py --accuracy` |
+| link clock-to-out | at most 12 ns into 10 pF | 7.79 ns worst (`lnk_tx_data[9]`), 16 mA pads, slow corner, extracted | as 1.0 | make signoff, `make check-layout` |
+| `tdo` | the project's 8 pF JTAG line, within the pad's tables | 8.17 pF at the pad pin, slack +19.0 ns against `tck` | as 1.0 | make signoff, slack and electrical |
+| bench | every run passes on RTL and netlists | 12 of 12 runs on the RTL, the synthesized and the final netlist; `nf2` also at 8 and 9 lanes | 12 of 12 runs; `mbist` goes on with seven re-entry sequences, which fail on 1.0 (12 errors) | make signoff, bench and gatesim; `make bench-lanes` |
+| coverage | 90% of lines and branches | 98.0% of lines, 96.5% of branches | as 1.0 | make signoff, coverage |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 23 of 30 (open), 18 of 20 | 23 of 30 (open), 18 of 20, on the patched RTL | make signoff, mutants |
+| equivalence | final netlist equal to synthesis and RTL | equal to synthesis; equal to the RTL, 499 of 38,741 points on 20,000 random cycles | equal to the patched synthesis; equal to the patched RTL, 508 of 38,744 points on random cycles | make signoff, equiv and rtl |
+| crossings | every crossing listed with its scheme | 16 of 16 items | as 1.0 | make signoff, crossings |
+| electrical | slew, capacitance and fanout | 37 of 37 items | as 1.0 | make signoff, electrical |
+| cells | about 31,000 planned, 62,000 in the locked limits | 64,996 after synthesis, 60,573 logic cells | 64,146 after the patched synthesis, 60,231 logic cells; 11 spares renamed, none added | make signoff, size |
+| SRAM macros | one bank a lane and three buffers | 10 (seven lanes) | as 1.0 | synthesis |
+| die | 68 pads, near-square; at most 7,398,400 um2 | 2,720 um square, 7,398,400 um2; the core bounded by it | as 1.0 | make signoff, placement and goals |
+| core utilization | 52% with macros | 52.40% | as 1.0 | make signoff, `make check-layout` |
+| decap | 6% of standard-cell area, every 100 um square | 6.61%, no logic cell without decap in its 100 um square | as 1.0 | make signoff, `make check-layout` |
+| spare cells | 1.5% of instances, every flop within 300 um | 1.81% in 49 groups, farthest flop 194 um | 1.80% (1,410 cells), farthest flop 194 um | make signoff, `make check-layout` |
+| IR drop | 1.6% at 1.25 times the correlation-build power | 0.91% (10.9 mV) at 106.6 mW | 0.91% at 106.6 mW | make signoff, power and ir |
+| antennas | none | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each of the 21 core-side pad inputs, which no check sees; no marker from the kit's stricter antenna deck | as 1.0 | make signoff, antenna; the stricter deck on the layout of `00d4efc` (run record *Pad ring and antennas*) |
+| routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short, 4.36 m of wire on Metal2 to Metal5 | 21 nets rerouted, 0 router violations, 4.367 m | make signoff, routing |
+| fill | every density window | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | as 1.0 | make signoff, drc |
+| seal ring, DRC, LVS | clean on the final GDS | DRC clean with the extra rules (876 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted); LVS 26 of 26 | as 1.0 | make signoff, drc and lvs |
+| scan | chains in every core and link domain, shifted on the final netlist | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | as 1.0 | make signoff, `make gate-sims` |
+| memory BIST | passes on every macro through the TAP, final netlist | all ten macros, result 1000 (done, no fail) | result 1000; the re-entry case reads 0 until a second test ends, 88.6 us after the entry | make signoff, `make gate-sims` |
 
 ## Hand-off views
 
@@ -103,7 +103,9 @@ corner and mode of each view and what it leaves out.
 | BSDL | `doc/dfe_chip.bsd` | `make bsdl` |
 
 `make release` runs `make signoff` under the sign-off command's release
-bars and then `make handoff`.
+bars and then `make handoff`. `make eco-handoff` writes the same views of
+release 1.1 into `build/eco/handoff`, from its layout and its level's last
+whole sign-off run, and reads them back in the same way.
 
 ## Building and testing
 
@@ -151,6 +153,12 @@ took 72 minutes on 15 cores, most of it in the DRC's extra rules.
 | `make picture`, `make chip-picture` | the placed layout and the final GDS as pictures in `doc/images/` |
 | `make model` | the reference model's test vectors and cycle table |
 | `make bench-lanes` | the chip bench's `nf2` run on the RTL at 8 and 9 lanes |
+| `make eco-src`, `make eco-synth` | release 1.1: the patched copy of the RTL and testbench in `build/eco/src`, and its synthesis |
+| `make eco` | release 1.1: the 1.0 layout through the ECO script, its sign-off database and its GDS |
+| `make eco-check-layout`, `make eco-gate-sims` | the layout checks and gate-level runs on the 1.1 layout and netlist |
+| `make eco-bench-1v0` | the re-entry runs of the patched testbench on the 1.0 RTL and netlist, which must fail |
+| `make xor-base`, `make xor-base-bad` | every layer below Metal1 of the 1.1 GDS against the 1.0 GDS, and the same on a copy with one cell moved, which must fail |
+| `make eco-handoff` | the hand-off views of release 1.1, each read back |
 
 Every stage keeps its database under `build/` and is rerun only when the
 content of its inputs changes.
@@ -178,7 +186,13 @@ a broken input (`make check-layout-bad`, `make gate-faults`, `make handoff-bad`,
   the interface document; `scripts/bsdl_check.py`: the BSDL description read
   by a BSDL parser;
 - `scripts/check_floorplan.tcl`: the placed layout against the floorplan and
-  scan targets, in CI.
+  scan targets, in CI;
+- `scripts/xor_base.py`: an XOR of every layer below Metal1 (wells,
+  implants, Activ, GatPoly, contacts, their fill and the marker layers)
+  between the 1.0 and 1.1 GDS, which must find nothing (`make
+  xor-base-bad` moves one cell one site and must see it fail);
+- `make eco-bench-1v0`: the patched testbench's re-entry runs must fail on
+  the 1.0 RTL and netlist, on the re-entry.
 
 `scripts/pad_drive.tcl` judges nothing: it times each of the kit's output
 and three-state pads in place of the chosen ones on the final layout, the
@@ -190,7 +204,9 @@ study behind the pad choice in the integration notes
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, configured in `signoff/dfe_chip.toml`
-  with the specification's locked limits in `signoff/dfe_chip.limits.toml`;
+  with the specification's locked limits in `signoff/dfe_chip.limits.toml`,
+  and for release 1.1 in `signoff/dfe_chip_eco1.toml` with the same limits
+  locked in `signoff/dfe_chip_eco1.limits.toml`;
 - the synthesis, layout, simulation and equivalence tools, with versions and
   the step that each one runs in [tools/README.rst](tools/README.rst);
 - OpenROAD for the sign-off database, the layout checks and the hand-off
@@ -204,7 +220,8 @@ The project needs these installed tools:
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, frozen at release 1.0 |
+| `eco/` | release 1.1: the RTL and testbench patches, the patched copy's design description and the ECO script |
 | `tb/` | the self-checking top-level testbench, and the gate-level benches in `tb/gate/` |
 | `tests/` | test vectors from the reference model (`tests/cases/`), the solver's unit testbench |
 | `model/` | the bit-exact reference model with its double-precision check and cycle table |
