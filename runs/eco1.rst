@@ -84,6 +84,15 @@ script, are exactly the 21 that the patch touches:
 The router's antenna check found 0 violations and its wiring check 0
 faults, so no wire needed a layer change. No diode was added.
 
+The picture (``make eco-picture``) shows the XOR of the metal and via layers
+of the two GDS files in the window from (1000, 1650) to (1350, 2200) um:
+the new wires between group 18 at the bottom, the state registers in the
+middle and the request synchronizer at the top. Metal fill is left out of the
+XOR.
+
+.. image:: ../doc/images/eco1.png
+   :width: 350
+
 Figures
 =======
 
