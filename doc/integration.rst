@@ -224,6 +224,13 @@ when the sign-off run's netlist differs from it. Every timing view is written
 in an OpenROAD session of its own, with that corner's libraries and
 parasitics alone loaded.
 
+``make eco-handoff`` writes the same views of release 1.1 into
+``build/eco/handoff``, from the 1.1 layout and the last whole sign-off run of
+its level, and reads them back in the same way. Its 27 read-back checks
+passed on the views of commit ``9b51a7f`` (run record *Release 1.1 ECO*).
+The two releases have the same ports, pins, pad order and outline, so their
+abstracts differ only in the metal of the core.
+
 =========================  ==========  ========  =========================================
 view                       corner      mode      left out
 =========================  ==========  ========  =========================================

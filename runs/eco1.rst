@@ -120,9 +120,9 @@ Figures
    * - hold slack, fast corner
      - +0.102 ns
      - +0.102 ns
-   * - pulse width at the new register's clock pin
-     - not applicable
-     - +3.16 ns at slow, the worst of its corners
+   * - pulse width
+     - every clock pin passes
+     - every clock pin passes; the new register's, at the end of a longer leaf wire, is the worst, +3.16 ns (``jtag``, slow)
    * - electrical (slew, capacitance, fanout)
      - 37 of 37
      - 37 of 37
@@ -212,3 +212,68 @@ leaving, checked before the exit, set in any state). The sixth, a further
 test through QUIESCE with ``A_BIST_EN`` dropped, passes the sign-off bench,
 since at the pins it only adds a few core cycles, and fails the gate-level
 memory BIST run, which sign-off does not run.
+
+Sign-off of both levels
+=======================
+
+``make signoff`` ran once from a clean checkout of commit ``9b51a7f``, with
+an empty build folder, in 175 minutes on 15 cores. It rebuilt release 1.0
+from the RTL to the GDS, then release 1.1 through the ECO, and signed off
+both levels with the project's own checks. It ended with exit 0. Each level's
+DRC ran the kit's extra rules (80 and 71 minutes). The lock check is N/A in
+a checkout outside the project's own folder, so 28 checks passed where the
+release record of 1.0 has 29::
+
+    SIGNOFF OPEN dfe_chip (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed, 280 s
+            note: placement: frozen.except allows 11 changes
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  rtl          7 of 7 items passed, 1226 s
+            note: not a full proof: 508 of 38744 compare points rest on 20000 random cycles
+    PASS  slack        81 of 81 items passed, 158 s
+    PASS  lvs          26 of 26 items passed, 1900 s
+    PASS  drc          3 of 3 items passed, 4265 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    OPEN  mutants      1 of 2 items passed, 1396 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    SIGNOFF OPEN dfe_chip_eco1 (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+
+The 1.0 level gave every figure of its record again (setup +1.0556 ns, hold
++0.10175 ns, 106.55 mW, 4.364 m of wire), so the frozen RTL and scripts
+rebuild the same database. The project's checks in the same run passed on
+both levels: the layout checks, scan shift through 16 chains, the four-state
+reset runs, memory BIST through the TAP (on 1.1 with the re-entry case and
+the chip testbench's ``mbist`` run on the final netlist), the re-entry runs
+failing on 1.0, and the XOR::
+
+    mbist_reentry failed on the 1.0 RTL, as it must
+    the gate-level re-entry run failed on the 1.0 netlist, as it must
+    17 pairs, 0 failing, 4 threads
+    XOR PASS
+
+``make eco-handoff`` then wrote the views of 1.1 from that run and read each
+one back, 27 of 27 checks passing (slow view ``lnk_tx_data[9]`` +3.442 ns,
+``tdo`` +19.223 ns; 1,361 open spare outputs, eleven fewer than 1.0).
+
+Not checked or left open
+========================
+
+- The mutant check of the ECO level stays open at 23 of 30, as for 1.0.
+- Scan does not reach the new register or its gates; the memory BIST runs
+  test them.
+- A further test that went through QUIESCE, with ``A_BIST_EN`` dropped
+  between the tests, would pass the sign-off bench and fail only the
+  gate-level run.
+- An exit seen only in the cycle after the clear, and the four-cycle gap
+  between two tests, are not tested: no capture resolves them.
+- The XOR compares the count of texts on each layer, not their strings, and
+  leaves the text layer out.
+- The early check of the ECO level runs on its synthesized netlist, which
+  has no scan flops, so six scan-input exceptions match no path there (a
+  pending row of the early run). The whole run matches them on the 1.1
+  layout.
+- CI now takes about 12 minutes (a clean checkout of ``9b51a7f`` with the
+  machine loaded by this sign-off run), against 5.5 before, since it runs
+  the ECO level's bench, coverage and mutants beside the chip's.

@@ -96,7 +96,7 @@ standard-cell area (fill and decap included) and the die.
      - 0.00
      - +0.102
      - none (21 nets rerouted, 0 router violations)
-     - RESULT_DRC
+     - 0 with the extra rules, LVS clean, on both levels
      - the closure layout with eleven spares rewired, 0 cells added or moved
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
@@ -109,4 +109,6 @@ slack lacked the wires of a third of the nets. *Pad ring and antennas* ran the
 command's slack, electrical, antenna, size, placement, routing and parasitics
 checks only. The closure's second ``make signoff`` row stands for the two
 clean runs of ``26032b9`` and ``6bc99e6``, whose layouts are the same (run
-record *Closure*).
+record *Closure*). The release 1.1 row gives the ECO level's figures from
+the ``make signoff`` of ``9b51a7f``, which also rebuilt and signed off 1.0
+with the same figures as the closure (run record *Release 1.1 ECO*).

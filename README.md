@@ -11,14 +11,17 @@ block, `dfe_chip`, with its 68-pad ring and 10 SRAM macros, on a die of
 
 ![final GDS](doc/images/chip.png)
 
-The chip is **not signed off**. The closure's `make signoff` from a clean
-checkout of commit `6bc99e6` (run record *Closure*, `runs/closure.rst`)
-ended SIGNOFF OPEN: every check of the sign-off command passed in every
-mode at every corner, DRC with the extra rules and LVS on the final GDS
-included, except the mutant check over all modules, which stays open in
-`signoff/pending` at 23 of 30 caught against 26, after three attempts
-(`runs/mutants.rst`). The project's own layout checks and gate-level runs
-passed in the same run.
+The chip is **not signed off**, in either release. The `make signoff` of
+commit `9b51a7f` from a clean checkout (run record *Release 1.1 ECO*,
+`runs/eco1.rst`) rebuilt release 1.0 and its ECO, release 1.1, and ended
+SIGNOFF OPEN at both levels, `dfe_chip` and `dfe_chip_eco1`: every check of
+the sign-off command passed in every mode at every corner, DRC with the
+extra rules and LVS on each final GDS included, except the mutant check
+over all modules, which stays open in `signoff/pending` at 23 of 30 caught
+against 26, after three attempts (`runs/mutants.rst`). The project's own
+checks of both levels passed in the same run. The closure's run of commit
+`6bc99e6` (run record *Closure*, `runs/closure.rst`) gave the 1.0 level the
+same verdict and figures.
 
 The RTL changed during the closure for the as-built review, each change with
 its reason in its commit and in the design review: the drain hold and the
@@ -46,18 +49,24 @@ cells of the nearest group are rewired, 21 nets are rerouted, and no cell is
 added, removed, moved or resized. Every layer below Metal1 is the same as in
 1.0 by XOR. Its sign-off level is `dfe_chip_eco1`, with the chip's limits
 and a frozen table. 1.0 is still built by the same make, from the frozen
-RTL and scripts, and `make signoff` signs off both levels.
+RTL and scripts, and `make signoff` signs off both levels. Release 1.1 is
+commit `9b51a7f` (tag `v1.1`), whose run ended SIGNOFF OPEN at the ECO level
+with only the mutant check open (23 of 30 on the patched RTL), as at 1.0.
+The integration notes say how a tester tells the two releases apart.
 
 ## Targets
 
-Sign-off figures are from the closure's `make signoff` of commit `6bc99e6`,
-with parasitics extracted by the command and the SRAMs' Liberty at each
-corner. The other rows name their run.
+Sign-off figures of release 1.0 are from the closure's `make signoff` of
+commit `6bc99e6`, and those of release 1.1 from the `make signoff` of
+commit `9b51a7f`, which gave 1.0 the same figures again. Parasitics are
+extracted by the command, with the SRAMs' Liberty at each corner. The other
+rows name their run, and "as 1.0" marks a figure that the ECO left as it
+was.
 
 | target | specification | release 1.0 | release 1.1 | run |
 |---|---|---|---|---|
 | core clock | 118.38 MHz (8.447 ns), slow corner | worst setup slack +1.056 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | +1.057 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | make signoff, slack |
-| hold, slow and fast corners | no violation, 50 ps uncertainty | worst hold slack +0.102 ns, fast corner | +0.102 ns, fast corner | make signoff, slack |
+| hold, slow and fast corners | no violation, 50 ps uncertainty | worst hold slack +0.102 ns, fast corner | as 1.0 | make signoff, slack |
 | solve time | at most the CIR interval, 36,608 core cycles | 31,021 cycles at Nf 64, Nb 448 (`FIGURE solve_cycles`) | as 1.0 | make signoff, bench `workload` |
 | coefficient latency | exactly 13,312 link clocks | 13,312 on every packet (`FIGURE coef_latency`) | as 1.0 | make signoff, bench |
 | accuracy | within 16 output LSBs of double precision, with noise loading | 8.5 LSBs worst over the cases; 4.4 at the largest noise over every legal load; missed at light loading (62.9 LSBs at noise 0x1000, load 1), which stays open | as 1.0 | `model/dfe_model.py --accuracy` |
@@ -75,7 +84,7 @@ corner. The other rows name their run.
 | core utilization | 52% with macros | 52.40% | as 1.0 | make signoff, `make check-layout` |
 | decap | 6% of standard-cell area, every 100 um square | 6.61%, no logic cell without decap in its 100 um square | as 1.0 | make signoff, `make check-layout` |
 | spare cells | 1.5% of instances, every flop within 300 um | 1.81% in 49 groups, farthest flop 194 um | 1.80% (1,410 cells), farthest flop 194 um | make signoff, `make check-layout` |
-| IR drop | 1.6% at 1.25 times the correlation-build power | 0.91% (10.9 mV) at 106.6 mW | 0.91% at 106.6 mW | make signoff, power and ir |
+| IR drop | 1.6% at 1.25 times the correlation-build power | 0.91% (10.9 mV) at 106.6 mW | as 1.0 | make signoff, power and ir |
 | antennas | none | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each of the 21 core-side pad inputs, which no check sees; no marker from the kit's stricter antenna deck | as 1.0 | make signoff, antenna; the stricter deck on the layout of `00d4efc` (run record *Pad ring and antennas*) |
 | routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short, 4.36 m of wire on Metal2 to Metal5 | 21 nets rerouted, 0 router violations, 4.367 m | make signoff, routing |
 | fill | every density window | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | as 1.0 | make signoff, drc |
@@ -114,21 +123,27 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, the chip bench's `nf2` run at 8 and 9 lanes, synthesis
-and the layout flow through global placement, the equivalence check of the
-placed netlist against the RTL, the early sign-off check of the placed
-layout, and the floorplan and scan target check. It took 330 s on a clean
-checkout of commit `26032b9`, with an empty home folder. The mutant check
-runs at the configuration's patience of 4, which multiplies the command's
-time-outs and so costs CI nothing unless a step hangs.
+checks on the RTL of both releases, side by side (release 1.1 on the
+patched copy that `make eco-src` writes), the chip bench's `nf2` run at 8
+and 9 lanes, synthesis and the layout flow through global placement, the
+equivalence check of the placed netlist against the RTL, the early sign-off
+check of the placed layout and of release 1.1's synthesized netlist, and
+the floorplan and scan target check. It took 12 minutes on a clean checkout
+of commit `9b51a7f`, with an empty home folder, on a machine that was also
+running `make signoff` (330 s before release 1.1). The mutant checks run at
+the configuration's patience of 4, which multiplies the command's time-outs
+and so costs CI nothing unless a step hangs.
 
     make signoff
 
-builds the chip from a clean checkout to GDS, runs
-`signoff run signoff/dfe_chip.toml` in every mode at every corner, and then
-the project's own checks. Its results are under `build/signoff/dfe_chip`,
-`build/checks` and `build/gatesim`. The closure's run of commit `6bc99e6`
-took 72 minutes on 15 cores, most of it in the DRC's extra rules.
+builds the chip from a clean checkout to GDS, and release 1.1 from that
+layout through the ECO, runs `signoff run signoff/dfe_chip.toml` and
+`signoff run signoff/dfe_chip_eco1.toml` in every mode at every corner, and
+then each level's own checks. It fails if either level fails. Its results
+are under `build/signoff/dfe_chip`, `build/signoff/dfe_chip_eco1`,
+`build/checks`, `build/eco/checks`, `build/gatesim`, `build/eco/gatesim` and
+`build/eco/xor`. The run of commit `9b51a7f` took 175 minutes on 15 cores,
+most of it in the two DRC runs with the extra rules.
 
 | target | what it does |
 |---|---|
