@@ -50,7 +50,7 @@ added, removed, moved or resized. Every layer below Metal1 is the same as in
 1.0 by XOR. Its sign-off level is `dfe_chip_eco1`, with the chip's limits
 and a frozen table. 1.0 is still built by the same make, from the frozen
 RTL and scripts, and `make signoff` signs off both levels. Release 1.1 is
-commit `9b51a7f` (tag `v1.1`), whose run ended SIGNOFF OPEN at the ECO level
+commit `9b51a7f`, whose run ended SIGNOFF OPEN at the ECO level
 with only the mutant check open (23 of 30 on the patched RTL), as at 1.0.
 The integration notes say how a tester tells the two releases apart.
 
