@@ -274,6 +274,6 @@ Not checked or left open
   has no scan flops, so six scan-input exceptions match no path there (a
   pending row of the early run). The whole run matches them on the 1.1
   layout.
-- CI now takes about 12 minutes (a clean checkout of ``9b51a7f`` with the
-  machine loaded by this sign-off run), against 5.5 before, since it runs
-  the ECO level's bench, coverage and mutants beside the chip's.
+- CI now takes 10 minutes (``.ci/run`` on a clean checkout of ``79c4580``
+  with an empty home folder), against 5.5 before, since it runs the ECO
+  level's bench, coverage and mutants beside the chip's.

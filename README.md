@@ -128,9 +128,8 @@ patched copy that `make eco-src` writes), the chip bench's `nf2` run at 8
 and 9 lanes, synthesis and the layout flow through global placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 check of the placed layout and of release 1.1's synthesized netlist, and
-the floorplan and scan target check. It took 12 minutes on a clean checkout
-of commit `9b51a7f`, with an empty home folder, on a machine that was also
-running `make signoff` (330 s before release 1.1). The mutant checks run at
+the floorplan and scan target check. It took 10 minutes on a clean checkout
+of commit `79c4580`, with an empty home folder (330 s before release 1.1). The mutant checks run at
 the configuration's patience of 4, which multiplies the command's time-outs
 and so costs CI nothing unless a step hangs.
 
