@@ -4,7 +4,7 @@ set build $::env(FLOW_BUILD)
 set out $::env(ECO_BUILD)/finish
 file mkdir $out
 
-# functional mode at the slow and fast corners, for the timing after the change
+# cell libraries of the functional corners
 set libraries {}
 foreach {corner stdcell io sram} {
   slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
