@@ -257,6 +257,10 @@ failing on 1.0, and the XOR::
 one back, 27 of 27 checks passing (slow view ``lnk_tx_data[9]`` +3.442 ns,
 ``tdo`` +19.223 ns; 1,361 open spare outputs, eleven fewer than 1.0).
 
+After ``9b51a7f`` only documents, the picture target and one comment of
+``eco/eco1.tcl`` changed. The script with that comment, run on the same 1.0
+database, wrote the same DEF and netlist as the sign-off run.
+
 Not checked or left open
 ========================
 
