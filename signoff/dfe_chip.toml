@@ -10,6 +10,22 @@ synth = "build/flow/synth/dfe_chip.v"
 odb = "build/flow/finish/dfe_chip_signoff.odb"
 gds = "build/flow/gds/dfe_chip.gds"
 
+# release 2.0: the power at the correlation build at least 20% below release 1.0's 106.55 mW,
+# with the solve's figures of releases 1.0 and 1.1 unchanged
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
+[[goal]]
+figure = "bench_solve_cycles"
+min = 31021
+max = 31021
+
+[[goal]]
+figure = "bench_coef_latency"
+min = 13312
+max = 13312
+
 # pad views at each corner
 [[corner]]
 name = "slow_1p08V_125C"
