@@ -169,11 +169,12 @@ gate-mbist-every-fault:
 # mbist_reentry on the 1.0 RTL and the gate-level memory BIST run on the 1.0 netlist must
 # both fail, and on the re-entry, while the single run before it still passes.
 ECO_OLD_NETLIST ?= $(BUILD)/finish/$(TOP).v
+ECO_OLD_RTL ?= $(RTL)
 
 eco-reentry-on-1v0:
 	@rm -rf $(GATE_BUILD)/reentry_1v0
 	@mkdir -p $(GATE_BUILD)/reentry_1v0
-	@if $(call gate_sim,$(GATE_BUILD)/reentry_1v0/bench.log,dfe_chip_tb,--timescale 1ns/1ps $(GATE_SRAMS) $(RTL) \
+	@if $(call gate_sim,$(GATE_BUILD)/reentry_1v0/bench.log,dfe_chip_tb,--timescale 1ns/1ps $(GATE_SRAMS) $(ECO_OLD_RTL) \
 		$(GATE_TB)/dfe_chip_tb.sv +test=mbist_reentry,^BENCH PASS$$); \
 	then echo "mbist_reentry passed on the 1.0 RTL"; exit 1; fi; \
 	grep -q -E '^BENCH FAIL: [0-9]+ errors in test mbist_reentry' $(GATE_BUILD)/reentry_1v0/bench.log && \
