@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -90,7 +90,7 @@ signoff-early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
 
 # the same early checks of release 1.1, whose layout CI does not build, on its synthesized netlist
-signoff-early-eco1: $(ECO)/synth/$(TOP).v
+signoff-early-eco1: $(ECO)/synth/$(TOP).v eco-src
 	signoff run signoff/$(TOP)_eco1.toml --early $(ECO)/synth/$(TOP).v
 
 # the installed tools that the build calls
@@ -169,17 +169,20 @@ LAYOUT_DEF ?= $(BUILD)/finish/$(TOP).def
 
 CHECK_DIR ?= build/checks
 
+# $(1) DEF, $(2) folder of the reports
+layout_check = mkdir -p $(2) && \
+	CHECK_LAYOUT=$(1) CHECK_WORK=$(2) openroad -threads 4 -exit -no_init -log $(2)/check_layout.log scripts/check_layout.tcl
+
 check-layout: $(BUILD)/finish/$(TOP).odb
-	@mkdir -p $(CHECK_DIR)
-	CHECK_LAYOUT=$(LAYOUT_DEF) CHECK_WORK=$(CHECK_DIR) openroad -threads 4 -exit -no_init -log $(CHECK_DIR)/check_layout.log scripts/check_layout.tcl
+	$(call layout_check,$(LAYOUT_DEF),$(CHECK_DIR))
 
 # the whole chip from the RTL to GDS, then sign-off in every mode at every corner and the
 # project's own checks; each part runs whatever the one before gave, and any failure fails it
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 and its ECO, release 1.1, are two levels; each has its sign-off run and the
-# project's own checks, and 1.1 adds the XOR of its base layers against 1.0 and the re-entry
-# runs on 1.0.
+# The chip of this checkout and release 1.1, the ECO of the 1.0 layout rebuilt from its own
+# commit, are two levels; each has its sign-off run and the project's own checks, and 1.1
+# adds the XOR of its base layers against 1.0 and the re-entry runs on 1.0.
 signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb eco
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -246,24 +249,73 @@ handoff-bad:
 check-layout-bad: $(BUILD)/finish/$(TOP).odb
 	CHECK_LAYOUT=$(LAYOUT_DEF) scripts/check_layout_bad.sh
 
-# release 1.1: a copy of the RTL and testbench with the patches of eco/, applied in order
-ECO_SRC := $(ECO)/src
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/gate/*.sv))
+# Release 1.0 is rebuilt from its own commit by that commit's Makefile, in a copy under
+# build/, so that the ECO of release 1.1 keeps its base while rtl/ and flow/ move on. The
+# commit is fixed, so its id alone decides whether the copy is extracted again.
+V1_COMMIT := 6bc99e6
+V1 := build/v1.0
+V1_SRC := $(V1)/src
+V1_BUILD := $(V1_SRC)/build/flow
+V1_RTL = $(sort $(wildcard $(V1_SRC)/rtl/*.sv))
+V1_LAYOUT := $(V1_BUILD)/finish/$(TOP).odb $(V1_BUILD)/finish/$(TOP)_signoff.odb $(V1_BUILD)/gds/$(TOP).gds
 
-$(ECO)/src.sums: $(RTL) $(TB_FILES) $(ECO_PATCHES) FORCE
+$(V1)/commit: FORCE
+	@git cat-file -e '$(V1_COMMIT)^{commit}' 2> /dev/null || \
+		{ echo "release 1.0 is built from commit $(V1_COMMIT), which this checkout lacks (a shallow clone needs git fetch --unshallow)"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(RTL) $(TB_FILES) $(ECO_PATCHES) > $@.new
+	@git rev-parse '$(V1_COMMIT)^{commit}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# extraction empties the copy, its build folder included
+$(V1)/extracted: $(V1)/commit
+	rm -rf $(V1_SRC) $(V1)/src.tar && mkdir -p $(V1_SRC)
+	git archive -o $(V1)/src.tar $$(cat $<)
+	tar -x -f $(V1)/src.tar -C $(V1_SRC)
+	rm $(V1)/src.tar
+	cp $< $@
+
+v1.0-src: $(V1)/extracted
+
+# The copy's own targets decide what to rebuild; the sums change only when the layout does.
+$(V1)/layout.sums: $(V1)/extracted FORCE
+	$(MAKE) -C $(V1_SRC) --no-print-directory THREADS=$(THREADS) finish gds
+	@sha256sum $(V1_LAYOUT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+v1.0: $(V1)/layout.sums
+
+# release 1.1: a copy of the 1.0 RTL and testbench with the patches of eco/, applied in order
+ECO_SRC := $(ECO)/src
+ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO)/src.sums: $(V1)/extracted $(ECO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(V1)/extracted $(ECO_PATCHES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SRC)/patched: $(ECO)/src.sums
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r $(V1_SRC)/rtl $(V1_SRC)/tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
-eco-src: $(ECO_SRC)/patched
+# the patched testbench must be the locked tb/ byte for byte, the bench that sign-off holds
+ECO_TB_LOCKED ?= tb
+
+eco-tb-check: $(ECO_SRC)/patched
+	@diff -r -q $(ECO_SRC)/tb $(ECO_TB_LOCKED) || \
+		{ echo "the patched testbench in $(ECO_SRC)/tb differs from $(ECO_TB_LOCKED)"; exit 1; }
+	@echo "the patched testbench equals $(ECO_TB_LOCKED)"
+
+# the same comparison failing on a copy of tb/ with one byte added
+eco-tb-check-bad: $(ECO_SRC)/patched
+	@rm -rf $(ECO)/tb-bad && cp -r tb $(ECO)/tb-bad && printf ' ' >> $(ECO)/tb-bad/gate/mbist_tb.sv
+	@if $(MAKE) --no-print-directory eco-tb-check ECO_TB_LOCKED=$(ECO)/tb-bad; then \
+		echo "the testbench check passed on a changed copy"; exit 1; fi; \
+	echo "the testbench check failed on a changed copy, as it must"
+
+eco-src: $(ECO_SRC)/patched eco-tb-check
 
 # synthesis of the patched RTL, the reference of the ECO level's equivalence
 $(ECO)/synth.sums: $(ECO_SRC)/patched sdc/func.sdc tools/synth.tcl tools/tools.mk FORCE
@@ -276,14 +328,14 @@ $(ECO)/synth/$(TOP).v: $(ECO)/synth.sums
 eco-synth: $(ECO)/synth/$(TOP).v
 
 # the ECO on the routed and filled 1.0 layout, then its database for sign-off and its GDS
-$(ECO)/layout.sums: $(BUILD)/finish/$(TOP).odb eco/eco1.tcl FORCE
+$(ECO)/layout.sums: $(V1)/layout.sums eco/eco1.tcl FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(BUILD)/finish/$(TOP).odb eco/eco1.tcl > $@.new
+	@sha256sum $(V1_BUILD)/finish/$(TOP).odb eco/eco1.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO)/finish/$(TOP).odb: $(ECO)/layout.sums
 	@mkdir -p $(@D)
-	ECO_BUILD=$(ECO) $(call pnr_run,eco/eco1.tcl,$(@D)/eco1.log)
+	ECO_BASE=$(V1_BUILD) ECO_BUILD=$(ECO) $(call pnr_run,eco/eco1.tcl,$(@D)/eco1.log)
 
 $(ECO)/finish/$(TOP)_signoff.odb: $(ECO)/finish/$(TOP).odb flow/export.tcl
 	FLOW_BUILD=$(ECO) openroad -exit -no_init -log $(ECO)/finish/export.log flow/export.tcl > /dev/null 2>&1 || \
@@ -292,29 +344,30 @@ $(ECO)/finish/$(TOP)_signoff.odb: $(ECO)/finish/$(TOP).odb flow/export.tcl
 $(ECO)/gds/$(TOP).gds: $(ECO)/finish/$(TOP)_signoff.odb flow/gds.py flow/fill.py
 	@$(call gds_run,$(ECO)/finish/$(TOP).def,$@)
 
-eco: $(ECO)/gds/$(TOP).gds $(ECO)/synth/$(TOP).v $(ECO_SRC)/patched
+eco: $(ECO)/gds/$(TOP).gds $(ECO)/synth/$(TOP).v eco-src
 
 # picture of the wires that the ECO changed, around the spare group that it used and the BIST sequencer
-eco-picture: $(ECO)/gds/$(TOP).gds $(BUILD)/gds/$(TOP).gds eco/eco_picture.py
-	klayout -zz -r eco/eco_picture.py -rd old_file=$(BUILD)/gds/$(TOP).gds -rd new_file=$(ECO)/gds/$(TOP).gds \
+eco-picture: $(ECO)/gds/$(TOP).gds $(V1)/layout.sums eco/eco_picture.py
+	klayout -zz -r eco/eco_picture.py -rd old_file=$(V1_BUILD)/gds/$(TOP).gds -rd new_file=$(ECO)/gds/$(TOP).gds \
 		-rd png_file=doc/images/eco1.png -rd window=1000,1650,1350,2200 -rd width=500
 	test -s doc/images/eco1.png
 
 # the project's layout checks and gate-level runs on the 1.1 layout and netlist, with the
-# patched testbench
+# patched testbench and the scan chains of the 1.0 layout, which the ECO leaves as they were
 eco-check-layout: $(ECO)/finish/$(TOP).odb
-	@$(MAKE) --no-print-directory check-layout LAYOUT_DEF=$(ECO)/finish/$(TOP).def CHECK_DIR=$(ECO)/checks
+	@$(call layout_check,$(ECO)/finish/$(TOP).def,$(ECO)/checks)
 
-eco-gate-sims: $(ECO)/finish/$(TOP).odb $(ECO_SRC)/patched
+eco-gate-sims: $(ECO)/finish/$(TOP).odb eco-src
 	@$(MAKE) --no-print-directory gate-sims THREADS=4 GATE_NETLIST=$(ECO)/finish/$(TOP).v GATE_BUILD=$(ECO)/gatesim \
-		GATE_TB=$(ECO_SRC)/tb GATE_RTL="$(ECO_RTL)"
+		GATE_CHAINS=$(V1_BUILD)/stitch/chains.txt GATE_TB=$(ECO_SRC)/tb GATE_RTL="$(ECO_RTL)"
 
 # the patched testbench's re-entry runs failing on the 1.0 RTL and netlist
-eco-bench-1v0: $(BUILD)/finish/$(TOP).odb $(ECO_SRC)/patched
-	@$(MAKE) --no-print-directory eco-reentry-on-1v0 THREADS=4 GATE_BUILD=$(ECO)/gatesim GATE_TB=$(ECO_SRC)/tb
+eco-bench-1v0: $(V1)/layout.sums eco-src
+	@$(MAKE) --no-print-directory eco-reentry-on-1v0 THREADS=4 GATE_BUILD=$(ECO)/gatesim GATE_TB=$(ECO_SRC)/tb \
+		ECO_OLD_RTL="$(V1_RTL)" ECO_OLD_NETLIST=$(V1_BUILD)/finish/$(TOP).v
 
 # every layer below Metal1 of release 1.1 against release 1.0, by XOR of the two GDS files
-XOR_OLD ?= $(BUILD)/gds/$(TOP).gds
+XOR_OLD ?= $(V1_BUILD)/gds/$(TOP).gds
 XOR_NEW ?= $(ECO)/gds/$(TOP).gds
 XOR_REPORT ?= $(ECO)/xor/xor.txt
 

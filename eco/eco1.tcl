@@ -1,6 +1,6 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set build $::env(FLOW_BUILD)
+set base $::env(ECO_BASE)
 set out $::env(ECO_BUILD)/finish
 file mkdir $out
 
@@ -17,7 +17,7 @@ foreach {corner stdcell io sram} {
 }
 
 # the routed and filled layout of release 1.0
-read_db $build/finish/dfe_chip.odb
+read_db $base/finish/dfe_chip.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -13,9 +13,9 @@ gds = "build/eco/gds/dfe_chip.gds"
 # Release 1.1 is a metal-only change of the routed and filled 1.0 layout: eleven spare cells
 # of the group nearest to the BIST sequencer are rewired and renamed into it, and 21 nets are
 # routed again (the 11 new nets, the 9 existing nets that gain or lose a pin, and the group's tie
-# net, which loses 22 inputs)
+# net, which loses 22 inputs). The start is the 1.0 layout that make rebuilds from commit 6bc99e6.
 [frozen]
-start = "build/flow/finish/dfe_chip_signoff.odb"
+start = "build/v1.0/src/build/flow/finish/dfe_chip_signoff.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 # the spares by their 1.0 names, as eco/eco1.tcl picks them: the register (u_spare_18_23) and
