@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -99,15 +99,32 @@ tools-present:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
 	done; exit $$missing
 
-# what CI runs on every landing, one step after the other, each stopping it on failure
+# What CI runs on every landing, one step after the other, each stopping it on failure.
+# Release 1.1's patched copy comes from the 1.0 commit; a shallow clone lacks it, and then
+# only the 1.1 level's lock check runs, with the reason printed.
 ci:
+	@if git cat-file -e '$(V1_COMMIT)^{commit}' 2> /dev/null; then \
+		$(MAKE) ci-both-levels; \
+	else \
+		echo "commit $(V1_COMMIT) of release 1.0 is not in this checkout, so release 1.1 gets its lock check alone"; \
+		$(MAKE) ci-shallow; \
+	fi
+
+ci-both-levels:
 	$(MAKE) eco-src
 	$(MAKE) -j 2 --output-sync=target ci-signoff-chip ci-signoff-eco1
+	$(MAKE) ci-layout
+	$(MAKE) signoff-early-eco1
+
+ci-shallow:
+	$(MAKE) -j 2 --output-sync=target ci-signoff-chip ci-signoff-eco1-lock
+	$(MAKE) ci-layout
+
+ci-layout:
 	$(MAKE) bench-lanes
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early
-	$(MAKE) signoff-early-eco1
 	$(MAKE) check-floorplan
 
 # the two levels' quick checks run side by side, release 1.1 on the patched copy
@@ -116,6 +133,9 @@ ci-signoff-chip:
 
 ci-signoff-eco1:
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants
+
+ci-signoff-eco1-lock:
+	signoff run signoff/$(TOP)_eco1.toml --only lock
 
 # clock trees with setup and hold repair, then the routed layout
 $(eval $(call stage_sums,cts,$(BUILD)/place/$(TOP).odb flow/cts.tcl $(SDC) $(LAYOUT_COMMON)))
