@@ -48,11 +48,46 @@ changes are patches in `eco/` that make applies to a copy, and
 cells of the nearest group are rewired, 21 nets are rerouted, and no cell is
 added, removed, moved or resized. Every layer below Metal1 is the same as in
 1.0 by XOR. Its sign-off level is `dfe_chip_eco1`, with the chip's limits
-and a frozen table. 1.0 is still built by the same make, from the frozen
-RTL and scripts, and `make signoff` signs off both levels. Release 1.1 is
-commit `9b51a7f`, whose run ended SIGNOFF OPEN at the ECO level
-with only the mutant check open (23 of 30 on the patched RTL), as at 1.0.
-The integration notes say how a tester tells the two releases apart.
+and a frozen table. Release 1.1 is commit `9b51a7f`, whose run ended
+SIGNOFF OPEN at the ECO level with only the mutant check open (23 of 30 on
+the patched RTL), as at 1.0. The integration notes say how a tester tells
+the two releases apart.
+
+Release 2.0, which adds clock gating, changes the RTL in `rtl/` in place,
+so `rtl/` no longer holds release 1.0. The level `dfe_chip` is now the chip of the
+checkout, and release 1.1 is rebuilt from the commit of release 1.0.
+
+## Releases
+
+| release | commit | sign-off level | how it is rebuilt |
+|---|---|---|---|
+| 1.0 | `6bc99e6` | `dfe_chip` at that commit | `make v1.0`, from that commit |
+| 1.1 | `9b51a7f`, with its records completed at `e439d76` | `dfe_chip_eco1` | `make eco`, the ECO on the rebuilt 1.0 layout |
+| 2.0 | not yet named | `dfe_chip` | `make gds`, from the checkout |
+
+`make v1.0` extracts commit `6bc99e6` with `git archive` into
+`build/v1.0/src` and builds its layout there with that commit's own
+Makefile (`make finish gds`), so the 1.0 database, DEF, netlist and GDS are
+under `build/v1.0/src/build/flow`. The copy is extracted again only when
+the commit id in `build/v1.0/commit` changes, and the copy's own stage sums
+decide what it rebuilds. A checkout without that commit (a shallow clone)
+stops there with a message. Rebuilt with 4 threads on commit `c5bf5fe`,
+the 1.0 DEF, database and netlist equal those of an earlier build of the
+same layout byte for byte, and so do the 1.1 ECO's DEF, database and
+netlists. The GDS files differ only in the dates of their library and cell
+records (run record *Release 1.0 rebuilt from its commit*,
+`runs/v1_rebuild.rst`). `make v1.0` took 332 s and `make eco` 256 s.
+
+Release 1.1 starts from the same copy. `make eco-src` applies
+`eco/rtl.patch` and `eco/tb.patch` to the 1.0 `rtl/` and `tb/` in
+`build/eco/src` and then requires the patched testbench to equal the locked
+`tb/` of the checkout byte for byte (`make eco-tb-check`; `make
+eco-tb-check-bad` sees it fail on a copy with one byte added).
+`eco/eco1.tcl` reads the 1.0 layout from the folder in `ECO_BASE`, the
+frozen table of `signoff/dfe_chip_eco1.toml` starts from the rebuilt 1.0
+database, and the 1.1 level's own checks (`make eco-check-layout`,
+`eco-gate-sims`, `eco-bench-1v0`, `xor-base`) and `make eco-picture`,
+`eco-handoff` and `signoff-early-eco1` take 1.0 from there too.
 
 ## Targets
 
@@ -123,26 +158,36 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL of both releases, side by side (release 1.1 on the
-patched copy that `make eco-src` writes), the chip bench's `nf2` run at 8
-and 9 lanes, synthesis and the layout flow through global placement, the
+checks on the RTL of both levels, side by side (release 1.1 on the patched
+copy that `make eco-src` writes), the chip bench's `nf2` run at 8 and 9
+lanes, synthesis and the layout flow through global placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off
-check of the placed layout and of release 1.1's synthesized netlist, and
-the floorplan and scan target check. It took 10 minutes on a clean checkout
-of commit `79c4580`, with an empty home folder (330 s before release 1.1). The mutant checks run at
-the configuration's patience of 4, which multiplies the command's time-outs
-and so costs CI nothing unless a step hangs.
+check of the placed layout, the floorplan and scan target check, and the
+early sign-off check of release 1.1's synthesized netlist. It took 10
+minutes on a clean checkout of commit `79c4580`, with an empty home folder
+(330 s before release 1.1). The mutant checks run at the configuration's
+patience of 4, which multiplies the command's time-outs and so costs CI
+nothing unless a step hangs.
+
+Release 1.1's patched copy is made from commit `6bc99e6`, which a shallow
+clone lacks. CI then prints that the commit is missing and runs only the
+lock check of the 1.1 level (`signoff run signoff/dfe_chip_eco1.toml
+--only lock`), because its design, bench, coverage and mutant checks and
+its early check need the patched copy. CI does not build the 1.0 layout.
 
     make signoff
 
-builds the chip from a clean checkout to GDS, and release 1.1 from that
-layout through the ECO, runs `signoff run signoff/dfe_chip.toml` and
-`signoff run signoff/dfe_chip_eco1.toml` in every mode at every corner, and
-then each level's own checks. It fails if either level fails. Its results
-are under `build/signoff/dfe_chip`, `build/signoff/dfe_chip_eco1`,
-`build/checks`, `build/eco/checks`, `build/gatesim`, `build/eco/gatesim` and
-`build/eco/xor`. The run of commit `9b51a7f` took 175 minutes on 15 cores,
-most of it in the two DRC runs with the extra rules.
+builds the chip of the checkout to GDS, rebuilds the 1.0 layout from its
+commit and release 1.1 from it through the ECO, runs `signoff run
+signoff/dfe_chip.toml` and `signoff run signoff/dfe_chip_eco1.toml` in every
+mode at every corner, and then each level's own checks: `make check-layout`
+and `make gate-sims` on the chip's layout, and `make eco-check-layout`,
+`eco-gate-sims`, `eco-bench-1v0` and `xor-base` for release 1.1. It fails
+if either level fails. Its results are under `build/signoff/dfe_chip`,
+`build/signoff/dfe_chip_eco1`, `build/checks`, `build/eco/checks`,
+`build/gatesim`, `build/eco/gatesim` and `build/eco/xor`. The run of commit
+`9b51a7f` took 175 minutes on 15 cores, most of it in the two DRC runs with
+the extra rules.
 
 | target | what it does |
 |---|---|
@@ -167,8 +212,9 @@ most of it in the two DRC runs with the extra rules.
 | `make picture`, `make chip-picture` | the placed layout and the final GDS as pictures in `doc/images/` |
 | `make model` | the reference model's test vectors and cycle table |
 | `make bench-lanes` | the chip bench's `nf2` run on the RTL at 8 and 9 lanes |
-| `make eco-src`, `make eco-synth` | release 1.1: the patched copy of the RTL and testbench in `build/eco/src`, and its synthesis |
-| `make eco` | release 1.1: the 1.0 layout through the ECO script, its sign-off database and its GDS |
+| `make v1.0` | release 1.0: commit `6bc99e6` extracted into `build/v1.0/src` and its layout built there by its own Makefile |
+| `make eco-src`, `make eco-synth` | release 1.1: the patched copy of the 1.0 RTL and testbench in `build/eco/src`, checked against the locked testbench, and its synthesis |
+| `make eco` | release 1.1: the rebuilt 1.0 layout through the ECO script, its sign-off database and its GDS |
 | `make eco-check-layout`, `make eco-gate-sims` | the layout checks and gate-level runs on the 1.1 layout and netlist |
 | `make eco-bench-1v0` | the re-entry runs of the patched testbench on the 1.0 RTL and netlist, which must fail |
 | `make xor-base`, `make xor-base-bad` | every layer below Metal1 of the 1.1 GDS against the 1.0 GDS, and the same on a copy with one cell moved, which must fail |
@@ -234,7 +280,7 @@ The project needs these installed tools:
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, frozen at release 1.0 |
+| `rtl/` | SystemVerilog, one module per file, of the chip in development; release 1.0's is at commit `6bc99e6` |
 | `eco/` | release 1.1: the RTL and testbench patches, the patched copy's design description and the ECO script |
 | `tb/` | the self-checking top-level testbench, and the gate-level benches in `tb/gate/` |
 | `tests/` | test vectors from the reference model (`tests/cases/`), the solver's unit testbench |
