@@ -2,7 +2,7 @@
 # The XOR of the base layers must fail on a copy of the release GDS with one standard cell
 # moved one site, and only on that cell's layers, next to it.
 set -u
-old=${XOR_OLD:-build/flow/gds/dfe_chip.gds}
+old=${XOR_OLD:-build/v1.0/src/build/flow/gds/dfe_chip.gds}
 work=${XOR_BAD_DIR:-build/eco/xor/bad}
 mkdir -p $work
 rm -f $work/dfe_chip_moved.gds $work/moved.txt $work/xor.txt
