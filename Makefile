@@ -41,7 +41,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.sums
 synth: $(BUILD)/synth/$(TOP).v
 
 # layout stages, each from the database of the one before
-LAYOUT_STAGES := floorplan macros scan pdn gplace stitch spares global place groute
+LAYOUT_STAGES := floorplan macros scan pdn gplace stitch spares global gates place groute
 floorplan_inputs := $(BUILD)/synth/$(TOP).v sdc/func.sdc flow/floorplan.tcl flow/pad_order.tcl flow/pads.tcl signoff/dfe_chip.limits.toml
 macros_inputs := $(BUILD)/floorplan/$(TOP).odb flow/macros.tcl
 scan_inputs := $(BUILD)/macros/$(TOP).odb flow/scan_swap.tcl
@@ -50,7 +50,8 @@ gplace_inputs := $(BUILD)/pdn/$(TOP).odb flow/gplace.tcl
 stitch_inputs := $(BUILD)/gplace/$(TOP).odb flow/scan_stitch.tcl
 spares_inputs := $(BUILD)/stitch/$(TOP).odb flow/spares.tcl
 global_inputs := $(BUILD)/spares/$(TOP).odb flow/global.tcl sdc/func.sdc
-place_inputs := $(BUILD)/global/$(TOP).odb flow/place.tcl sdc/func.sdc
+gates_inputs := $(BUILD)/global/$(TOP).odb flow/gates.tcl flow/net_trees.tcl
+place_inputs := $(BUILD)/gates/$(TOP).odb flow/place.tcl sdc/func.sdc
 groute_inputs := $(BUILD)/place/$(TOP).odb flow/groute.tcl
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_sums,$(stage),$($(stage)_inputs) $(LAYOUT_COMMON))))

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/global/dfe_chip.odb
+read_db $build/gates/dfe_chip.odb
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
