@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: trees-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -41,7 +41,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.sums
 synth: $(BUILD)/synth/$(TOP).v
 
 # layout stages, each from the database of the one before
-LAYOUT_STAGES := floorplan macros scan pdn gplace stitch spares global gates place groute
+LAYOUT_STAGES := floorplan macros scan pdn gplace stitch spares global gates resets place groute
 floorplan_inputs := $(BUILD)/synth/$(TOP).v sdc/func.sdc flow/floorplan.tcl flow/pad_order.tcl flow/pads.tcl signoff/dfe_chip.limits.toml
 macros_inputs := $(BUILD)/floorplan/$(TOP).odb flow/macros.tcl
 scan_inputs := $(BUILD)/macros/$(TOP).odb flow/scan_swap.tcl
@@ -51,7 +51,8 @@ stitch_inputs := $(BUILD)/gplace/$(TOP).odb flow/scan_stitch.tcl
 spares_inputs := $(BUILD)/stitch/$(TOP).odb flow/spares.tcl
 global_inputs := $(BUILD)/spares/$(TOP).odb flow/global.tcl sdc/func.sdc
 gates_inputs := $(BUILD)/global/$(TOP).odb flow/gates.tcl flow/net_trees.tcl
-place_inputs := $(BUILD)/gates/$(TOP).odb flow/place.tcl sdc/func.sdc
+resets_inputs := $(BUILD)/gates/$(TOP).odb flow/resets.tcl flow/net_trees.tcl sdc/func.sdc
+place_inputs := $(BUILD)/resets/$(TOP).odb flow/place.tcl flow/net_trees.tcl sdc/func.sdc
 groute_inputs := $(BUILD)/place/$(TOP).odb flow/groute.tcl
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_sums,$(stage),$($(stage)_inputs) $(LAYOUT_COMMON))))
@@ -63,6 +64,11 @@ $(BUILD)/%/$(TOP).odb: $(BUILD)/%.sums
 floorplan: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 groute: $(BUILD)/groute/$(TOP).odb
+
+# the tree check stopping on a resized buffer, a moved reset pin and an added buffer
+trees-bad: $(BUILD)/place/$(TOP).odb
+	$(call pnr_run,scripts/trees_bad.tcl,$(BUILD)/place/trees_bad.log)
+	@grep ': caught' $(BUILD)/place/trees_bad.log
 
 # placed timing of each mode at the slow corner, ideal clocks
 TIMING_MODES := func bist
@@ -120,8 +126,8 @@ ci-signoff-eco1:
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants
 
 # clock trees with setup and hold repair, then the routed layout
-$(eval $(call stage_sums,cts,$(BUILD)/place/$(TOP).odb flow/cts.tcl $(SDC) $(LAYOUT_COMMON)))
-$(eval $(call stage_sums,route,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/pad_diodes.tcl $(SDC) $(LAYOUT_COMMON)))
+$(eval $(call stage_sums,cts,$(BUILD)/place/$(TOP).odb flow/cts.tcl flow/net_trees.tcl $(SDC) $(LAYOUT_COMMON)))
+$(eval $(call stage_sums,route,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/pad_diodes.tcl flow/net_trees.tcl $(SDC) $(LAYOUT_COMMON)))
 
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb

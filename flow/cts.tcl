@@ -24,6 +24,7 @@ read_db $build/place/dfe_chip.odb
 add_mode func $::env(FLOW_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/net_trees.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 
 # clock trees below the root buffers and from the tck pad
@@ -123,5 +124,57 @@ report_checks -path_delay max -scenes func_slow -group_path_count 3 -fields {fan
 report_checks -path_delay min -scenes func_fast -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $paths
 report_checks -path_delay min -scenes func_slow -group_path_count 2 -digits 3 >> $paths
 report_design_area
+
+# the reset and scan enable trees as the resets stage built them
+check_trees $build/resets/trees.tsv
+
+# Reset trees: arrival at the reset pins from each reset source, and the worst recovery and
+# removal slack of each clock's registers, at both corners. The scan enable is held in every
+# mode, so its arrival is read in the functional mode with the TAP decodes free.
+set block [ord::get_db_block]
+proc end_line {label paths} {
+  set arrivals [lsort -real [lmap path $paths { get_property $path arrival }]]
+  format "%-56s %6d  min %6.3f  max %6.3f  spread %6.3f  worst slack %6.3f" $label [llength $paths] \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+    [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+set out [open $build/cts/resets.txt w]
+dict for {name root} [tree_roots] {
+  set tree [walk_tree $root]
+  puts $out [format "%-11s depth %d, %d buffers, %d sinks" $name [dict get $tree depth] [dict size [dict get $tree buffers]] [dict size [dict get $tree sinks]]]
+}
+foreach scene {func_slow func_fast} {
+  foreach {delay check} {max recovery min removal} {
+    set by_source {}
+    set by_clock {}
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -to [get_pins -hierarchical */RESET_B] \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set source [regsub {/[^/]*$} [get_full_name [get_property $path startpoint]] ""]
+      set clock [get_property $path endpoint_clock]
+      set clock [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+      dict lappend by_source "$source to $clock" $path
+      dict lappend by_clock $clock $path
+    }
+    dict for {source paths} $by_source { puts $out [end_line "$scene $check $source" $paths] }
+    dict for {clock paths} $by_clock { puts $out [end_line "$scene $check $clock" $paths] }
+  }
+}
+set decodes [get_pins {u_core.u_tap.sel_scan*/Q u_core.u_tap.sel_extest*/Q}]
+unset_case_analysis $decodes
+set arrivals {}
+foreach path [find_timing_paths -path_delay max -scenes func_slow -from [get_ports lnk_rx_sop] -to [get_pins -hierarchical */SCE] \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set flop [$block findInst [regsub {/SCE$} [get_full_name [get_property $path endpoint]] ""]]
+  if {[string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+    dict lappend arrivals [get_name [get_property $path endpoint_clock]] [get_property $path arrival]
+  }
+}
+dict for {clock values} $arrivals {
+  set values [lsort -real $values]
+  puts $out [format "%-44s %6d  min %6.3f  max %6.3f  spread %6.3f" "func_slow scan_en lnk_rx_sop to $clock" [llength $values] \
+    [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+set_case_analysis 0 $decodes
+close $out
 
 write_db $build/cts/dfe_chip.odb

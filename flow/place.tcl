@@ -1,9 +1,10 @@
 source flow/setup.tcl
-read_db $build/gates/dfe_chip.odb
+read_db $build/resets/dfe_chip.odb
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+source flow/net_trees.tcl
 
 estimate_parasitics -placement
 repair_design
@@ -21,6 +22,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
+check_trees $build/resets/trees.tsv
 
 report_design_area
 report_worst_slack -max

@@ -78,6 +78,10 @@ set antennas [check_antennas -report_file $build/route/antenna.rpt]
 set faults [check_wiring]
 puts "antenna violations $antennas, wiring faults $faults"
 
+# the reset and scan enable trees through repair, antenna diodes and routing
+source flow/net_trees.tcl
+check_trees $build/resets/trees.tsv
+
 write_db $build/route/dfe_chip.odb
 write_def $build/route/dfe_chip.def
 write_verilog $build/route/dfe_chip.v
