@@ -29,8 +29,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 
 # clock trees below the root buffers and from the tck pad
 # The kit's fanout limit of 8 binds the clock nets too, so no cluster takes more sinks.
+# Registers behind a clock gate are balanced against the free ones through the gate's own
+# delay (-balance_levels); the router does so unasked, OpenROAD only with the option.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.15
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.15 -balance_levels
 detailed_placement
 
 # the SDC again, now that latencies come from the tree
@@ -128,10 +130,32 @@ report_design_area
 # the reset and scan enable trees as the resets stage built them
 check_trees $build/resets/trees.tsv
 
+# clock arrival at the slow corner, at the registers behind clock gates and at the others
+set block [ord::get_db_block]
+set gated {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+  foreach pin [dict keys [dict get [walk_tree [[$inst findITerm GCLK] getNet]] sinks]] { dict set gated $pin 1 }
+}
+set out [open $build/cts/gated.txt w]
+set_scene func_slow
+foreach clock {clk_core clk_link tck} {
+  set free {}
+  set behind {}
+  foreach pin [get_pins -of_objects [all_registers -rise_clock $clock -cells] -filter "is_clock"] {
+    if {[dict exists $gated [get_full_name $pin]]} { lappend behind $pin } else { lappend free $pin }
+  }
+  puts $out [arrival_line "func_slow $clock ungated" $free]
+  if {[llength $behind]} {
+    puts $out [arrival_line "func_slow $clock gated" $behind]
+    puts $out [arrival_line "func_slow $clock all" [concat $free $behind]]
+  }
+}
+close $out
+
 # Reset trees: arrival at the reset pins from each reset source, and the worst recovery and
 # removal slack of each clock's registers, at both corners. The scan enable is held in every
 # mode, so its arrival is read in the functional mode with the TAP decodes free.
-set block [ord::get_db_block]
 proc end_line {label paths} {
   set arrivals [lsort -real [lmap path $paths { get_property $path arrival }]]
   format "%-56s %6d  min %6.3f  max %6.3f  spread %6.3f  worst slack %6.3f" $label [llength $paths] \
