@@ -100,9 +100,6 @@ set longest_row [tcl::mathfunc::max {*}[lmap {row order} $pad_rows { llength $or
 set pad_limited [expr {2 * ($pad_row_start + $pad_row_depth) + $longest_row * $pad_width + ($longest_row - 1) * 1.0}]
 set die [expr {$pad_width * ceil(max($core_limited, $pad_limited) / $pad_width - 1e-6)}]
 
-# a trial of another netlist may set the die; the design's die is derived
-if {[info exists ::env(FLOW_DIE_UM)]} { set die $::env(FLOW_DIE_UM) }
-
 set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
 
