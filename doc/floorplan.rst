@@ -19,7 +19,10 @@ pdn         rings, straps, rails and the macro grid
 gplace      first global placement, for the chain order only
 stitch      scan chains stitched by location
 spares      spare-cell groups and decap, fixed in place
-place       timing-driven global placement, repair, detailed placement
+global      clock root buffers, timing-driven global placement
+gates       clock gates moved to the centroid of their registers
+resets      reset and scan enable buffer trees, legalization
+place       repair, detailed placement
 groute      global route and congestion report
 ==========  ==============================================================
 
@@ -253,7 +256,8 @@ the kit's scan flop under its own name, since the scan flops have two more
 pins. The TAP and the boundary register stay off the chains. ``scan_en`` is
 the ``lnk_rx_sop`` pad gated by ``test_mode`` from the TAP, as in test
 control; synthesis folds that gate into the clock-gate enables, so the scan
-stage builds it again for the flops.
+stage builds it again for the flops. Its buffer tree is built in the resets
+stage (see Reset and scan enable trees).
 
 After the first global placement up to 16 chains are stitched, in proportion
 to the flops of each clock and never mixing the two (15 chains of about 760 flops
@@ -286,6 +290,67 @@ the observe buffer of the boundary register, so the path from the clock pad
 into the boundary cell is timed against its 20 ns bound on a net of two loads
 and not on the unbuilt tree of about 5,700 pins. The clock tree is later built
 below the root buffer, which is kept by ``set_dont_touch``.
+
+Clock gates
+===========
+
+After global placement each clock gate (``sg13g2_slgcp_1`` or
+``sg13g2_lgcp_1``, found by its cell) is moved to the centroid of the clock
+pins behind its gated clock. A gate that feeds another gate is moved after
+it. The gates stage writes the Manhattan distance from each gate to its
+farthest clock pin before and after the move to
+``build/flow/gates/gates.txt``, and the resets stage legalizes the moved
+gates with the rest. The clock tree stage balances the registers behind the
+gates against the free ones (``-balance_levels``) and writes the insertion
+delay and spread of both groups of each clock at the slow corner to
+``build/flow/cts/gated.txt``.
+
+Reset and scan enable trees
+===========================
+
+The core reset, the link reset and ``scan_en`` each get a buffer tree of
+their own, built after global placement and left alone by every later
+repair. The root of each reset is the net behind the test bypass of its
+synchronizer (``u_rst_core`` and ``u_rst_link``) that reaches the most reset
+pins, and the root of the scan enable is ``u_core.scan_en``.
+
+* The buffers and inverters that the timing-driven placement put on the
+  three nets are taken out, and every load goes back onto the root. Loads
+  that sat behind an odd number of inverters (the link reset's bypass logic)
+  share one new inverter.
+* The reset pins (``RESET_B``) or scan enable pins (``SCE``) are grouped by
+  place into leaves of at most 8 pins, the kit's fanout limit, within 150 um
+  (x plus y extent). Each level above groups the buffers below it in the same
+  way, with at most 2 mm of wire from a buffer to its loads, and the top
+  buffer stands beside the driver. Other loads stay on the root.
+* Every buffer stands at the centroid of its loads. Buffers are sized from
+  the leaves up to the smallest ``sg13g2_buf`` whose loads see at most 0.3 ns
+  of slew at the slow corner, and legalized.
+* Tree nets and buffers are ``dont_touch``. The stage records each tree's
+  buffers, cells and pins in ``build/flow/resets/trees.tsv``, and the place,
+  clock tree and route stages stop if a tree has changed. ``make trees-bad``
+  shows that check failing on a resized buffer, a moved reset pin and an
+  added buffer.
+
+The clock tree stage writes each tree's depth and buffer count, the spread of
+arrival at its pins, and the worst recovery and removal slack of each clock at
+the slow and fast corners to ``build/flow/cts/resets.txt``. The figures
+below are from that file in the run record *Reset trees*, on the wires that
+the clock tree stage estimates from the placement:
+
+==========  =====  =======  ======  ==================  =============  ===================
+tree        depth  buffers  pins    spread slow / fast  recovery slow  removal slow / fast
+==========  =====  =======  ======  ==================  =============  ===================
+core reset  6      375      1,977   0.64 / 0.39 ns      4.48 ns        2.37 / 1.09 ns
+link reset  4      37       157     0.36 / 0.35 ns      20.01 ns       1.70 / 0.71 ns
+scan_en     8      1,865    12,243  0.15 ns (slow)      not timed      not timed
+==========  =====  =======  ======  ==================  =============  ===================
+
+The worst recovery slack of the link domain as a whole (6.31 ns) is on the
+path from ``rst_n`` through the bypass, not on the link reset's tree.
+``scan_en`` is held by case analysis in every mode, so its spread is read in
+the functional mode with the TAP decodes free. The sign-off figures of the
+same layout are in the run record.
 
 Placement and global route
 ==========================

@@ -148,7 +148,7 @@ most of it in the two DRC runs with the extra rules.
 |---|---|
 | `make synth` | synthesis of `dfe_chip` at 8.447 ns |
 | `make floorplan` | die, pad ring, macros and power grid |
-| `make place` | scan swap, global placement, chain stitching, spare cells, decap, detailed placement |
+| `make place` | scan swap, global placement, chain stitching, spare cells, decap, clock gates moved to their registers, reset and scan enable trees, repair and detailed placement |
 | `make groute` | global route and congestion map |
 | `make cts` | clock trees, setup and hold repair in every mode |
 | `make route` | global and detailed route with antenna repair |
@@ -157,6 +157,7 @@ most of it in the two DRC runs with the extra rules.
 | `make check-layout` | utilization, decap, spares, clock insertion, clock-to-out and pad order on the final layout |
 | `make gate-sims` | scan shift, four-state reset and memory BIST on the final netlist |
 | `make check-layout-bad`, `make gate-faults` | the same checks on broken copies, each of which must fail |
+| `make trees-bad` | the check of the reset and scan enable trees on three broken copies, each of which must fail |
 | `make handoff` | GDS, abstract, netlists, LVS netlist, constraints, and a timing view and parasitics at each corner, each read back, with the sign-off run's reports (after `make signoff`) |
 | `make release` | `make signoff` under the sign-off command's release bars, then `make handoff` |
 | `make pinout`, `make bsdl` | the pinout document from the final layout, and the BSDL description read back by a BSDL parser |
@@ -182,7 +183,7 @@ content of its inputs changes.
 The sign-off command measures timing, layout, DRC, LVS and the bench. Short
 scripts of the project cover what it does not, and each was seen to fail on
 a broken input (`make check-layout-bad`, `make gate-faults`, `make handoff-bad`,
-`make pinout-bad`, `make bsdl-bad`):
+`make pinout-bad`, `make bsdl-bad`, `make trees-bad`):
 
 - `scripts/check_layout.tcl`: utilization against 52%, decap of 6% with a
   decap cell in the 100 um square of every logic cell, spare cells of 1.5%
@@ -201,6 +202,10 @@ a broken input (`make check-layout-bad`, `make gate-faults`, `make handoff-bad`,
   by a BSDL parser;
 - `scripts/check_floorplan.tcl`: the placed layout against the floorplan and
   scan targets, in CI;
+- `flow/net_trees.tcl`: the reset and scan enable trees after placement,
+  clock tree and routing against what the resets stage built (`make
+  trees-bad` resizes a buffer, moves a reset pin and adds a buffer, and must
+  see each caught);
 - `scripts/xor_base.py`: an XOR of every layer below Metal1 (wells,
   implants, Activ, GatPoly, contacts, their fill and the marker layers)
   between the 1.0 and 1.1 GDS, which must find nothing (`make
