@@ -98,6 +98,14 @@ standard-cell area (fill and decap included) and the die.
      - none (21 nets rerouted, 0 router violations)
      - 0 with the extra rules, LVS clean, on both levels
      - the closure layout with eleven spares rewired, 0 cells added or moved
+   * - Reset trees
+     - detailed route, sign-off's slack, electrical and clocks checks
+     - +1.010
+     - 0.00
+     - +0.074
+     - none
+     - 0 router violations, DRC deck not run
+     - die 2,720 um, 52.4% with macros by the router's report
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
 hand, before the die was derived from the core. Its only setup miss was the
@@ -111,4 +119,6 @@ checks only. The closure's second ``make signoff`` row stands for the two
 clean runs of ``26032b9`` and ``6bc99e6``, whose layouts are the same (run
 record *Closure*). The release 1.1 row gives the ECO level's figures from
 the ``make signoff`` of ``9b51a7f``, which also rebuilt and signed off 1.0
-with the same figures as the closure (run record *Release 1.1 ECO*).
+with the same figures as the closure (run record *Release 1.1 ECO*). The
+reset trees row gives sign-off's figures of the routed layout, from its
+slack, electrical and clocks checks alone (run record *Reset trees*).
