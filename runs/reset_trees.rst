@@ -35,6 +35,16 @@ Runs
      - ``7ecb82d``
      - placed setup slack +1.02 ns in ``func`` and ``bist``, and the tree
        check caught each of its three broken copies
+   * - ``make equiv check-floorplan``
+     - ``7ecb82d``
+     - the placed netlist EQUIVALENT to the RTL, so the placement's buffers
+       and the inverter into the link reset logic were taken out and put
+       back right, and the floorplan and scan targets held
+   * - ``make gate-sims``, ``make check-layout``
+     - ``7ecb82d``
+     - scan shift 16 of 16 chains and the reset runs 6 of 6 passed, memory
+       BIST 1 passed and 1 failed on the re-entry case, as on 1.0 (run
+       record *Release 1.1 ECO*), and every layout check passed
    * - ``signoff run --early build/flow/place/dfe_chip.def``
      - ``7ecb82d``
      - PARTIAL: lock, constrained, sdc and exceptions pass (54 s)
@@ -85,6 +95,15 @@ The gated and ungated figures of sign-off were sorted from its list of clock
 pin arrivals, with the 5,768 pins behind the lane gates traced from the
 routed layout. Sign-off itself reports only the largest spread, which is
 that of ``tck``.
+
+``make check-layout`` measures clock spread on its own extraction of the
+final layout. There ``clk_core`` spreads over 0.200 ns, against 0.165 ns in
+1.0 and 0.161 ns in a build of the split stages alone (``d868694``). Builds
+with the trees but without the gate moves (0.206 ns) or without the
+``scan_en`` tree (0.187 ns) suggest that the rise follows the trees' placement
+changes and not one tree or the gates. The clock tree stage itself read
+0.12 ns in all four builds, so the difference comes with routing. Clock to
+output of the link stands at 8.238 ns (1.0 7.785 ns, at most 12 ns).
 
 Clock gates
 ===========
@@ -151,7 +170,7 @@ set. That override is gone.
 Not run
 =======
 
-No whole sign-off, GDS, ``make check-layout``, ``make equiv``, gate-level
-simulation or bench ran on this layout, and nothing ran on the RTL of release
-2.0. Sign-off's DRC, LVS, antenna, power and IR checks did not run. The
-sign-off command used more cores than the four that the flow was given.
+No whole sign-off, GDS or bench ran on this layout, and nothing ran on the
+RTL of release 2.0. Sign-off's DRC, LVS, antenna, power, IR, crossings and
+gate-level checks did not run. The sign-off command used more cores than the
+four that the flow was given.
