@@ -184,3 +184,18 @@ eco-reentry-on-1v0:
 	then echo "the gate-level re-entry run passed on the 1.0 netlist"; exit 1; fi; \
 	grep -q -E '^1 passed, 1 failed$$' $(GATE_BUILD)/reentry_1v0/mbist.log && grep -q 're-entry: capture' $(GATE_BUILD)/reentry_1v0/mbist.log && \
 	echo "the gate-level re-entry run failed on the 1.0 netlist, as it must" || { echo "the gate-level run did not fail on the re-entry alone"; exit 1; }
+
+# The chip testbench's workload test with the power harness as a second top, for power by
+# phase; $(1) log, $(2) design sources, $(3) harness and its plusargs, $(4) threads, $(5) cache
+# folder. A run that ends on its window closes without the bench's closing line, so the
+# caller reads the log.
+power_sim = $(SIM_TOOL) sim $(GATE_MODELS) $(GATE_SRAMS) $(2) $(GATE_TB)/dfe_chip_tb.sv $(3) \
+	--top dfe_chip_tb --top power_harness --threads $(4) --build-threads $(4) --seed 1 --cache $(5) \
+	+test=workload > $(1) 2>&1 || { tail -20 $(1); echo "$(1): the simulator failed"; exit 1; }
+
+# toggle counts of every net under the bench's dut from $(2) ps to the end of the run, as SAIF in $(1)
+power_activity = --activity $(1) --activity-scope dfe_chip_tb.dut --activity-from $(2)
+
+# the same run on the RTL, whose state register the harness reads by its RTL name
+power_sim_rtl = $(call power_sim,$(1),--timescale 1ns/1ps $(GATE_RTL) \
+	+define+POWER_STATE=dfe_chip_tb.dut.u_core.u_solver.u_seq.state,$(2),$(3),$(4))
