@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: power-phases power-phases-eco1 power-phases-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -325,6 +325,126 @@ xor-base:
 # the same XOR failing on a copy of the release GDS with one standard cell moved one site
 xor-base-bad:
 	XOR_OLD=$(XOR_OLD) XOR_BAD_DIR=$(ECO)/xor/bad scripts/xor_bad.sh
+
+# power by phase of the sustained workload: one gate-level run of the whole test finds the
+# phases of one solve from the sequencer's state, one run per phase records each net's
+# toggles, and the timer gives each instance's power at the typical corner
+POWER_NETLIST ?= $(BUILD)/finish/$(TOP).v
+POWER_DB ?= $(BUILD)/finish/$(TOP)_signoff.odb
+POWER_SPEF ?= build/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef
+POWER_OUT ?= build/power/$(TOP)
+POWER_REFERENCE ?= $(wildcard build/signoff/$(TOP)/power/instances.tsv)
+POWER_SOLVE ?= 1
+POWER_JOBS := 4
+POWER_WINDOWS := build factorization backsub feedback idle
+POWER_BENCH := $(sort $(wildcard tb/*.sv tb/*.svh tests/cases/*.hex))
+
+# $(1) sums file, $(2) files summed; the file is rewritten only when a sum differs
+define power_sums
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# seconds since $$start, for the step named $(1)
+power_time = echo "$(1): $$(( $$(date +%s) - start )) s"
+
+$(POWER_OUT)/run.sums: FORCE
+	$(call power_sums,$@,$(POWER_NETLIST) $(POWER_BENCH) scripts/power_harness.sv scripts/power_phases.py tools/sim.mk)
+
+$(POWER_OUT)/windows.txt: $(POWER_OUT)/run.sums
+	@rm -rf $(POWER_OUT)/run $@ && mkdir -p $(POWER_OUT)/run
+	@test -s $(POWER_NETLIST) && awk '/^ *bondpad_70x70 / { next } { print }' $(POWER_NETLIST) > $(POWER_OUT)/run/$(TOP).v
+	@start=$$(date +%s); $(call power_sim,$(POWER_OUT)/run/full.log,$(POWER_OUT)/run/$(TOP).v,scripts/power_harness.sv,$(POWER_JOBS),$(POWER_OUT)/run/cache); \
+	$(call power_time,full run)
+	@grep -E '^FIGURE|^BENCH' $(POWER_OUT)/run/full.log
+	python3 scripts/power_phases.py windows --log $(POWER_OUT)/run/full.log --solve $(POWER_SOLVE) --out $@
+
+$(POWER_OUT)/activity.sums: $(POWER_OUT)/windows.txt FORCE
+	$(call power_sums,$@,$(POWER_OUT)/windows.txt $(POWER_OUT)/run.sums)
+
+$(POWER_OUT)/activity/done: $(POWER_OUT)/activity.sums
+	@rm -rf $(POWER_OUT)/activity && mkdir -p $(POWER_OUT)/activity
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(POWER_JOBS) \
+		$(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/activity/$(window).act) && $(call power_time,window runs)
+	@touch $@
+
+# one window: the run starts recording at the window's start and stops at its end
+$(POWER_OUT)/activity/%.act:
+	@set -- $$(awk '$$1 == "$*" { print $$2, $$3 }' $(POWER_OUT)/windows.txt); test $$# -eq 2 || exit 1; \
+	start=$$(date +%s); \
+	$(call power_sim,$(POWER_OUT)/activity/$*.log,$(POWER_OUT)/run/$(TOP).v,scripts/power_harness.sv +window_end_ps=$$2 \
+		$(call power_activity,$(POWER_OUT)/activity/$*.saif,$$1),1,$(POWER_OUT)/activity/cache_$*); \
+	$(call power_time,$* run)
+	@python3 scripts/power_phases.py activity --saif $(POWER_OUT)/activity/$*.saif --log $(POWER_OUT)/activity/$*.log \
+		--reference-log $(POWER_OUT)/run/full.log --windows $(POWER_OUT)/windows.txt --window $* --out $@
+
+POWER_ACTIVITIES := $(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/activity/$(window).act)
+
+$(POWER_OUT)/power.sums: $(POWER_OUT)/activity/done FORCE
+	$(call power_sums,$@,$(POWER_ACTIVITIES) $(POWER_DB) $(POWER_SPEF) sdc/func.sdc scripts/power_phases.tcl flow/lefs.tcl)
+
+$(POWER_OUT)/power/done: $(POWER_OUT)/power.sums
+	@rm -rf $(POWER_OUT)/power && mkdir -p $(POWER_OUT)/power
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(POWER_JOBS) \
+		$(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/power/$(window).tsv) && $(call power_time,power of the windows)
+	@touch $@
+
+# $(1) activity, $(2) table, $(3) log
+power_run = POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(1) POWER_TABLE=$(2) \
+	openroad -threads 1 -no_init -exit -log $(3) scripts/power_phases.tcl > /dev/null 2>&1; \
+	status=$$?; grep -E '^(ERROR|annotated pins)' $(3); test $$status -eq 0 && test -s $(2) || \
+	{ tail -5 $(3); echo "$(3): the power step failed"; exit 1; }
+
+$(POWER_OUT)/power/%.tsv:
+	@start=$$(date +%s); $(call power_run,$(POWER_OUT)/activity/$*.act,$@,$(POWER_OUT)/power/$*.log); $(call power_time,$* power)
+
+$(POWER_OUT)/report.sums: $(POWER_OUT)/power/done FORCE
+	$(call power_sums,$@,$(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/power/$(window).tsv) $(POWER_ACTIVITIES) $(POWER_OUT)/windows.txt \
+		$(POWER_OUT)/run/$(TOP).v $(POWER_REFERENCE) scripts/power_phases.py scripts/cell_table.py)
+
+$(POWER_OUT)/power_phases.rst: $(POWER_OUT)/report.sums
+	@python3 scripts/power_phases.py report --windows $(POWER_OUT)/windows.txt --power-dir $(POWER_OUT)/power \
+		--activity-dir $(POWER_OUT)/activity --netlist $(POWER_OUT)/run/$(TOP).v --db $(POWER_DB) --spef $(POWER_SPEF) \
+		--solve $(POWER_SOLVE) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --out $@ > /dev/null
+
+power-phases: $(POWER_OUT)/power_phases.rst
+	@cat $<
+
+# release 1.1's layout and its level's last sign-off run
+power-phases-eco1: POWER_NETLIST = $(ECO)/finish/$(TOP).v
+power-phases-eco1: POWER_DB = $(ECO)/finish/$(TOP)_signoff.odb
+power-phases-eco1: POWER_SPEF = build/signoff/$(TOP)_eco1/parasitics/typ_1p20V_25C.spef
+power-phases-eco1: POWER_OUT = build/power/$(TOP)_eco1
+power-phases-eco1: POWER_REFERENCE = $(wildcard build/signoff/$(TOP)_eco1/power/instances.tsv)
+
+power-phases-eco1:
+	@$(MAKE) --no-print-directory power-phases POWER_NETLIST=$(POWER_NETLIST) POWER_DB=$(POWER_DB) \
+		POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) POWER_REFERENCE="$(POWER_REFERENCE)"
+
+# The power steps refusing two bad inputs, each for its own reason: a build window of zero
+# length, and the activity of the RTL, another design, whose net names the layout lacks.
+# Both take the windows of the last power-phases run in the same folder.
+power-phases-bad: $(POWER_OUT)/windows.txt
+	@rm -rf $(POWER_OUT)/bad && mkdir -p $(POWER_OUT)/bad
+	@awk '/^FIGURE build_start_ns/ { start = $$3 } /^FIGURE build_end_ns/ { $$0 = "FIGURE build_end_ns " start } { print }' \
+		$(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/zero.log
+	@if python3 scripts/power_phases.py windows --log $(POWER_OUT)/bad/zero.log --out $(POWER_OUT)/bad/zero.txt \
+		> $(POWER_OUT)/bad/zero.out 2>&1; then cat $(POWER_OUT)/bad/zero.out; echo "a build window of zero length passed"; exit 1; fi
+	@cat $(POWER_OUT)/bad/zero.out
+	@grep -q 'window build from .* holds no clock edge' $(POWER_OUT)/bad/zero.out && \
+		echo "the window step refused the empty build window, as it must" || { echo "the window step failed for another reason"; exit 1; }
+	@set -- $$(awk '$$1 == "build" { print $$2, $$3 }' $(POWER_OUT)/windows.txt); test $$# -eq 2 || exit 1; \
+	$(call power_sim_rtl,$(POWER_OUT)/bad/rtl.log,scripts/power_harness.sv +window_end_ps=$$2 \
+		$(call power_activity,$(POWER_OUT)/bad/rtl.saif,$$1),$(POWER_JOBS),$(POWER_OUT)/bad/cache)
+	@python3 scripts/power_phases.py activity --saif $(POWER_OUT)/bad/rtl.saif --log $(POWER_OUT)/bad/rtl.log \
+		--reference-log $(POWER_OUT)/run/full.log --windows $(POWER_OUT)/windows.txt --window build --out $(POWER_OUT)/bad/rtl.act
+	@if ( $(call power_run,$(POWER_OUT)/bad/rtl.act,$(POWER_OUT)/bad/rtl.tsv,$(POWER_OUT)/bad/rtl_power.log) ) \
+		> $(POWER_OUT)/bad/rtl.out 2>&1; then cat $(POWER_OUT)/bad/rtl.out; echo "the power step took the RTL's activity"; exit 1; fi
+	@cat $(POWER_OUT)/bad/rtl.out
+	@grep -q '^ERROR: [0-9]* of [0-9]* leaf pins annotated, under 95%' $(POWER_OUT)/bad/rtl.out && \
+		echo "the power step refused the RTL's activity for its coverage, as it must" || \
+		{ echo "the power step failed for another reason"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
