@@ -12,12 +12,41 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.
 if {[file extension $::env(POWER_DB)] eq ".def"} {
   source flow/lefs.tcl
   read_def $::env(POWER_DB)
+
+  # The router's DEF keeps the brackets of flattened names bare, where the sign-off database
+  # and its parasitics escape them, so the names take the database's form.
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first "\[" $name] >= 0 && [string first "\\" $name] < 0 && [$block findBTerm $name] eq "NULL"} {
+      $object rename [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+    }
+  }
 } else {
   read_db $::env(POWER_DB)
 }
 read_spef $::env(POWER_SPEF)
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
+
+# Parasitics whose names miss the database's leave nets without wires and lower the power
+# quietly, as a DEF with bare brackets against a SPEF of the signoff database does, so a run
+# stops on more than 1% of the nets partly annotated. The ports and the pads' outer pins have
+# no parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation
+set text [sta::redirect_string_end]
+puts $text
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated_drivers] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $text -> partial_drivers]} {
+  puts "ERROR: the parasitics annotation report was not understood"
+  exit 1
+}
+set nets [llength [get_nets *]]
+if {$partial_drivers > 0.01 * $nets || $unannotated_drivers > 0.05 * $nets} {
+  puts "ERROR: $unannotated_drivers drivers without parasitics and $partial_drivers in part, of $nets nets"
+  exit 1
+}
 
 # A name from the simulator and one from the database differ only in their escapes, so both
 # are compared without backslashes.
@@ -77,6 +106,8 @@ puts $table "# annotated_pins $annotated_pins"
 puts $table "# leaf_pins $leaf_pins"
 puts $table "# design_total_w [lindex $design 3]"
 puts $table "# duration_ps $duration_ps"
+puts $table "# unannotated_drivers $unannotated_drivers"
+puts $table "# partial_drivers $partial_drivers"
 puts $table "instance\tmaster\tclock_out\tinternal_w\tswitching_w\tleakage_w"
 set instances 0
 foreach inst [get_cells *] {
