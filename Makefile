@@ -375,7 +375,7 @@ $(POWER_OUT)/activity/%.act:
 	start=$$(date +%s); \
 	$(call power_sim,$(POWER_OUT)/activity/$*.log,$(POWER_OUT)/run/$(TOP).v,scripts/power_harness.sv +window_end_ps=$$2 \
 		$(call power_activity,$(POWER_OUT)/activity/$*.saif,$$1),1,$(POWER_OUT)/activity/cache_$*); \
-	$(call power_time,$* run)
+	$(call power_time,$* run); rm -rf $(POWER_OUT)/activity/cache_$*
 	@python3 scripts/power_phases.py activity --saif $(POWER_OUT)/activity/$*.saif --log $(POWER_OUT)/activity/$*.log \
 		--reference-log $(POWER_OUT)/run/full.log --windows $(POWER_OUT)/windows.txt --window $* --out $@
 
