@@ -46,39 +46,37 @@ END
 }
 
 c=tests/cases
+# label, whether the solver bench must pass too (an abort or reset in a
+# solve loses its packet), arguments
 runs=(
-  "full_d0|+case=$c/full_d0.hex"
-  "back_to_back|+case=$c/cfg_a.hex +case2=$c/two_path.hex +case3=$c/zero_cir.hex +gap=16000"
-  "slow_drain|+case=$c/nf2_nb448_a.hex +case2=$c/nf2_nb448_b.hex +case3=$c/short_cir.hex +case4=$c/nf2_nb448_a.hex +gap=3000 +stall=85"
-  "abort_build|+case=$c/cfg_a.hex +case2=$c/short_cir.hex +gap=12000 +abort_at=2000 +abort_len=40 +stop_at=20000"
-  "abort_factor|+case=$c/cfg_a.hex +case2=$c/short_cir.hex +gap=12000 +abort_at=6000 +abort_len=300 +stop_at=20000"
-  "abort_back|+case=$c/cfg_a.hex +case2=$c/short_cir.hex +gap=12000 +abort_at=8300 +abort_len=5 +stop_at=20000"
-  "abort_idle|+case=$c/short_cir.hex +abort_at=12 +abort_len=1 +stop_at=6000"
-  "reset_factor|+case=$c/cfg_a.hex +case2=$c/short_cir.hex +gap=12000 +reset_at=6000 +stop_at=20000"
+  "full_d0|1|+case=$c/full_d0.hex"
+  "back_to_back|1|+case=$c/cfg_a.hex +case2=$c/two_path.hex +case3=$c/zero_cir.hex +gap=16000"
+  "slow_drain|1|+case=$c/nf2_nb448_a.hex +case2=$c/nf2_nb448_b.hex +case3=$c/short_cir.hex +case4=$c/nf2_nb448_a.hex +gap=3000 +stall=85"
+  "abort_idle|1|+case=$c/short_cir.hex +abort_at=7 +abort_len=1"
+  "abort_build|0|+case=$c/cfg_a.hex +case2=$c/short_cir.hex +gap=12000 +abort_at=2000 +abort_len=40 +stop_at=20000"
+  "abort_factor|0|+case=$c/cfg_a.hex +case2=$c/short_cir.hex +gap=12000 +abort_at=6000 +abort_len=300 +stop_at=20000"
+  "abort_back|0|+case=$c/cfg_a.hex +case2=$c/short_cir.hex +gap=12000 +abort_at=8300 +abort_len=5 +stop_at=20000"
+  "reset_factor|0|+case=$c/cfg_a.hex +case2=$c/short_cir.hex +gap=12000 +reset_at=6000 +stop_at=20000"
 )
 
-# a run passes with GATING PASS, and a run without abort or reset also with SOLVER PASS
 passed=0
 failed=0
 
+# run: $1 the folder, $2 an entry of runs
 run() {
-  local dir="$1" label="$2" args="$3"
+  local dir="$1" label strict args
+  IFS='|' read -r label strict args <<< "$2"
   local log="$dir/$label.log"
   # shellcheck disable=SC2086
   timeout 300 "$dir/gating_tb" $args > "$log" 2>&1
-  if ! grep -q "^GATING PASS" "$log"; then
-    return 1
-  fi
-  if [[ "$args" != *abort_at* && "$args" != *reset_at* ]] && ! grep -q "^SOLVER PASS" "$log"; then
-    return 1
-  fi
-  return 0
+  grep -q "^GATING PASS" "$log" || return 1
+  [ "$strict" = 0 ] || grep -q "^SOLVER PASS" "$log"
 }
 
 build "$work/gated" rtl || { cat "$work/gated/build.log"; echo "0 passed, 1 failed"; exit 1; }
 for entry in "${runs[@]}"; do
   label="${entry%%|*}"
-  if run "$work/gated" "$label" "${entry#*|}"; then
+  if run "$work/gated" "$entry"; then
     echo "ok   $label $(grep '^GATING PASS' "$work/gated/$label.log" | sed 's/^GATING PASS //')"
     passed=$((passed + 1))
   else
@@ -116,7 +114,7 @@ for entry in "${mutants[@]}"; do
   caught=""
   for run_entry in "${runs[@]}"; do
     run_label="${run_entry%%|*}"
-    if ! run "$dir" "$run_label" "${run_entry#*|}"; then
+    if ! run "$dir" "$run_entry"; then
       caught="$run_label"
       break
     fi
