@@ -101,15 +101,17 @@ module solver_tb #(parameter int LANES = 7);
     end
   end
 
+  // Inputs change 1 ns after the edge. The buffers take some of them on gated clocks, and the
+  // simulator may order a write made at the edge ahead of those registers.
   task automatic send(input int n);
-    @(posedge clk);
+    @(posedge clk) #1;
     cir_start <= 1'b1;
-    @(posedge clk);
+    @(posedge clk) #1;
     cir_start <= 1'b0;
     for (int k = 0; k < int'(vec[n][5]); k++) begin
       tap_valid <= 1'b1;
       tap_data <= vec[n][8 + k];
-      @(posedge clk);
+      @(posedge clk) #1;
     end
     tap_valid <= 1'b0;
     cir_end <= 1'b1;
@@ -120,7 +122,7 @@ module solver_tb #(parameter int LANES = 7);
     cir_load <= 8'(vec[n][3]);
     cir_noise <= vec[n][4];
     cir_taps <= 10'(vec[n][5]);
-    @(posedge clk);
+    @(posedge clk) #1;
     cir_end <= 1'b0;
     cir_ok <= 1'b0;
   endtask
