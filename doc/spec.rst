@@ -495,6 +495,840 @@ link domain alone         (only as part of ``rst_n``) receiver discards to next 
                           memory BIST is left as in Modes below; traffic continues
 ========================  ===========================================================
 
+Clock gating
+============
+
+Every register of the core clock that holds its value in some phase of the
+solve is clocked through a clock gate, so that it takes no clock edge while
+it holds. Each gate is an instance of the ``clk_gate`` wrapper, the kit's
+latch-based gate with a test enable, and no other logic stands in a clock
+path. A register that loads under an enable ``E`` moves behind a gate
+enabled by ``E`` and loses its hold multiplexer, so its value in every cycle
+is that of release 1.1. Where a gate serves a whole unit, the register's own
+load conditions stay behind it.
+
+The gate samples its enable while the clock is low and passes the next rising
+edge only if the enable was high. The enable of a gate for a load in cycle
+*n* (the load takes effect on the rising edge that ends cycle *n*) must
+therefore be high during cycle *n*, the same cycle as the load condition that
+it replaces. Three rules follow and hold for every gate below.
+
+* A synchronous clear (``abort`` of the solver, the memory BIST entry and
+  exit sequence, a configuration that takes effect) is part of the enable of
+  every gate whose registers it clears. Asynchronous resets need no clock.
+* ``test_mode || scan_en`` drives the test enable of every gate, so that in
+  scan shift and capture every flop takes every edge. ``test_mode`` is held
+  static by the TAP in scan mode and is low in every other mode.
+* Every gate's enable is a register output or a short function of register
+  outputs. The gate stands near the root of its own subtree, so its clock
+  arrives up to about 0.5 ns ahead of its registers' and the enable has that
+  much less than a period. The clock-gating setup and hold of every gate are
+  timed in every mode at both corners, like any register's.
+
+In memory BIST every collar and the BIST sequencer are clocked from the
+instruction's entry to the end of its exit sequence, since the collars run
+the March test at speed. Outside memory BIST they take an edge only on the
+loads that the functional path needs.
+
+The tables below give each gate, the registers behind it, its enable and the
+cycle in which the enable is high. The savings are estimates from the flop
+power of release 1.1 in the correlation-build window (typical corner, the
+sign-off run's activity), not from a run of release 2.0.
+
+
+Lanes
+-----
+
+Each lane keeps its root gate ``u_gate``, which passes the clock while a solve
+is in progress, for 31 cycles after it and while ``abort`` is high
+(``clock_enable``, formed in the solver as before). Below it 23 gates clock
+the lane's wide registers by group. They take ``u_gate``'s output as their
+clock, so they are shut whenever the lane is, and the gate cells themselves
+take no clock edge in the idle part of the CIR interval. The control flags of
+the pipeline, which ``rst_n`` and ``abort`` clear, stay on ``u_gate``, so
+that no register behind a lower gate has a synchronous clear or a reset
+other than ``sum_out``'s asynchronous one.
+
+The enables are lane registers or registers of the sequencer (``cmd_op``,
+``late_pair``) and of the pivot unit (``bc_valid``) through at most four
+gates. Two of them are registered one cycle ahead in the lane, since the
+condition that they replace has passed by the load cycle:
+``sum_loaded`` (``sum_out`` was loaded in the cycle before) and
+``wdata_enable`` (the write queue took a word in the cycle before). Both sit
+on ``u_gate`` and ignore ``abort``, as the registers that they follow do.
+``rst_n`` clears ``sum_loaded``, since ``sum_out`` is reset to zero, and sets
+``wdata_enable``, so that a word queued just before a reset is still copied
+to ``bank_wdata`` at the lane's next edge. Every
+lower gate has ``test_mode || scan_en`` on its test enable, as ``u_gate``
+has. Stage names follow the command pipeline: ``c1`` to ``c4`` from the
+command to the operand select, ``q`` the operand registers, ``c5`` the
+partial products and ``c6`` the accumulator.
+
+========================  ==============================  =====  ============================================  ===============
+gate                      registers                       flops  enable                                        high in
+========================  ==============================  =====  ============================================  ===============
+``u_gate``                pipeline flags, see below       82     ``clock_enable``, a solve in progress, the    load cycle
+                                                                 31 cycles after it, or ``abort``
+``g_row[r].u_row_gate``   ``row_l[r]``, r = 0 to 9        18     ``c4_caprow && c4_row == r``, the factor      load cycle
+                                                                 takes row r of ``L[j][k]`` from the bank
+``u_sum_gate``            ``sum_out``                     40     ``sum_load || sum_loaded || abort``, a        load cycle and
+                                                                 dump, a pass or a sum to the tree now         the cycle after
+                                                                 (``c6_dump || c6_pass || c6_last &&
+                                                                 c6_dest == D_OUT``), or one in the cycle
+                                                                 before, after which ``sum_out`` returns to
+                                                                 zero, or an abort
+``u_hold_gate``           ``hold``                        40     ``c6_last && c6_dest == D_HOLD``, the last    load cycle
+                                                                 term of a first-column sum
+``u_broadcast_gate``      ``bc_all_q``, ``bc_lane_q``,    46     ``bc_valid``, the pivot unit broadcasts a     load cycle
+                          ``bc_addr_q``, ``bc_data_q``           word
+``u_held_x_gate``         ``held_x``                      32     ``c4_capx``, a bank word is taken as x        load cycle
+``u_held_ya_gate``        ``held_ya``                     16     ``c4_capy``, a bank word is taken as y        load cycle
+``u_queue_gate``          ``wq_addr``, ``wq_data``        41     ``enq``, a broadcast hit, a pair or a         load cycle
+                                                                 column element enters the write queue
+                                                                 (``bc_hit || c4_pair || self_wr``)
+``u_wdata_gate``          ``bank_wdata``                  32     ``wdata_enable``, ``enq`` registered, the     cycle after
+                                                                 queue took a word in the cycle before         the enqueue
+``u_command_gate``        ``c1_q``, ``c1_jl``, ``c1_j``,  34     ``cmd_op`` is a recurrence, factor, back      load cycle
+                          ``c1_i``, ``c1_t``, ``nf``             substitution or feedback command
+                                                                 (``OP_COLS``, ``OP_FACT``, ``OP_BACK``,
+                                                                 ``OP_FEED``)
+``u_select_gate``         ``tap_h0_q``, ``tap_lane_q``,   48     ``c3_mac || c3_caprow || late_pair``, a       load cycle
+                          ``c4_asel``, ``c4_bsel``,              product, a row capture or a pair at the
+                          ``c4_row``, ``c4_pidx``                select stage
+``u_operand_gate``        ``opa_q``, ``opb_q``,           68     ``c4_mac || c4_raw || c4_rawa``, a product    load cycle
+                          ``raw_q``                              or a raw word at the operand stage
+``u_partial_gate``        ``pp_lo``, ``pp_hi``,           87     ``q_mac || q_raw``, the same one stage on     load cycle
+                          ``c5_raw_value``
+``u_product_gate``        ``product``                     40     ``c5_mac || c5_raw``, the same one stage on   load cycle
+``u_accumulator_gate``    ``acc``                         40     ``c6_first || c6_mac || c6_raw``, the first   load cycle
+                                                                 term of a sum, or a term that adds
+========================  ==============================  =====  ============================================  ===============
+
+The figures are per lane. The seven lanes have 161 gates over 5,208 flops,
+and ``u_gate`` keeps 82 flops and the 23 lower gates of its lane. No register behind a
+lower gate is cleared by ``abort``, memory BIST or a configuration, and
+``u_gate`` is open during ``abort``, so only ``u_sum_gate`` takes ``abort``
+in its enable, to return ``sum_out`` to zero (see Hazards). In memory BIST
+the solver is held in abort, so the other lower gates stay shut. The bank
+wrapper keeps the free clock on its ``clk`` port and gates its own collar
+and read capture (section Memory BIST). The lane connects the wrapper's
+``collar_enable`` to ``abort`` and its ``test_enable`` to the lane's own.
+
+Registers behind ``u_row_gate``, ``u_sum_gate``, ``u_hold_gate``,
+``u_held_x_gate``, ``u_held_ya_gate``, ``u_queue_gate``, ``u_wdata_gate`` and
+``u_accumulator_gate`` hold the value of release 1.1 in every cycle. Those
+behind ``u_broadcast_gate``, ``u_command_gate``, ``u_select_gate``,
+``u_operand_gate``, ``u_partial_gate`` and ``u_product_gate`` load every
+cycle in release 1.1. Behind their gates they keep their last value while no
+operation reads them, so that the multiplier and adders behind them stand
+still. They differ from release 1.1 only in cycles in which nothing reads
+them. The lane's outputs (``sum_out``, ``ovf_event``, ``busy``) and the
+bank's inputs are the same as in release 1.1 in every cycle, so a comparison
+with release 1.1 is made at those, or register by register under the read
+conditions of the second group.
+
+=============================================  =====  ===============================================
+left on ``u_gate``                             flops  reason
+=============================================  =====  ===============================================
+``c1_op``, ``c1_dump``, the flags of stages    48     cleared by ``abort`` and ``rst_n``, one flop
+``c2`` to ``c6``, ``c4_pair``, ``wq_full``,           a flag, and read in every cycle
+``bank_req``, ``bank_we``, ``bc_valid_q``,
+``ovf_event``
+``c1_mask``                                    1      read in every first-column cycle
+``c2_dest`` to ``c6_dest``, ``q_dest``,        22     small, and loaded with every command that
+``c6_sub``, ``c6_self``                               carries them
+``bank_addr``                                  9      its only early enable is the read decode
+                                                      ``d_rd``, which lies behind the slot decode and
+                                                      is too late for a gate, and it changes only on
+                                                      reads and enqueues
+``sum_loaded``, ``wdata_enable``               2      enable registers
+=============================================  =====  ===============================================
+
+Hazards
+~~~~~~~
+
+``sum_out`` loads zero in every cycle without a result in release 1.1. Its
+gate therefore stays open in the cycle after each load (``sum_loaded``), so
+the register returns to zero, and is shut only while it already holds zero.
+An abort in the cycle of a load clears the stage flags but not
+``sum_loaded``, so the next edge still clears ``sum_out``. The gate is also
+open while ``abort`` is high, which keeps ``sum_out`` at zero through an abort
+even if ``sum_loaded`` were cleared with the flags.
+
+``bank_wdata`` copies ``wq_data`` one cycle after the queue takes a word,
+when the enqueue condition has passed. ``wdata_enable`` is ``enq`` delayed
+by one cycle, so the copy is made on exactly the edges on which it changes
+in release 1.1. A reset between the enqueue and the copy shuts ``u_gate``
+in both releases, and ``wdata_enable``, set by the reset, lets the copy
+happen at the lane's first edge after it, as release 1.1 does.
+
+The accumulator restarts on ``c6_first`` also in a lane that has no term in
+the sum (a factor row for which the lane owns no column below j), so
+``c6_first`` is in its enable. A pass slot (the reciprocal to the pivot in
+back substitution) is always a raw slot, so ``c5_raw`` covers the
+``product`` that ``sum_out`` takes on ``c6_pass``.
+
+A pair enters the write queue from the tap registers without any product,
+so ``late_pair`` is in the select enable. ``c4_row`` chooses the row that
+``row_l`` loads, so ``c3_caprow`` is in the select enable as well, and each
+row gate is decoded from the current ``c4_row``. A row capture comes only
+with a product of the factor, so ``c3_caprow`` adds no cycle to ``c3_mac``
+today, and the term keeps the row load safe if the two part. A raw word
+(``c4_raw``, ``c4_rawa``) takes no operand select or tap, so the select
+enable has no raw term.
+
+``nf`` and the command fields are read only by the recurrence, factor, back
+substitution and feedback slots, which load them with their own command. A
+new Nf from a configuration therefore reaches the lane with the first
+recurrence command of the next solve, before any slot reads it. The lane's
+assertion on the diagonal recursion compares the broadcast address with
+``c1_q`` and ``c1_j`` in cycles without a command. These hold the last factor
+command's column, which is the column that the sequencer keeps until the
+reciprocal has arrived.
+
+Registers without reset that now load less often (the command fields, the
+operand selects, the tap and broadcast registers) stay unknown after reset
+in a gate-level simulation until their first load. Every enable is
+qualified by a flag with a reset, so no gate's enable is unknown after
+reset.
+
+The enables from the sequencer and the pivot unit travel from those units to
+all seven lanes. The nets already feed the lanes' D inputs and now also
+meet the lower gates' setup. The lower gates are clocked from ``u_gate``,
+so their clock is no earlier than that of the lane's flags. If a path fails
+at placement, the enable is made one cycle ahead in its source. There is
+no clock-domain crossing in the lane.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/lane_gating.sh`` runs the solver with the gated lanes and, beside
+each lane, the lane of release 1.1 with its own bank on the same inputs. After
+every core clock edge it compares the lane's outputs, the bank's inputs and
+outputs and every register of the first group above, and the registers of the
+second group in the cycles that read them. It also checks that ``sum_out`` is
+zero in every cycle that follows no result. The run covers seven solves
+whose packets are checked against the reference model's words, aborts in the
+cycle of a first-column dump, of a factor row's sum to the tree and of a
+reciprocal's pass (two of them followed by memory BIST of the lane banks),
+and a reset just after an enqueue in the factorization. On commit
+``6f447f6`` it compared 102,751 cycles and passed. Four copies with a wrong
+enable (``sum_loaded``, ``c6_first`` or ``late_pair`` left out, or
+``wdata_enable`` cleared in reset) each failed on the register concerned.
+Two enable terms cannot be shown by such a copy, because no cycle needs them
+today: ``abort`` in the enable of ``u_sum_gate`` and ``c3_caprow`` in that of
+``u_select_gate`` (see Hazards).
+
+
+Pivot unit and reduction tree
+-----------------------------
+
+The pivot unit and the reduction tree carry one item at a time per stage,
+and each stage has a valid bit that ``rst_n`` and ``abort`` clear. Each
+stage's data registers are clocked through a gate enabled by the valid bit
+of the stage ahead, which is high exactly in the cycle in which the stage
+loads a valid item. A stage that receives no item keeps its last value, so
+the adders, multipliers and seed table behind it stand still. The valid bits
+themselves stay on the free clock.
+
+The stage numbers are those of the pivot pipeline: stage 1 clamps and
+saturates the tree sum, stages 2 to 10 form the reciprocal and the product,
+and stage 11 holds the output registers. The side pipeline (``kind``,
+``addr``, ``lane``, ``value``, ``flag_floor``, ``flag_ovf``) is split by
+stage, with index n - 1 in stage n. In the tree, the input registers sit at
+the end of the lane buses, and level *k* holds the adder outputs of that
+level with the tag that travels with them.
+
+The pivot unit, the reduction tree and the sequencer each have an input
+``test_enable``, which the solver top drives with ``test_mode || scan_en``
+and which goes to the test enable of every gate below.
+
+=======================  =============================  =====  ======================================
+gate                     registers                      flops  enable
+=======================  =============================  =====  ======================================
+``u_pivot.g_stage[1]``   ``kind[0]``, ``addr[0]``,      81     ``stage_enable[1] = in_valid``, a
+``.u_gate``              ``lane[0]``, ``value[0]``,            tree sum arrives
+                         ``flag_floor[0]``,
+                         ``flag_ovf[0]``, ``x1``
+``u_pivot.g_stage[2]``   side pipeline [1], ``xn2``,    76     ``stage_enable[2] = valid[0]``
+``.u_gate``              ``e2``
+``u_pivot.g_stage[3]``   side pipeline [2], ``y3``,     90     ``valid[1]``
+``.u_gate``              ``m3``, ``e3``
+``u_pivot.g_stage[4]``   side pipeline [3], ``ysq4``,   113    ``valid[2]``
+``.u_gate``              ``y4``, ``m4``, ``e4``
+``u_pivot.g_stage[5]``   side pipeline [4], ``t5``,     173    ``valid[3]``
+``.u_gate``              ``y5``, ``e5``
+``u_pivot.g_stage[6]``   side pipeline [5], ``u6``,     92     ``valid[4]``
+``.u_gate``              ``y6``, ``e6``
+``u_pivot.g_stage[7]``   side pipeline [6], ``r7``,     94     ``valid[5]``; ``r_column`` keeps its
+``.u_gate``              ``r_column``                          own load (a diagonal or a reciprocal
+                                                               reload in stage 6)
+``u_pivot.g_stage[8]``   side pipeline [7], ``q8``,     164    ``valid[6]``
+``.u_gate``              ``q8s``, ``e8``, ``ry8``
+``u_pivot.g_stage[9]``   side pipeline [8], ``prod9``,  107    ``valid[7]``
+``.u_gate``              ``e9``, ``ry9``
+``u_pivot.g_stage[10]``  side pipeline [9], ``out10``,  91     ``valid[8]``
+``.u_gate``              ``ovf10``, ``r10``
+``u_pivot.g_stage[11]``  ``bc_all``, ``bc_lane``,       77     ``valid[9]``, a result leaves the
+``.u_gate``              ``bc_addr``, ``bc_data``,             unit
+                         ``coef_addr``, ``coef_data``,
+                         ``w_idx``
+``u_tree.u_gate``        ``lane_q``, ``tags[0]``        296    ``tag_valid``, the lane sums are on
+                                                               the buses
+``u_tree.g_level[1]``    ``node[1]``, ``tags[1]``       176    ``valid[0]``
+``.u_gate``
+``u_tree.g_level[2]``    ``node[2]``, ``tags[2]``       96     ``valid[1]``
+``.u_gate``
+``u_tree.g_level[3]``    ``node[3]``, ``tags[3]``       56     ``valid[2]``
+``.u_gate``
+=======================  =============================  =====  ======================================
+
+The flop counts are those of the synthesized netlist of release 1.1, which
+drops the unread bits (``value[10]`` and the other side registers of index
+10, ``valid[10]``, and constant bits of ``xn2``, ``t5``, ``q8``, ``q8s`` and
+``prod9``). Every enable is a register output: ``in_valid`` is the tree's
+last valid bit and ``tag_valid`` the sequencer's last tag valid bit. Each is
+high in the cycle of the load, the cycle that ends with the edge on which
+the stage takes its item, as the multiplexer select that it replaces would
+be. No gate here needs ``abort``, ``rst_n``, memory BIST or a configuration
+in its enable, because no register behind it is reset or cleared. Every
+gate is forced on by ``test_enable`` alone.
+
+==============================================  =====  ==========================================
+left on the free clock                          flops  reason
+==============================================  =====  ==========================================
+pivot ``valid``, ``bc_valid``, ``coef_valid``,  15     cleared by ``rst_n`` and ``abort``; they
+``w_valid``, ``floor_event``, ``ovf_event``            follow every ``in_valid`` and are the
+                                                       enables of the gates above
+tree ``valid``                                  4      as above, and too few for a gate
+==============================================  =====  ==========================================
+
+Sequencer
+---------
+
+The sequencer's slot registers, the command pipeline to the lanes and the
+phase counters run in every cycle of a solve. They are gated only in the
+idle part of the CIR interval, by a window that is open while a solve runs,
+while ``abort`` is high, while a CIR is ready, and for 15 cycles after the
+last of these (``command_hold``, a 4-bit counter on the free clock, loaded
+with 15 in each cycle of a solve or of ``abort`` and reset to 15). The window outlasts the
+11 stages of the tag valid pipeline and the 9 stages from the slot to the
+lane fields at the accumulate stage, so every register behind it has taken
+the value that the idle inputs give before the window shuts, and it holds
+that value, as in release 1.1, until the next solve. The tag pipeline, the
+delivered flags of ``w``, the configuration and the cycle counters have
+gates of their own, which are shut through most of the correlation build.
+
+=========================  =============================  =====  ======================================
+gate                       registers                      flops  enable
+=========================  =============================  =====  ======================================
+``u_seq.g_tag[0].u_gate``  ``tag_pipe[0]``                16     ``tag_enable[0] = tag_window``: a
+                                                                 factor, back substitution, feedback or
+                                                                 gap phase, or a dump may start or is
+                                                                 running (``state`` is ``S_GAP0``,
+                                                                 ``S_FACT``, ``S_BACK``, ``S_FEED`` or
+                                                                 ``S_FDUMP``, or ``state == S_COL0 &&
+                                                                 count == 0``, or ``dump_run``)
+``u_seq.g_tag[n].u_gate``  ``tag_pipe[n]``,               16     ``tag_enable[n] = tag_pipe_valid[n-1]``
+n = 1 to 10                each                           each
+``u_seq.u_wdone_gate``     ``wdone``                      64     ``wdone_enable = w_valid || abort ||
+                                                                 state == S_LOAD``
+``u_seq.u_config_gate``    ``nf``, ``nb``, ``d``,         65     ``config_enable = state == S_LOAD``
+                           ``solve_len``, ``delta``
+``u_seq.u_perf_gate``      ``hold_count``,                64     ``perf_enable = abort || state`` is
+                           ``perf_hold_cycles``,                 ``S_LOAD``, ``S_GAP1``, ``S_BWAIT``,
+                           ``perf_build_cycles``,                ``S_FEED``, ``S_FDUMP`` or ``S_FLUSH``
+                           ``perf_solve_cycles``
+``u_seq.u_command_gate``   ``state``, phase counters      227    ``command_enable = busy || abort ||
+                           (``count``, ``half``, ``q``,          cir_ready || command_hold != 0``
+                           ``jl``, ``j``, ``i``, ``t``,
+                           ``gap``, ``waited``), release
+                           and status pulses,
+                           ``dump_*``, ``rd_*``,
+                           ``a_*``, ``b_*``, ``cmd_*``,
+                           ``tag_pipe_valid``
+``u_seq.u_late_gate``      ``l1_*`` to ``l5_*``,          123    ``command_enable``
+                           ``late_*``, ``tail_*``
+=========================  =============================  =====  ======================================
+
+Each enable is high in the cycle of the load. The inner load conditions stay
+behind every gate: ``wdone`` still clears on ``S_LOAD`` and ``abort`` and
+sets the bit ``w_idx`` on ``w_valid``, the configuration still loads in
+``S_LOAD`` only without ``abort``, and the counters keep their phases.
+``test_enable`` forces every gate on. ``abort`` opens ``u_wdone_gate``,
+``u_perf_gate``, ``u_command_gate`` and ``u_late_gate``, whose registers it
+clears, and it is held high for the whole memory BIST instruction, so these
+four gates run through memory BIST. The enables are a register, a decode of
+``state`` (4 bits), or an OR of a few of these. ``tag_window`` is the
+deepest, a state decode with a 10-bit zero test of ``count``, about four
+gate levels.
+
+================================  =====  =============================================
+left on the free clock            flops  reason
+================================  =====  =============================================
+``floor_seen``, ``ovf_seen``      2      they take every ``floor_event`` and
+                                         ``ovf_event``, also between solves
+``command_hold``                  4      forms the window
+solver top ``lane_hold``,         7      form the lanes' window and ``idle``, and must
+``lane_enable``, ``idle``                follow ``busy`` in every cycle
+================================  =====  =============================================
+
+Of the sequencer's 725 flops, 719 are behind its 16 gates and 6 stay on the
+free clock.
+
+The lanes' clock enable ``lane_enable`` crosses the lane array to every
+lane's root gate, so it is a flop in the solver top with no logic after it.
+It is loaded with ``busy_next || busy || lane_hold > 1 || abort``, where
+``busy_next`` is the sequencer's busy of the next cycle (``!abort`` and, in
+``S_IDLE``, ``cir_ready``, in any other state not ``S_FLUSH`` with
+``solve_done``). The busy and hold terms are thus taken one cycle ahead and
+open the lanes in exactly the cycles of release 1.1, which were those of
+``busy || abort || lane_hold != 0``. ``abort`` enters one cycle late, so
+the lanes miss the first cycle of an ``abort`` that finds them outside a
+solve and its 31-cycle tail, and take one more edge after ``abort`` falls.
+Lanes in that state have drained to the values that ``abort`` sets, and the
+MBIST sequencer holds ``abort`` for at least four cycles, so the clear is not
+lost.
+
+Hazards
+~~~~~~~
+
+The data registers of the pivot stages, the tree levels and the tag pipeline
+load every cycle in release 1.1. Behind their gates they keep their last
+valid item while the stage holds none, so their contents differ from
+release 1.1 only in cycles in which the stage's valid bit is low. Every
+reader qualifies them by that bit: the lanes take a broadcast under
+``bc_valid``, the coefficient buffer writes under ``coef_valid``, the
+sequencer sets ``wdone[w_idx]`` under ``w_valid``, and each stage reads the
+one ahead only when the latter is valid. The registers that copy these
+outputs in every cycle in release 1.1 (the lanes' broadcast registers, the
+coefficient buffer's write data) therefore also hold between items. A
+comparison with release 1.1 is made at the unit outputs under their valid
+bits, and register by register under the stage valid bits.
+
+``r_column`` is the only pivot register that keeps a value across items, the
+reciprocal of the column in use. Its load condition (``valid[5]`` and a
+diagonal or a reload) lies inside the enable of its stage, so it loads on
+the same edges as in release 1.1.
+
+``abort`` clears the valid bits of the pivot unit and the tree, which stay
+on the free clock, and none of the data registers, so the data gates need
+no ``abort``. In the sequencer ``abort`` clears ``wdone``, ``hold_count``,
+the state, the pulses, the command flags and ``tag_pipe_valid`` (behind
+``u_command_gate``), and ``abort`` is in the enable of each of their
+gates. It also reloads ``command_hold``, so the window stays open for 15
+cycles after it falls. This covers an ``abort`` that arrives between
+solves, when the dump lane counter returns to zero and the slot registers
+must follow it for three cycles.
+
+Four loads happen while the sequencer is otherwise idle. The state leaves
+``S_IDLE`` on ``cir_take``, which needs ``cir_ready``, so ``cir_ready`` is
+in ``command_enable``. The configuration, ``delta`` and the clears of
+``wdone`` and ``hold_count`` happen in ``S_LOAD``, which is in each of their
+enables. The release and status pulses clear in the cycle after ``S_FLUSH``,
+when ``command_hold`` is still counting. After ``rst_n`` every register with
+a reset is set asynchronously and every valid bit is low. ``command_hold``
+resets to 15, so the command and lane-field registers, which have no reset,
+take the idle values of release 1.1 in the first 15 cycles, and the other
+gates stay shut until their first load.
+
+``nf`` resets to 1 behind ``u_config_gate``, which is shut in reset. The
+reset acts asynchronously, but a two-state simulation that starts with
+``rst_n`` already low gives it no falling edge, and ``nf`` then reads 0 until
+the first ``S_LOAD`` (``lane_nf`` with it). Nothing reads it before that
+load, and a bench that drives ``rst_n`` from high to low sees the value of
+release 1.1.
+
+Registers without reset that now load less often stay unknown in a
+gate-level simulation until their first valid item. Each is read only
+under a valid bit with a reset, and every enable is a register with a reset
+or a decode of them, so no gate's enable is unknown after reset.
+
+All three units run on ``clk_core`` alone, so there is no crossing. None of
+them holds a memory collar. Where a placed enable misses the gate's setup
+(``tag_window`` most likely), it is computed one cycle ahead from the
+next-state terms and registered.
+
+Check against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/gating_tb.sh`` runs the solver unit testbench with ungated copies of
+the pivot unit, the reduction tree and the sequencer of release 1.1 (commit
+``9b51a7f``) beside the gated ones, on the same inputs. In every cycle it
+compares each register of the three units, a stage's data under that
+stage's valid bit and every other register unconditionally, and the lanes'
+enable with that of release 1.1 outside the cycles in which ``abort``
+changes. The runs cover case ``full_d0``, three cases back to back with a
+floor and an overflow, the held drain of the unit testbench, ``abort`` in the
+build, the factorization and the back substitution, a one-cycle ``abort``
+before a CIR (after which the solve must still pass), and a reset in the
+factorization. All eight runs passed with no difference on
+the RTL as built. The script also builds five copies of the RTL, each with
+one wrong enable (the pivot stage enables shifted by one stage, a window of
+2 cycles, no first-column term in ``tag_window``, no ``S_GAP1`` in
+``perf_enable``, no ``abort`` in ``wdone_enable``), and each is caught by at
+least one run.
+
+
+Buffers and link
+----------------
+
+The CIR buffers, the coefficient buffer and the two link FIFOs take 67 clock
+gates over 2,393 flops. Every gate is a ``clk_gate`` whose test
+enable is ``test_mode || scan_en``, so scan shift and capture clock every flop.
+Each of the five units has a ``test_enable`` input, and ``dfe_solver`` and
+``dfe_core`` drive it with ``test_mode || scan_en`` at the instances
+``u_cir_buf``, ``u_coef_buf``, ``u_lnk_rx`` and ``u_lnk_tx``. The gated
+registers keep their names.
+
+A register of the form ``if (E) q <= d`` moves under a gate enabled by E and
+loses its multiplexer. Its enable is high in the cycle that ends with the edge
+that loads it, the cycle in which release 1.1 selected the new value. Inner
+conditions that a gate covers only as a whole, such as the configuration
+field chosen by ``cfg_index``, stay in the register's logic. No gated register
+has a synchronous clear, so an abort needs no enable of its own, and the
+asynchronous resets need no clock. The macros' read captures and BIST collars are
+gated in the memory wrappers (section Memory BIST and test control).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 34 12 10
+
+   * - gate
+     - registers (flops)
+     - enable
+     - high in
+     - forced on
+   * - ``u_lnk_tx.u_fifo.g_row[r].u_gate``, r = 0 to 31
+     - ``storage[r]`` (19 each, 608 in all), on ``clk_core``
+     - a push into row r: ``row_enable[r] = wr_push && wr_bin[4:0] == r``
+     - the push
+     - test
+   * - ``u_lnk_rx.u_fifo.g_row[r].u_gate``, r = 0 to 15
+     - ``storage[r]`` (19 each, 304 in all), on ``clk_link``
+     - a push into row r: ``row_enable[r] = wr_push && wr_bin[3:0] == r``
+     - the push
+     - test
+   * - ``u_cir_buf.g_config[b].u_gate``, b = 0, 1
+     - ``ntaps``, ``nf``, ``nb``, ``delay``, ``load`` and ``noise`` of buffer b
+       (57 each)
+     - the end of a packet that fills buffer b:
+       ``config_enable[b] = cir_end && filling && fill_buf == b``
+     - ``cir_end``
+     - test
+   * - ``u_cir_buf.g_mem[b].u_gate``, b = 0, 1
+     - ``mem_addr[b]``, ``mem_wdata[b]`` (25 each)
+     - a tap for buffer b or a read of it:
+       ``port_enable[b] = (tap_valid && filling && fill_buf == b) || (rd_valid && solve_buf == b)``
+     - the cycle in which ``mem_req[b]`` is loaded
+     - test
+   * - ``u_cir_buf.g_lag[k].u_gate``, k = 0 to 3
+     - ``lag[16 k]`` to ``lag[16 k + 15]`` (256 each, 1,024 in all)
+     - a word of a read stream entering the line: ``lag_enable = rd_v[2]``
+     - the shift
+     - test
+   * - ``u_cir_buf.u_tap_gate``
+     - ``tap_h0``, ``tap_lane`` (128)
+     - the cycle after a shift: ``tap_enable = lag_valid``, a new flop that
+       takes ``rd_v[2]``
+     - the cycle after the shift
+     - test; ``rst_n`` clears ``lag_valid``
+   * - ``u_coef_buf.g_entry[r].u_gate``, r = 0 to 3
+     - ``entries[r]`` (11 each, 44 in all)
+     - a packet entry into row r:
+       ``entry_enable[r] = entry_push && entry_count != 4 && entry_tail == r``
+     - the push
+     - test
+   * - ``u_coef_buf.g_out[r].u_gate``, r = 0 to 3
+     - ``out_word[r]`` (19 each, 76 in all)
+     - a word into row r of the output queue:
+       ``out_enable[r] = out_push && out_tail == r``
+     - the push
+     - test
+   * - ``u_coef_buf.u_port_gate``
+     - ``mem_addr``, ``mem_wdata`` (25)
+     - a coefficient write or a drain read:
+       ``port_enable = coef_valid || rd_issue``
+     - the cycle in which ``mem_req`` is loaded
+     - test
+   * - ``u_coef_buf.u_count_gate``
+     - ``written``, ``length`` (20)
+     - a solve start or a coefficient write of the solve:
+       ``count_enable = !abort && (solve_start || (coef_valid && solving))``
+     - the start or write
+     - test; ``rst_n`` clears them without a clock
+
+Every enable is taken from register outputs. Most pass two or three gates. The
+deepest are ``out_enable`` and the coefficient buffer's ``port_enable``, which
+pass the read of the head entry and the skip and issue decode, about six
+gates. In release 1.1 the same signals already drive the row multiplexers and
+the D input of ``mem_req``, so the gate costs only the offset of its clock in
+the tree and the latch's setup. The receive FIFO's ``row_enable`` comes from
+the input registers at the pads through the tag decode, within a link period.
+
+Groups left on the ungated clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - registers (flops)
+     - reason
+   * - ``u_lnk_rx``: ``in_data``, ``in_valid``, ``in_sop``, ``in_eop`` (19);
+       ``u_lnk_tx``: ``tx_data``, ``tx_valid``, ``tx_sop``, ``tx_eop`` (19)
+     - the registers at the link pads load on every ``clk_link`` edge, and an
+       enable for them would have to come from the pins. They stay on the
+       ungated ``clk_link`` branch with the clock arrival of release 1.0, which
+       the link budgets are counted from: inputs 2.0 ns held and 10.0 ns late
+       against the clock pin, outputs 11.2 ns of external delay with a
+       clock-to-out of 7.785 ns in run record *Closure*. The boundary register
+       samples the transmitter's four by name.
+   * - both FIFOs: binary and Gray pointers, ``wr_full``, ``rd_empty`` and the
+       pointer synchronizers (42 receive, 50 transmit)
+     - they change with every push or pop, and a synchronizer must take every
+       edge of its clock
+   * - ``u_cir_buf``: buffer state, ``open``, ``fill_buf``, ``fill_count``,
+       ``older``, ``solve_buf``, ``mem_req``, ``mem_we``, the entry and drop
+       pulses (25); ``entry_len`` (10); read pipeline ``rd_v``, ``rd_z``,
+       ``rd_c``, ``rd_p``, ``sel_d`` (24); ``lag_pair``, ``lag_sel``,
+       ``lag_fill`` (12)
+     - control that changes in most cycles of a fill or a read stream, or
+       registers that load every cycle without a load condition.
+       ``lag_fill`` must count every cycle, because it masks the taps that do
+       not yet hold a word of the current pass.
+   * - ``u_coef_buf``: queue pointers and counts, ``solving``, ``solve_done``,
+       ``pending``, ``pending_ovf``, ``rd_ptr``, ``rd_pipe``, ``sop_pipe``,
+       ``eop_pipe``, ``free_below``, ``drain_hold``, ``mem_req``, ``mem_we``
+       (52)
+     - control that changes in most cycles of a drain or a solve
+   * - ``u_lnk_rx``: ``aligned``, ``kind``, ``word_index``, ``since_cir``,
+       ``arm``, the abort synchronizer (30); the parser's flags and
+       ``cfg_index`` (15)
+     - ``since_cir`` counts every link clock for 12,032 clocks after each
+       accepted CIR, and the rest change with every packet word
+   * - ``u_lnk_tx``: ``deadline_active``, ``deadline_count``, ``due`` (31);
+       ``sending``, ``owed``, the late toggle and its synchronizer,
+       ``late_seen``, ``st_late`` (16)
+     - a deadline counter counts every link clock for 13,309 clocks after each
+       arm, which covers most of the CIR interval
+   * - read captures of the three macros and the CIR and coefficient
+       collars' ``bist_din``, ``bist_addr`` and counters
+     - they belong to the memory wrapper and the BIST collar, which are gated
+       with the other collars outside memory BIST
+
+Hazards
+~~~~~~~
+
+The lag line shifted in every cycle in release 1.1 and was never cleared.
+Gated, it shifts only while ``rd_v[2]`` shows a word of a read stream and
+holds between streams, where release 1.1 shifted in zeros. The lanes take a
+tap only in three cases, and each reads words of the current stream alone. A
+correlation pass reads 512 words without a gap and starts ``lag_fill`` at its
+first word, and taps at or beyond ``lag_fill`` read as zero. The pair phase
+reads ``lag[0]`` and ``lag[1]`` with its products only in its second half,
+behind a stream without a gap. A feedback group reads ``lag[0]`` to
+``lag[LANES - 1]`` from its own words, because its first product follows
+``LANES - 1`` reads, and a drain hold stops a group only before its first
+read. The tap registers likewise hold outside streams, and the lanes' operand
+selects take ``tap_h0`` and ``tap_lane`` only for ``OP_COL0``, ``OP_FEED``
+and the pair writes.
+
+The memory port registers of both buffers loaded every cycle in release 1.1.
+Gated, they hold while their macro is idle. A macro samples them only with
+its ``mem_req`` high, and ``mem_req`` is loaded high only at an edge at which
+its port gate is open, so every access sees the address and data of release
+1.1. The held inputs also keep the macro pins still.
+
+A FIFO row takes an edge only at its own push, the same write-clock edge that
+advances ``wr_bin`` and ``wr_gray``. Row and pointer are both in the write
+domain, and the gate's enable depends only on write-domain registers and on
+``wr_full``, so the gates add no crossing. The word is written before the
+pointer that shows it enters ``u_wr_gray_sync``, and it is read only after two
+read-clock stages and ``rd_empty``, so it has been stable for more than a read
+period. The clock tree balances the gated row clocks with the pointer's, well
+inside that margin. A full FIFO opens no row, so the row being read is never
+written. The crossings keep their schemes: synchronizer for ``wr_gray`` and
+``rd_gray`` and qualified for ``storage``, with the same register names and
+the same timing bounds on them.
+
+The receiver's parser registers (``tap_data``, ``cir_noise``, ``cir_taps``, the
+configuration fields and the configuration in force, 137 flops) stay on the
+free clock. Gated on the parser's loads, the testbench's memory BIST run
+failed with a lane reading an address before its write, and the cause was not
+found, so release 2.0 keeps them as in release 1.1.
+
+The age counter of a buffer runs for 65,535 cycles after each packet end. At
+the CIR interval both counters are below that limit in every cycle of the
+correlation build, so a gate would save nothing there, and they stay on the
+free clock.
+
+The gates of the receive FIFO are the first gates on ``clk_link``. Their test
+enable comes from the TAP and the ``lnk_rx_sop`` pad as for the core's gates,
+and is constant in the functional mode.
+
+
+Memory BIST and test control
+----------------------------
+
+The memory BIST collars, the read captures of the SRAM wrappers, the BIST
+sequencer and the core side of the TAP views are gated. Each SRAM wrapper
+(``sram_512x32`` in every lane, ``sram_512x16`` in both CIR buffers and the
+coefficient buffer) holds two gates of its own, one for its collar and one
+for its read capture, and takes the free core clock on ``clk``, which also
+drives the macro's ``A_CLK`` and ``A_BIST_CLK``. The wrapper has two more
+inputs, ``collar_enable`` and ``test_enable``, which every instance connects
+to ``abort`` and to ``test_mode || scan_en``.
+
+The collar enable is the sequencer's ``abort``, the only source of ``abort``
+in the chip. It rises in the cycle after the synchronized MBIST request is
+first seen, three or more cycles before ``A_BIST_EN`` rises, and falls three
+cycles after ``A_BIST_EN`` falls, at the end of the exit sequence. The
+collars are therefore clocked at speed through the whole of memory BIST,
+entry and exit sequence included, and ``bist_men``, ``bist_wen`` and
+``bist_ren`` are held low by running registers in the idle cycles on both
+sides of each ``A_BIST_EN`` change.
+
+.. list-table:: Gates of memory BIST and test control
+   :header-rows: 1
+   :widths: 18 22 26 14 20
+
+   * - gate
+     - registers (flops)
+     - enable
+     - high in
+     - forced on by
+   * - ``u_bank.u_collar_gate`` in each of the 7 lanes
+     - ``u_bank.u_bist``: ``state``, ``element``, ``second``, ``count``,
+       ``drain_count``, ``bist_men``, ``bist_wen``, ``bist_ren``,
+       ``bist_addr``, ``bist_din``, ``issue_*``, ``expect_*``,
+       ``bist_done``, ``bist_fail`` (69 per lane, 483)
+     - memory BIST in progress, from entry to the end of the exit sequence:
+       ``collar_enable = abort``
+     - every cycle of memory BIST, first load (start of the March test)
+       at least 6 cycles after it rises
+     - ``test_mode || scan_en``; BIST is the enable itself; ``rst_n`` clears
+       the collar asynchronously
+   * - ``u_mem.u_collar_gate`` in each CIR buffer and in the coefficient
+       buffer (3)
+     - ``u_mem.u_bist``, as above at 16 bits (53 each, 159)
+     - ``collar_enable = abort``
+     - as above
+     - as above
+   * - ``u_capture_gate`` in each of the 10 wrappers
+     - ``rdata`` (32 in a lane bank, 16 in a buffer, 272 in all)
+     - the macro was read at the last edge, functionally or by the collar:
+       ``capture_enable``, a free register loaded with
+       ``(req && !we) || bist_ren`` and set by ``rst_n``
+     - the cycle after the read's edge, which is the cycle of the load
+     - ``test_mode || scan_en``; ``rst_n``, which holds the gate open
+       through the reset
+   * - ``u_mbist.u_sequencer_gate``
+     - ``state``, ``wait_count``, ``rerun``, ``abort``, ``bist_mode``,
+       ``bist_start``, ``result``, ``st_bist_done``, ``st_bist_fail``
+       (33, with ``bist_mode[7]`` left out by synthesis at seven lanes)
+     - MBIST requested, or the sequencer not at rest:
+       ``sequencer_enable = request || state != OFF || wait_count != 0``
+     - the cycle in which the request is first seen, and every cycle
+       until the sequencer is back in ``OFF`` with ``wait_count`` cleared
+     - ``test_mode || scan_en``; ``rst_n`` resets the sequencer
+       asynchronously to ``OFF``
+   * - ``u_test_ctrl.u_view_gate``
+     - ``view_hold`` (77)
+     - a view request not yet acknowledged:
+       ``view_enable = view_request_sync != view_ack``
+     - the cycle of the load, exactly the former load condition
+     - ``test_mode || scan_en``; runs through ``rst_n``, since the view loop
+       is reset by ``trst_n`` alone
+   * - ``u_test_ctrl.u_status_gate``
+     - ``status`` (8)
+     - any status event: ``status_enable`` is the OR of ``st_cfg_reject``,
+       ``st_format_error``, ``st_cir_drop_rx``, ``st_cir_drop_solver``,
+       ``st_late``, ``st_pivot_floor``, ``st_overflow``, ``st_bist_done``
+       and ``st_bist_fail``
+     - the cycle of the event pulse, which is the cycle of the load
+     - ``test_mode || scan_en``; ``rst_n`` clears ``status``
+       asynchronously
+
+Synthesis of the gated RTL (``make synth``, with the wrapper ports
+connected in the lanes and buffers) gives 30 clock gates, the seven lane
+gates and these 23, with exactly the flop counts of the table behind them,
+and 11 more flops than release 1.1 (``rerun`` and the ten
+``capture_enable``).
+
+The following registers stay on the free core clock or on ``tck``:
+
+==============================================  ==========================================
+registers                                       reason
+==============================================  ==========================================
+``u_request_sync`` of the sequencer and of      synchronizers, which must sample every
+test control (2 flops each)                     edge
+``capture_enable`` (1 per wrapper)              the enable of its own gate
+``view_ack`` (1)                                a single flop, below the size of a gate
+``bist_mode_seen``, ``access_seen`` in the      drive the ``A_BIST_EN`` assertion only,
+wrappers                                        and synthesis removes them
+TAP, boundary register, ``view_tck`` and the    on ``tck``, which the tester drives only
+loop control of test control on ``tck``         for test access at 10 MHz; the gating
+                                                rules apply to ``clk_core``
+``dfe_core``, ``dfe_chip``                      no registers of their own
+==============================================  ==========================================
+
+The sequencer holds the register ``rerun`` of the memory BIST re-entry
+(section Test access). It is set in the test's cycles on an exit, cleared at
+the end of the test, and sends the sequencer back to its entry when the
+request is held at the end with ``rerun`` set. It is an ordinary flop with an
+asynchronous reset, behind the sequencer's gate, and the layout's scan stage
+swaps it and stitches it into a chain like every other flop of ``clk_core``.
+
+Hazards
+~~~~~~~
+
+Outside memory BIST every collar register stands still, so the collar gate
+needs no other term. After ``rst_n`` the reset values are a fixed point of
+the collar (element 0, count 0, address 0, data 0). After a test the collar
+is back in its idle state with its pipeline drained when ``bist_done``
+rises, and ``abort`` falls at least five cycles later (one to the sequencer's
+hold state, one or more in it, three in the exit sequence). A further test
+after an exit and re-entry (``rerun``) goes from the hold state straight to
+the entry wait with ``abort`` high, so its start and the clear of
+``bist_done`` and ``bist_fail`` are clocked. An ``rst_n`` during a test
+resets collar and sequencer asynchronously. A ``trst_n`` during a test
+counts as an exit, and the test still runs to its end with ``abort`` high.
+
+The sequencer clears ``wait_count`` in its first cycle back in ``OFF``, after
+``abort`` has fallen. ``wait_count != 0`` in the enable clocks that cycle,
+so that every register keeps its release 1.1 value in every cycle. An
+unused encoding of ``state``, which only a scan load can leave, keeps the
+gate open through ``state != OFF`` until the sequencer has returned to
+``OFF``.
+
+The macro's output changes only on the edge of a read, since a write never
+has ``A_REN`` high, so the read capture loses no value by taking only the
+edge after a read. Its enable includes the collar's reads, which arrive on
+the BIST pins while ``A_BIST_EN`` is high. An ``rst_n`` that falls in the
+cycle after a read must not take that read's capture away, so ``rst_n``
+sets ``capture_enable`` and the capture takes every edge while the core is in
+reset, as the free capture did. After a scan shift the capture
+keeps the shifted pattern until the next read, where a free capture would
+have reloaded the macro output at the first edge. The lanes and buffers use
+the capture only in the cycles after their own reads, and the chip is reset
+after a scan test, so this shows nowhere in the function.
+
+A ``trst_n`` resets ``view_request_sync`` and ``view_ack`` asynchronously, so
+``view_enable`` can move at any point of a ``clk_core`` cycle and the gate
+can pass a short pulse to ``view_hold`` in that cycle. The free register with
+its load multiplexer had the same exposure through its data input.
+``view_hold`` has no reset, and the ``tck`` side loads it only after the
+loop's restart has taken a fresh copy (section Test access), so a corrupted
+copy is never read. ``status_enable`` depends on event pulses from the
+receiver, the transmitter, the solve sequencer, the CIR buffer and the BIST
+sequencer, all of which are register outputs today. A pulse that a gate
+elsewhere froze high would keep the status gate open, which costs power but
+leaves the sticky bits correct.
+
+Every enable above is a register output or a function of at most nine
+register outputs in three levels of gates. ``abort`` already runs to every
+lane and buffer, and adds ten gate enables to its net.
+
 Modes
 =====
 
