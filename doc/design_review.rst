@@ -186,3 +186,63 @@ as they are, for the reasons given.
      - a CIR whose start arrives in the core cycle in which a solve frees its CIR buffer, with the other buffer holding a CIR that is ready, is dropped with ``cir_drop``, though a buffer is free one cycle later; possible only below the minimum CIR spacing or with ``clk_core`` below its range
      - none: the specification (section CIR spacing and drops) drops a CIR that ends closer than 12,032 link clocks after the last accepted one, and at the legal spacing a buffer is always free when a CIR starts, so the drop stays within the specified behaviour
      - the spacing rule's drops are covered by bench ``spacing``; the exact cycle of F3 is not tested
+
+Review of release 2.0 clock gating
+==================================
+
+Findings against the clock-gating plan of release 2.0 (specification,
+section Clock gating, and floorplan document, section Clock gates and reset
+distribution), from cases worked through the plan with only the
+requirements, the specification, the interface document and the floorplan
+document, before the RTL. E1 and E2 are the low findings at the landing of
+release 1.1, carried into this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 24 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - low
+     - the ``rerun`` register of release 1.1 is on no scan chain, so a stuck-at fault on it or on its ten gates is not seen by the tester's patterns
+     - accepted for the metal-only ECO, whose chains and patterns are those of 1.0; in 2.0 ``rerun`` is a register of the BIST sequencer's RTL, and the scan stage swaps and stitches it with every other flop
+     - the scan stage swaps and stitches every ``clk_core`` flop, ``rerun`` among them; the gate-level scan shift runs through every chain on the 2.0 netlist
+   * - E2
+     - low
+     - a BIST sequencer that routes the further test of a re-entry through its quiesce state, with ``A_BIST_EN`` dropped between the two tests, passes the sign-off bench, which sees the pins only
+     - the gate-level memory BIST run watches ``A_BIST_EN`` on all ten macros between the two tests and fails on it; the run stays in ``make signoff`` for both levels
+     - ``make gate-sims`` (memory BIST run with the failing case and the ``A_BIST_EN`` watch) in ``make signoff`` on the 2.0 netlist, and ``make eco-gate-sims`` on the 1.1 netlist
+   * - G1
+     - medium
+     - a lane's ``sum_out`` gate opened only on a load or in the cycle after one; an abort (BIST entry) in the cycle of a first-column dump clears the flag of the cycle after, the gate shuts with ``sum_out`` holding the dump, and after BIST the reduction tree adds the stale value into another lane's sum
+     - ``abort`` is part of the enable of the ``sum_out`` gate, so the register returns to zero during every abort
+     - ``tests/lane_gating.sh``: gated lanes beside the lane of release 1.1 in the solver, with aborts in the cycle of a first-column dump, a factor sum and a pass, and ``sum_out`` checked to be zero in every cycle without a result; it fails on copies with a load term left out of an enable
+   * - G2
+     - medium
+     - the plan's sections disagreed on the SRAM wrappers: the lane and buffer sections kept the collars and read captures on the free clock, the memory BIST section gated both, and the savings counted them twice or not at all
+     - the wrapper gates its collar (enable ``abort``, high from entry to the end of the exit sequence) and its read capture (enable a read at the edge before); every wrapper instance connects both enables and the free clock
+     - ``tests/bist_gating.sh``: the gated BIST sequencer, memory wrappers and test control beside the copies of release 1.1, register by register, across BIST re-entry, ``trst_n`` and ``rst_n``; the testbench's ``mbist`` run on the RTL
+   * - G3
+     - medium
+     - a lane's root gate sits above its lower gates, so its clock leads the lane's registers by about 1 ns, and its enable and the lower gates' enables cross the array; the plan's budget of 0.5 ns and the placed trial's ideal-clock slack do not hold
+     - the lanes' enable is a flop in the solver, loaded one cycle ahead, with no logic after it; every gate's clock-gating setup is timed after the tree at both corners in every mode
+     - sign-off slack after the tree, which times the clock-gating setup and hold of every gate in every mode at both corners (run record *Power recovery*)
+   * - G4
+     - low
+     - the tag pipeline's valid bits stood behind the sequencer's command gate in the table and on the free clock in the text, and the flop counts did not add up
+     - the valid bits stand behind the command gate, whose window (busy and 15 cycles) outlasts the 11 tag stages; 719 of the sequencer's 725 flops are gated
+     - ``tests/gating_tb.sh``: the gated pivot unit, tree and sequencer beside the units of release 1.1, every stage compared while it holds a valid item, over aborts in each phase and a reset mid-factorization; it fails on copies with a wrong enable
+   * - G5
+     - low
+     - the CIR age counters' gates save nothing in the correlation build, since both counters are below their limit in every build cycle
+     - the age counters stay on the free clock
+     - not covered by a test: a counter left on the free clock changes no behaviour
+   * - G6
+     - low
+     - the plan counted a gate's own clock power in three ways, and the read captures' saving above the bound that the bank read rate allows
+     - the estimates of the plan are replaced by the power of release 2.0 measured by phase, group and unit (run record *Power recovery*)
+     - ``make power-phases`` on the 2.0 layout (run record *Power recovery*)
