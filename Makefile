@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -216,11 +216,20 @@ signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb eco
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory gate-sims THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory gating-benches || status=1; \
+	$(MAKE) --no-print-directory power-phases || status=1; \
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-check-layout || status=1; \
 	$(MAKE) --no-print-directory eco-gate-sims || status=1; \
 	$(MAKE) --no-print-directory eco-bench-1v0 || status=1; \
 	$(MAKE) --no-print-directory xor-base || status=1; \
+	exit $$status
+
+# the gated units beside those of release 1.1, register by register, each also failing on
+# copies with a wrong enable
+gating-benches:
+	@status=0; \
+	for bench in tests/gating_tb.sh tests/lane_gating.sh tests/bist_gating.sh; do $$bench || status=1; done; \
 	exit $$status
 
 # hand-off views at every corner from the final layout and the last whole sign-off run, each one
