@@ -49,9 +49,10 @@ foreach inst [$block getInsts] {
 }
 
 # Placement repair, the clock trees and hold repair added 131,600 um2 to the 1,236,000 um2 of
-# cells after scan swap in the route trial (10.6%), most of it delay cells on the macro inputs
-# and clock buffers, so 11% is allowed for them.
-set growth 0.11
+# cells after scan swap in the route trial (10.6%). With the clock gates of release 2.0, the
+# planned reset and scan enable trees and the clock subtrees below the gates, the first full
+# layout added 177,000 um2 to 1,212,000 um2 (14.6%) and ended at 53.1%, so 15% is allowed.
+set growth 0.15
 set added_area [expr {$growth * ($cell_area + $scan_area)}]
 set placed_area [expr {$cell_area + $scan_area + $added_area}]
 set utilization 0.52
