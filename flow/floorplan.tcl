@@ -51,8 +51,11 @@ foreach inst [$block getInsts] {
 # Placement repair, the clock trees and hold repair added 131,600 um2 to the 1,236,000 um2 of
 # cells after scan swap in the route trial (10.6%). With the clock gates of release 2.0, the
 # planned reset and scan enable trees and the clock subtrees below the gates, the first full
-# layout added 177,000 um2 to 1,212,000 um2 (14.6%) and ended at 53.1%, so 15% is allowed.
-set growth 0.15
+# layout added 5.8% by the end of placement and 14.6% by the end, and an allowance of 11%
+# ended at 53.1% utilization. The floorplan check holds the placed design to 50% or more and
+# the layout check the final one to 53% or less, so 12% is allowed, which gives about 50.1%
+# and 52.8%.
+set growth 0.12
 set added_area [expr {$growth * ($cell_area + $scan_area)}]
 set placed_area [expr {$cell_area + $scan_area + $added_area}]
 set utilization 0.52
