@@ -106,6 +106,22 @@ standard-cell area (fill and decap included) and the die.
      - none
      - 0 router violations, DRC deck not run
      - die 2,720 um, 52.4% with macros by the router's report
+   * - Release 2.0, first layout (run record *Power recovery*)
+     - GDS and partial sign-off
+     - +0.902
+     - 0.00
+     - +0.024
+     - none
+     - not run
+     - cells 1.39 mm2, die 2,720 um, 53.1% with macros (layout check failed)
+   * - Release 2.0, committed layout
+     - GDS, sign-off stopped after electrical
+     - +0.862 (route stage)
+     - 0.00
+     - +0.077 (route stage)
+     - none
+     - 0 router, 0 antenna
+     - cells 1.40 mm2, die 2,720 um, 52.94% with macros
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
 hand, before the die was derived from the core. Its only setup miss was the
