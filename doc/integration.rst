@@ -51,6 +51,18 @@ The static drop on the core grid, fed at the supply pads, was 0.91% on VDD
 record *Closure*). The drop map of each net is handed off with the views
 (see Hand-off views).
 
+Release 2.0 gates the clocks of every register group that holds its value,
+with the die, pad order, pinout and memory BIST behaviour of release 1.1.
+At the correlation build, the peak of the sustained workload, the sign-off
+command gave 49.65 mW on the first 2.0 layout against 106.56 mW for release
+1.1, and a static drop of 0.38% on the worst core rail, at typical corner
+with activity from a run without cell delays (estimates; run record *Power
+recovery*). Release 1.1 drew 111.5 mW in the factorization, 95.1 in the back
+substitution, 131.5 in the feedback convolution and 45.6 in the idle tail,
+100.5 mW on average over the CIR interval; these phases are not yet measured
+on release 2.0, so a supply must still be sized for the figures of release
+1.1.
+
 Clocks
 ======
 

@@ -56,6 +56,19 @@ the two releases apart.
 Release 2.0, which adds clock gating, changes the RTL in `rtl/` in place,
 so `rtl/` no longer holds release 1.0. The level `dfe_chip` is now the chip of the
 checkout, and release 1.1 is rebuilt from the commit of release 1.0.
+Release 2.0 keeps the function, pinout, die, pad order and testbench of
+release 1.1 and adds 282 clock gates behind the `clk_gate` wrapper, with
+F1 folded into the BIST sequencer's RTL (specification, section Clock
+gating; design review, section Review of release 2.0 clock gating). It is
+**work in progress and not signed off** (run record *Power recovery*,
+`runs/power_recovery.rst`). On its first layout the sign-off command's
+power at the correlation build was 49.65 mW against 106.56 mW for release
+1.1, under the release's goal of 85.0 mW, with setup +0.902 ns, hold
++0.024 ns and a static drop of 0.38%. The committed layout passes the
+layout checks and the gate-level scan, reset and BIST runs, and CI's
+checks. Its whole sign-off run has not completed, the `rtl` check cannot
+read the gated arrays, the lane's gating bench fails on the integrated RTL,
+and the idle tail was not measured; each is listed in `signoff/pending`.
 
 ## Releases
 
@@ -63,7 +76,7 @@ checkout, and release 1.1 is rebuilt from the commit of release 1.0.
 |---|---|---|---|
 | 1.0 | `6bc99e6` | `dfe_chip` at that commit | `make v1.0`, from that commit |
 | 1.1 | `9b51a7f`, with its records completed at `e439d76` | `dfe_chip_eco1` | `make eco`, the ECO on the rebuilt 1.0 layout |
-| 2.0 | not yet named | `dfe_chip` | `make gds`, from the checkout |
+| 2.0 | work in progress, not signed off | `dfe_chip` | `make gds`, from the checkout |
 
 `make v1.0` extracts commit `6bc99e6` with `git archive` into
 `build/v1.0/src` and builds its layout there with that commit's own
