@@ -43,6 +43,12 @@ module lane_gating_tb;
   logic [10:0] bist_fail;
 
   always #4.2235 clk = !clk;
+  // The stimulus changes 1 ns after each clock edge. Driven by nonblocking assignments at the
+  // edge itself, the simulator let the free-running registers take a new input in the cycle it
+  // was set, while a gate's latch, closed at that edge, passed it a cycle later, as the
+  // hardware does; the free and gated registers then differed for a reason of the bench alone.
+  logic        clk_drive;
+  assign #1 clk_drive = clk;
 
   dfe_solver #(.LANES(LANES)) dut (
     .clk              (clk),
@@ -92,7 +98,8 @@ module lane_gating_tb;
     lane_ref #(.LANES(LANES), .LANE(l)) u_ref (
       .clk          (clk),
       .rst_n        (rst_n),
-      .clock_enable (dut.g_lane[l].u_lane.clock_enable),
+      // release 2.0 opens the lane gate while rst_n is low; the copy's gate opens with it
+      .clock_enable (dut.g_lane[l].u_lane.clock_enable || !rst_n),
       .test_enable  (dut.g_lane[l].u_lane.test_enable),
       .abort        (dut.g_lane[l].u_lane.abort),
       .cmd_op       (dut.g_lane[l].u_lane.cmd_op),
@@ -237,14 +244,14 @@ module lane_gating_tb;
   task automatic send(string name);
     int n;
     n = index(name);
-    @(posedge clk);
+    @(posedge clk_drive);
     cir_start <= 1'b1;
-    @(posedge clk);
+    @(posedge clk_drive);
     cir_start <= 1'b0;
     for (int k = 0; k < int'(vec[n][5]); k++) begin
       tap_valid <= 1'b1;
       tap_data <= vec[n][8 + k];
-      @(posedge clk);
+      @(posedge clk_drive);
     end
     tap_valid <= 1'b0;
     cir_end <= 1'b1;
@@ -255,7 +262,7 @@ module lane_gating_tb;
     cir_load <= 8'(vec[n][3]);
     cir_noise <= vec[n][4];
     cir_taps <= 10'(vec[n][5]);
-    @(posedge clk);
+    @(posedge clk_drive);
     cir_end <= 1'b0;
     cir_ok <= 1'b0;
   endtask
@@ -298,7 +305,7 @@ module lane_gating_tb;
     expect_word = 0;
     send(name);
     wait (expect_id < 0);
-    repeat (60) @(posedge clk);
+    repeat (60) @(posedge clk_drive);
     wait (idle);
   endtask
 
@@ -310,7 +317,7 @@ module lane_gating_tb;
     send(name);
     seen = 0;
     forever begin
-      @(negedge clk);
+      @(negedge clk_drive);
       if (kind == 0 && `LANE(0).c5_dump || kind == 1 && dut.u_seq.state == 4'd7 && `LANE(0).tail_last ||
           kind == 2 && (`LANE(0).c5_pass || `LANE(1).c5_pass || `LANE(2).c5_pass || `LANE(3).c5_pass ||
                         `LANE(4).c5_pass || `LANE(5).c5_pass || `LANE(6).c5_pass)) begin
@@ -320,28 +327,28 @@ module lane_gating_tb;
         seen++;
       end
     end
-    @(posedge clk);
+    @(posedge clk_drive);
     abort <= 1'b1;
     $display("abort of %s in the cycle of event %0d at %0t", name, kind, $time);
-    repeat (4) @(posedge clk);
+    repeat (4) @(posedge clk_drive);
     if (bist) begin
       bist_mode <= 11'h07f;
-      repeat (3) @(posedge clk);
+      repeat (3) @(posedge clk_drive);
       bist_start <= 1'b1;
-      @(posedge clk);
+      @(posedge clk_drive);
       bist_start <= 1'b0;
-      repeat (5200) @(posedge clk);
+      repeat (5200) @(posedge clk_drive);
       if (bist_done[7:0] !== 8'hff || bist_fail[7:0] !== 8'h00) begin
         $display("ERROR: lane bank BIST done %02x fail %02x", bist_done[7:0], bist_fail[7:0]);
         errors++;
       end
       bist_mode <= '0;
-      repeat (3) @(posedge clk);
+      repeat (3) @(posedge clk_drive);
     end
     abort <= 1'b0;
-    repeat (40) @(posedge clk);
+    repeat (40) @(posedge clk_drive);
     wait (idle);
-    repeat (5) @(posedge clk);
+    repeat (5) @(posedge clk_drive);
   endtask
 
   initial begin
@@ -356,9 +363,9 @@ module lane_gating_tb;
       end
     end
 
-    repeat (5) @(posedge clk);
+    repeat (5) @(posedge clk_drive);
     rst_n <= 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (5) @(posedge clk_drive);
 
     run_case("cfg_b");
     run_case("short_cir");
@@ -375,15 +382,15 @@ module lane_gating_tb;
     expect_id = -1;
     send("cfg_a");
     wait (dut.u_seq.state == 4'd7);
-    repeat (37) @(posedge clk);
+    repeat (37) @(posedge clk_drive);
     do begin
-      @(negedge clk);
+      @(negedge clk_drive);
     end while (!`LANE(0).enq);
-    @(posedge clk);
+    @(posedge clk_drive);
     #1.3 rst_n = 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (3) @(posedge clk_drive);
     rst_n <= 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (5) @(posedge clk_drive);
     run_case("full_d0");
 
     $display("%0d cycles compared, %0d packets checked", compared / LANES, packets);
