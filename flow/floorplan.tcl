@@ -52,10 +52,11 @@ foreach inst [$block getInsts] {
 # cells after scan swap in the route trial (10.6%). With the clock gates of release 2.0, the
 # planned reset and scan enable trees and the clock subtrees below the gates, the first full
 # layout added 5.8% by the end of placement and 14.6% by the end, and an allowance of 11%
-# ended at 53.1% utilization. The floorplan check holds the placed design to 50% or more and
-# the layout check the final one to 53% or less, so 12% is allowed, which gives about 50.1%
-# and 52.8%.
-set growth 0.12
+# ended at 53.1% utilization. With the receiver's parser gated and the gates opened in reset,
+# 12% gave 49.9% placed and 53.08% final, over the layout check's 53.0%: the trees and repairs
+# after placement add about 3.2 points. 14% gives about 49.3% placed and 52.5% final, inside
+# the floorplan check's window for the placed design (48% to 53%) and the layout check's.
+set growth 0.14
 set added_area [expr {$growth * ($cell_area + $scan_area)}]
 set placed_area [expr {$cell_area + $scan_area + $added_area}]
 set utilization 0.52
