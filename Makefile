@@ -152,8 +152,11 @@ $(eval $(call stage_sums,route,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/pad_d
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 
+# nets that the exported layout's extraction reads open, routed again in a session of their own
+$(eval $(call stage_sums,reroute,$(BUILD)/route/$(TOP).odb flow/reroute.tcl flow/reroute_opens.tcl flow/opens.tcl flow/spef_opens.py $(LAYOUT_COMMON)))
+
 # filler cells, then the chip's GDS with pad ring, bond pads, seal ring and fill
-$(eval $(call stage_sums,finish,$(BUILD)/route/$(TOP).odb flow/finish.tcl $(LAYOUT_COMMON)))
+$(eval $(call stage_sums,finish,$(BUILD)/reroute/$(TOP).odb flow/finish.tcl $(LAYOUT_COMMON)))
 
 # the same layout written by OpenROAD itself, which sign-off reads
 $(BUILD)/finish/$(TOP)_signoff.odb: $(BUILD)/finish/$(TOP).odb flow/export.tcl

@@ -1,6 +1,6 @@
 set build $::env(FLOW_BUILD)
 
-read_db $build/route/dfe_chip.odb
+read_db $build/reroute/dfe_chip.odb
 file mkdir $build/finish
 
 # filler cells in every gap of the rows; decap was placed before routing, and decap
