@@ -1054,7 +1054,7 @@ gated in the memory wrappers (section Memory BIST and test control).
    * - ``u_coef_buf.u_count_gate``
      - ``written``, ``length`` (20)
      - a solve start or a coefficient write of the solve:
-       ``count_enable = !abort && (solve_start || (coef_valid && solving))``
+       ``count_enable = !rst_n || (!abort && (solve_start || (coef_valid && solving)))``
      - the start or write
      - test; ``rst_n`` clears them without a clock
 
@@ -1151,11 +1151,37 @@ written. The crossings keep their schemes: synchronizer for ``wr_gray`` and
 ``rd_gray`` and qualified for ``storage``, with the same register names and
 the same timing bounds on them.
 
-The receiver's parser registers (``tap_data``, ``cir_noise``, ``cir_taps``, the
-configuration fields and the configuration in force, 137 flops) stay on the
-free clock. Gated on the parser's loads, the testbench's memory BIST run
-failed with a lane reading an address before its write, and the cause was not
-found, so release 2.0 keeps them as in release 1.1.
+The receiver's parser registers are gated on the parser's loads, each group
+on the entry at the head of the receive FIFO, with ``taken = head_valid &&
+!abort && !end_pending && !check_pending``:
+
+- ``u_lnk_rx.u_word_gate``: ``tap_data``, ``cir_noise``, ``cir_taps``, on
+  ``word_enable = taken && !head_tag[2]``, a CIR start or word;
+- ``u_lnk_rx.u_field_gate``: ``new_nf``, ``new_nb``, ``new_delay``,
+  ``new_load``, on ``field_enable = taken && (head_tag == TAG_CFG_WORD ||
+  head_tag == TAG_CFG_LAST)``, a configuration word;
+- ``u_lnk_rx.u_config_gate``: the configuration in force ``cir_nf``,
+  ``cir_nb``, ``cir_delay``, ``cir_load``, on ``config_enable =
+  check_pending && !abort && !end_pending``, the cycle of its range check.
+
+Each enable is high in the cycle in which release 1.1 loaded the group, and
+test forces each gate on.
+
+Gates and reset. Every gate whose registers have a reset value also opens
+while its reset is low: its enable is the one given in the tables of this
+section ORed with ``!rst_n``. These are the lanes' ``u_gate`` and
+``u_sum_gate``; the sequencer's ``u_command_gate``, ``u_late_gate``,
+``u_config_gate``, ``u_perf_gate`` and ``u_wdone_gate``; the coefficient
+buffer's ``u_count_gate``; the receiver's ``u_word_gate``, ``u_field_gate``
+and ``u_config_gate``; ``u_mbist.u_sequencer_gate`` and
+``u_test_ctrl.u_status_gate``. In the hardware the asynchronous reset needs
+no clock. A simulation that starts with ``rst_n`` already low sees no falling
+edge of it, though, and a register behind a shut gate then keeps its start
+value in place of its reset value. Gated without this term, the receiver's
+configuration in force (reset to nf 64, nb 448, delay 63, load 32) kept
+zeros, and the testbench's memory BIST run, whose first CIR runs on the reset
+configuration, stopped on a lane assertion. The term costs an OR gate per
+gate and no power, since ``rst_n`` is high in operation.
 
 The age counter of a buffer runs for 65,535 cycles after each packet end. At
 the CIR interval both counters are below that limit in every cycle of the

@@ -75,12 +75,21 @@ view copy and status. The final netlist holds 289 gate cells, against the
 seven of release 1.1. F1 of release 1.1 is folded into the BIST sequencer's RTL, and its
 ``rerun`` register joins a scan chain.
 
-The receiver's parser registers (137 flops) stay on the free clock. Gated on
-the parser's loads, the testbench's ``mbist`` run failed: lane 0 read bank
-address 334 while its write queue still held it, at 276.6 us. Copies of the
-RTL with each unit's gating taken back one at a time placed the fault in the
-receiver alone, but its cause was not found, so the receiver keeps the
-registers of release 1.1.
+The receiver's parser registers (137 flops) were first left on the free
+clock. Gated on the parser's loads, the testbench's ``mbist`` run failed: lane
+0 read bank address 334 while its write queue still held it, at 276.6 us.
+Copies of the RTL with each unit's gating taken back one at a time placed the
+fault in the receiver alone. The cause was then found: the testbench's
+simulator starts every variable at 0 with ``rst_n`` already low, so it sees
+no falling edge of the reset, and a register behind a shut gate keeps 0 in
+place of its reset value. The receiver's configuration in force (nf 64, nb
+448, delay 63, load 32 after reset) kept zeros, and the mbist run's first CIR
+runs on the reset configuration. Every gate whose registers have a reset
+value now opens while its reset is low (specification, section *Clock
+gating*), and the parser's registers are gated again. With both, the chip
+testbench passed 17 of 17 items (solve 31,021 cycles, latency 13,312) in
+``signoff run signoff/dfe_chip.toml --only lock,design,bench,rtl`` on the
+RTL of commit 989eb72.
 
 Layout runs
 ===========
