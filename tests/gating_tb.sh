@@ -92,7 +92,7 @@ mutants=(
   "short_window|solve_seq.sv|s/command_hold <= 4'd15;/command_hold <= 4'd2;/"
   "no_col0_tag|solve_seq.sv|s/ \|\| \(state == S_COL0 && count == 10'd0\)//"
   "no_gap1_perf|solve_seq.sv|s/state == S_GAP1 \|\| //"
-  "no_abort_wdone|solve_seq.sv|s/assign wdone_enable = !rst_n \|\| w_valid \|\| abort \|\|/assign wdone_enable = !rst_n || w_valid ||/"
+  "no_abort_wdone|solve_seq.sv|s/assign wdone_enable = w_valid \|\| abort \|\|/assign wdone_enable = w_valid ||/"
 )
 
 for entry in "${mutants[@]}"; do

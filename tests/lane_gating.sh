@@ -73,7 +73,7 @@ fault() {
   fi
 }
 
-fault no_sum_loaded 's/sum_enable = !rst_n \|\| sum_load \|\| sum_loaded \|\| abort;/sum_enable = !rst_n || sum_load || abort;/' sum_out
+fault no_sum_loaded 's/sum_enable = sum_load \|\| sum_loaded \|\| abort;/sum_enable = sum_load || abort;/' sum_out
 fault no_first 's/accumulator_enable = c6_first \|\| /accumulator_enable = /' acc
 fault no_pair 's/select_enable = c3_mac \|\| c3_caprow \|\| late_pair;/select_enable = c3_mac || c3_caprow;/' wq_data
 fault wdata_reset_shut "s/wdata_enable <= 1'b1;/wdata_enable <= 1'b0;/" bank_wdata
