@@ -49,15 +49,16 @@ proc split_groups {points size diameter reach} {
 # stands beside the driver, so that a weak driver sees one short wire; it takes the level below
 # as soon as that level fits the fanout and the reach from there.
 set fanout 8
-proc build_tree {name root pin diameter reach} {
+proc pin_loads {root pin} {
+  lmap iterm [$root getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin ? $iterm : [continue]}
+  }
+}
+
+proc build_tree {name root loads diameter reach} {
   global block db fanout dbu
   set master [$db findMaster sg13g2_buf_4]
-  set points {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} {
-      lappend points [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
-    }
-  }
+  set points [lmap iterm $loads { list {*}[lrange [$iterm getAvgXY] 1 2] $iterm }]
   foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} { lassign [lrange [$iterm getAvgXY] 1 2] driver_x driver_y }
   }
@@ -150,10 +151,25 @@ dict for {name root} $roots {
 # The reset flops lie among many flops without a reset, so leaves of 150 um hold about six of
 # them where 60 um held three. No buffer drives over 2 mm of star wire: 1.5 mm took the top
 # nets' slew from 0.6 to 0.3 ns but added a level to every tree. Loads other than the reset or
-# scan enable pins stay on the driver's net, since the core reset also feeds the link reset's
+# scan enable pins are kept off those trees, since the core reset also feeds the link reset's
 # bypass logic, which would otherwise pass through both trees.
 dict for {name root} $roots {
-  build_tree $name $root [expr {$name eq "scan_en" ? "SCE" : "RESET_B"}] 150.0 2000.0
+  build_tree $name $root [pin_loads $root [expr {$name eq "scan_en" ? "SCE" : "RESET_B"}]] 150.0 2000.0
+}
+
+# A reset's other loads, the link reset's bypass logic and the enables of the clock gates that
+# open in reset, get a tree of their own once they outnumber the fanout limit: the root net is
+# dont_touch, so the repairs cannot buffer them, and 20 such loads on the core reset broke the
+# limit of 8 in release 2.0's first sign-off run.
+dict for {name root} $roots {
+  if {$name eq "scan_en"} continue
+  set others [lmap iterm [$root getITerms] {
+    expr {[$iterm isInputSignal] && ![string match u_${name}_tree_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+  }]
+  puts "$name: [llength $others] loads besides its reset pins"
+  if {[llength $others] > $fanout - 1} {
+    build_tree ${name}_logic $root $others 150.0 2000.0
+  }
 }
 detailed_placement
 
