@@ -249,5 +249,5 @@ release 1.1, carried into this release.
    * - G7
      - low
      - found on the integrated RTL after the review: a gated register with a reset value keeps its start value in a simulation that begins with ``rst_n`` already low, since no falling edge of the reset occurs and a shut gate gives no clock edge; the receiver's configuration in force kept zeros, and the testbench's ``mbist`` run stopped on a lane assertion. The hardware's asynchronous reset needs no clock
-     - every gate whose registers have a reset value also opens while that reset is low (specification, section Clock gating); the receiver's parser registers are gated again
+     - every gate whose registers have a reset value other than zero also opens while that reset is low (specification, section Clock gating); the receiver's parser registers are gated again
      - the chip testbench's ``mbist`` run on the RTL (17 of 17 items in run record *Power recovery*); ``tests/lane_gating.sh`` with its fault ``wdata_reset_shut``

@@ -1054,7 +1054,7 @@ gated in the memory wrappers (section Memory BIST and test control).
    * - ``u_coef_buf.u_count_gate``
      - ``written``, ``length`` (20)
      - a solve start or a coefficient write of the solve:
-       ``count_enable = !rst_n || (!abort && (solve_start || (coef_valid && solving)))``
+       ``count_enable = !abort && (solve_start || (coef_valid && solving))``
      - the start or write
      - test; ``rst_n`` clears them without a clock
 
@@ -1167,21 +1167,28 @@ on the entry at the head of the receive FIFO, with ``taken = head_valid &&
 Each enable is high in the cycle in which release 1.1 loaded the group, and
 test forces each gate on.
 
-Gates and reset. Every gate whose registers have a reset value also opens
-while its reset is low: its enable is the one given in the tables of this
-section ORed with ``!rst_n``. These are the lanes' ``u_gate`` and
-``u_sum_gate``; the sequencer's ``u_command_gate``, ``u_late_gate``,
-``u_config_gate``, ``u_perf_gate`` and ``u_wdone_gate``; the coefficient
-buffer's ``u_count_gate``; the receiver's ``u_word_gate``, ``u_field_gate``
-and ``u_config_gate``; ``u_mbist.u_sequencer_gate`` and
-``u_test_ctrl.u_status_gate``. In the hardware the asynchronous reset needs
-no clock. A simulation that starts with ``rst_n`` already low sees no falling
-edge of it, though, and a register behind a shut gate then keeps its start
-value in place of its reset value. Gated without this term, the receiver's
-configuration in force (reset to nf 64, nb 448, delay 63, load 32) kept
-zeros, and the testbench's memory BIST run, whose first CIR runs on the reset
-configuration, stopped on a lane assertion. The term costs an OR gate per
-gate and no power, since ``rst_n`` is high in operation.
+Gates and reset. Every gate whose registers have a reset value other than
+zero also opens while its reset is low: its enable is the one given in the
+tables of this section ORed with ``!rst_n``. These are the lanes'
+``u_gate`` (``wdata_enable`` resets to 1), the sequencer's
+``u_command_gate`` and ``u_late_gate`` (``dump_kind`` resets to
+``K_COL0``) and ``u_config_gate`` (``nf`` resets to 1), and the receiver's
+``u_config_gate`` (the configuration in force resets to nf 64, nb 448, delay
+63, load 32). In the hardware the asynchronous reset needs no clock. A
+simulation that starts every variable at zero with ``rst_n`` already low
+sees no falling edge of it, though, and a register behind a shut gate then
+keeps zero in place of its reset value. Gated without this term, the
+receiver's configuration in force kept zeros, and the testbench's memory
+BIST run, whose first CIR runs on the reset configuration, stopped on a lane
+assertion. Registers that reset to zero need no such term. The term costs an
+OR gate per gate and no power in operation, where ``rst_n`` is high. The
+core reset's assertion reaches these enables at once through the clear of
+its synchronizer; the gates' registers that hold state are then in their
+asynchronous reset, so a short clock pulse at that moment changes nothing,
+and the release is timed as the gates' clock-gating setup. The sign-off
+configuration lists this crossing with that reason, and the reset tree's
+stage gives these enables a buffer tree of their own when they outnumber the
+fanout limit.
 
 The age counter of a buffer runs for 65,535 cycles after each packet end. At
 the CIR interval both counters are below that limit in every cycle of the

@@ -85,8 +85,8 @@ no falling edge of the reset, and a register behind a shut gate keeps 0 in
 place of its reset value. The receiver's configuration in force (nf 64, nb
 448, delay 63, load 32 after reset) kept zeros, and the mbist run's first CIR
 runs on the reset configuration. Every gate whose registers have a reset
-value now opens while its reset is low (specification, section *Clock
-gating*), and the parser's registers are gated again. With both, the chip
+value other than zero now opens while its reset is low (specification,
+section *Clock gating*), and the parser's registers are gated again. With both, the chip
 testbench passed 17 of 17 items (solve 31,021 cycles, latency 13,312) in
 ``signoff run signoff/dfe_chip.toml --only lock,design,bench,rtl`` on the
 RTL of commit 989eb72.
