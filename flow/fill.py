@@ -111,12 +111,16 @@ fill("gatpoly", 5, [(3.4, 4.4)], device_block)
 # width of fill (MnFil.a1). Metal1 and Metal2 carry little routing of
 # their own, so they take large squares first and smaller ones in what is left, Metal2 the
 # largest (4.5 um, under the 5 um maximum of MnFil.a2), since it has least metal of its own;
-# the upper layers reach their density with one size.
+# Metal4 and Metal5 reach their density with one size. Metal3 carries most of the routing
+# between the SRAMs, and with one size two 800 um windows of the release 2.0 core held 24.7%
+# and 24.8% of Metal3 and its fill, under the 25% of M3Fil.h; squares of 1.0 um in what the
+# first size leaves raise the least window to 26.8%.
 dense = [(3.0, 3.5), (1.2, 1.7), (1.0, 1.5)]
 densest = [(4.5, 5.0), (1.2, 1.7), (1.0, 1.5)]
 plain = [(1.2, 1.8)]
+fine = [(1.2, 1.7), (1.0, 1.5)]
 for number, name, skip_macros, passes in ((8, "metal1", True, dense), (10, "metal2", True, densest),
-                                          (30, "metal3", True, plain), (50, "metal4", True, plain),
+                                          (30, "metal3", True, fine), (50, "metal4", True, plain),
                                           (67, "metal5", False, plain)):
     skip = macro_list if skip_macros else ()
     metal = shapes(number, 0, skip) + shapes(number, 2, skip)
