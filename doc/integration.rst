@@ -53,15 +53,19 @@ record *Closure*). The drop map of each net is handed off with the views
 
 Release 2.0 gates the clocks of every register group that holds its value,
 with the die, pad order, pinout and memory BIST behaviour of release 1.1.
-At the correlation build, the peak of the sustained workload, the sign-off
-command gave 49.65 mW on the first 2.0 layout against 106.56 mW for release
-1.1, and a static drop of 0.38% on the worst core rail, at typical corner
-with activity from a run without cell delays (estimates; run record *Power
-recovery*). Release 1.1 drew 111.5 mW in the factorization, 95.1 in the back
-substitution, 131.5 in the feedback convolution and 45.6 in the idle tail,
-100.5 mW on average over the CIR interval; these phases are not yet measured
-on release 2.0, so a supply must still be sized for the figures of release
-1.1.
+At the correlation build the sign-off command gave 47.27 mW on the layout
+of commit ``0247af1`` against 106.56 mW for release 1.1, and a static drop
+of 0.55% on VDD and 0.42% on VSS, at typical corner with activity from a run
+without cell delays (estimates; run record *Power recovery*). By phase of
+the sustained workload (``make power-phases``, the same kind of estimate),
+release 2.0 draws 47.1 mW in the build, 58.4 in the factorization, 24.4 in
+the back substitution, 92.8 in the feedback convolution and 6.5 in the idle
+tail, 47.4 mW on average over the CIR interval, against 106.5, 111.5, 95.1,
+131.5, 45.6 and 100.5 mW for release 1.1. The feedback convolution, not the
+build, is the phase of highest power in both releases, and the drop was not
+analysed at its power: a supply sized for release 2.0 should allow for
+about 93 mW at 1.2 V in that phase, and its steps between the idle tail and
+the next build.
 
 Clocks
 ======

@@ -155,22 +155,115 @@ decap 6.59% with full coverage, spares 1.675% within 195.8 um, clock-to-out
 16 chains, six reset runs, and memory BIST through the TAP with the re-entry
 case (2 of 2).
 
+Second 2.0 layout
+=================
+
+The layout of commit 0247af1 follows from the changes below, each found by a
+run on the layout before it.
+
+- RTL: the receiver's parser is gated again, and the gates whose registers
+  reset to a value other than zero open in reset (above). The register
+  arrays are packed arrays, so the ``rtl`` check's reader takes none of them
+  as a memory; ``signoff run --only lock,design,rtl,parasitics,equiv`` then
+  passed ``rtl`` (498 of 38,849 points on 20,000 random cycles, the rest
+  proved) and ``equiv``.
+- Floorplan: with the parser gated, an allowance of 12% gave 49.9% placed
+  and 53.08% final, over the layout check's 53.0%, since the trees and
+  repairs after placement add about 3.2 points. The allowance is 14%, and
+  the floorplan check holds the placed design to 48% to 53% in place of 52%
+  within two points, which no allowance could meet together with the layout
+  check.
+- Reroute stage: the sign-off ``parasitics`` check found net ``_006634_``
+  open at all three corners (a pin under a Via1 and Via2 stack), though the
+  router's own extraction joined it. The new stage extracts the exported
+  DEF as sign-off does, finds such nets with ``flow/spef_opens.py`` (which
+  printed that net on the layout's extraction and nothing on the committed
+  layout's route stage), and routes them again in a session of its own: in
+  the route stage's session the router laid the same wires again. After one
+  reroute no net was open and ``parasitics`` passed 3 of 3. On the layout of
+  0247af1 the stage found no open net.
+- Resets: the first whole sign-off run of this release (commit 3f9659a,
+  stopped after its first 20 checks) failed ``electrical`` on a fanout of 20
+  on the core reset's root, whose net is dont_touch, and ``crossings`` on
+  the reset reaching the BIST sequencer's gate. Only the gates whose
+  registers reset to a value other than zero now open in reset, the
+  crossing of the reset's assertion into their enables is listed with its
+  reason, and the reset stage builds a tree for a reset's other loads when
+  they outnumber the fanout limit. On the layout of 0247af1 that stage found
+  2 such loads on the core reset and built no tree, so the branch has not
+  run on a layout; the fanout miss went with the narrower set of gates
+  (``electrical`` 37 of 37, ``crossings`` 17 of 17).
+
+Own checks on the layout of 0247af1, run in the working tree:
+``make check-layout`` passed every item (52.06%, decap 6.89% with full
+coverage, spares 1.710% within 197.8 um, clock-to-out 8.715 ns at
+``lnk_tx_data[1]``, pad order), ``make gate-sims`` passed (scan 16 of 16
+chains, six reset runs, memory BIST with the re-entry case), and ``make
+gating-benches`` passed all three benches (13, 5 and 4 runs). The route
+stage read setup +0.548 ns and hold +0.064 ns; ``signoff run --only
+parasitics,electrical,crossings,slack`` gave setup +0.990 ns and hold
++0.090 ns, 81 of 81 slack items. The clock trees: ``clk_core`` insertion
+2.733 ns mean with 0.317 ns spread on extracted wires; the core reset tree 6
+levels and 391 buffers, the link reset 4 and 48, the scan enable 8 and
+1,868.
+
+``make signoff`` on a clean checkout of 0247af1 rebuilt the layout (its
+final DEF and route netlist equal those of the working tree by SHA-256) and
+ran the ``dfe_chip`` level whole: SIGNOFF FAIL, with 26 checks passed,
+``mutants`` open and ``drc`` and ``record`` failed. Its figures: power at the build 47.269 mW (goal
+at most 85.0; release 1.1 106.56), setup +0.990 ns and hold +0.090 ns
+(81 of 81 slack items), static drop 0.55% on VDD and 0.42% on VSS, LVS 26
+of 26, electrical 37 of 37, crossings 17 of 17, clocks 35 of 35, goals 9 of
+9, gatesim 24 of 24, bench 17 of 17 with solve 31,021 cycles and latency
+13,312, 55,748 cells after synthesis. ``drc`` failed M3Fil.h (Metal3 and
+its fill at least 25% in every 800 um window) in two windows of the core;
+an own measurement of the GDS gave 24.7% and 24.8% there. The fill then
+takes 1.0 um squares on Metal3 in what the 1.2 um squares leave, which
+raised the least window to 26.8% on a 160 um grid by the same measurement;
+no DRC run has checked it yet. ``record`` failed because
+``runs/signoff.csv`` still held release 1.1's figures (power, cells, cell
+area, wire length, excepted endpoints). ``signoff run --only
+bench,size,placement,exceptions,slack,power,routing,parasitics --record``
+on the same layout renewed them. Mutants: 23 of 30 caught (1 more proved
+equivalent), control 17 of 20; the survivors are listed in
+``signoff/pending``. The session ended while the make's own checks after
+the level were running: its log showed the solver's gating bench passing 13
+of 13 runs and the lane bench's comparison with release 1.1 passing, and
+the rest of those checks and the ``dfe_chip_eco1`` level did not finish.
+The log was lost with the session, and the own checks' results above are
+those of the working tree.
+
+Power by phase on this layout, from ``make power-phases`` with the typical
+parasitics of that ``--only`` run (an estimate: typical corner, activity of
+the workload test's second solve on the netlist without delays):
+
+==========================  ===========  ===========
+phase (mW)                  release 1.1  release 2.0
+==========================  ===========  ===========
+correlation build           106.465      47.135
+Cholesky factorization      111.479      58.434
+back substitution           95.083       24.415
+feedback convolution        131.522      92.836
+idle tail                   45.627       6.491
+CIR interval average        100.515      47.448
+==========================  ===========  ===========
+
+The idle tail is 14% of release 1.1's, under the goal of half (22.8 mW).
+The feedback convolution stays the phase of highest power, 1.97 times the
+build, so the premise that the build is the peak, at which the IR-drop
+limit is set, holds for neither release on this estimate.
+
 Misses
 ======
 
-The sign-off command's ``rtl`` check could not read the RTL. Its reader keeps
-as memories the arrays whose rows are now written by separate gated clocks
-(29 of them, among them ``row_l`` in every lane, ``storage`` in both FIFOs,
-``lag`` and the pivot and tree stage arrays), and stops on them. The fix is
-on the RTL side: write each such row as a register of its own or as a packed
-array, which a small test showed the reader to take. It stays pending.
-
-``make gating-benches``: the solver and BIST benches passed (13 and 4 of
-their runs), and the lane bench failed on the integrated RTL ("gated lanes
-differ from release 1.1", and three of its four wrong-enable copies failed on
-another register than the one broken), though it passed on the lane's own
-branch. Its cause is not yet known; the chip testbench passes all 17 items on
-the same RTL. It stays listed as a miss.
+The ``rtl`` check and the lane gating bench, misses of the first layout,
+pass on the second (above). The lane bench's failure had two causes in the
+bench: its stimulus changed at the clock edge, and the simulator let free
+registers take such an input in the cycle it was set, while a gate's latch
+passed it a cycle later (a ten-line test showed the simulator's ordering);
+and the copy of the release 1.1 lane did not open its gate in reset as the
+2.0 lane does. The bench now drives 1 ns after the edge and opens the copy's
+gate with the 2.0 lane's.
 
 The testbench's runs took 52 to 56 s together, against 40 s before gating,
 which the sign-off command notes as slowing its netlist and mutant runs.

@@ -114,7 +114,7 @@ standard-cell area (fill and decap included) and the die.
      - none
      - not run
      - cells 1.39 mm2, die 2,720 um, 53.1% with macros (layout check failed)
-   * - Release 2.0, committed layout
+   * - Release 2.0, layout of ``9bee505``
      - GDS, sign-off stopped after electrical
      - +0.862 (route stage)
      - 0.00
@@ -122,6 +122,14 @@ standard-cell area (fill and decap included) and the die.
      - none
      - 0 router, 0 antenna
      - cells 1.40 mm2, die 2,720 um, 52.94% with macros
+   * - Release 2.0, ``make signoff`` of ``0247af1``, level ``dfe_chip``
+     - GDS and whole sign-off of the level
+     - +0.990
+     - 0.00
+     - +0.090
+     - none
+     - M3Fil.h in 2 windows (fill mended after, not rerun); LVS clean
+     - cells 1.38 mm2, die 2,720 um, 52.06% with macros
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
 hand, before the die was derived from the core. Its only setup miss was the
@@ -137,4 +145,6 @@ record *Closure*). The release 1.1 row gives the ECO level's figures from
 the ``make signoff`` of ``9b51a7f``, which also rebuilt and signed off 1.0
 with the same figures as the closure (run record *Release 1.1 ECO*). The
 reset trees row gives sign-off's figures of the routed layout, from its
-slack, electrical and clocks checks alone (run record *Reset trees*).
+slack, electrical and clocks checks alone (run record *Reset trees*). The release 2.0 row of ``0247af1`` gives the figures of the ``dfe_chip``
+level of a ``make signoff`` on a clean checkout; the session ended before the
+run reached the level of release 1.1 (run record *Power recovery*).
