@@ -153,51 +153,56 @@ instance name, and every other gate of the flat netlist counts with the unit
 of the nearest register, macro or pad that it drives. The BIST collars of the
 macros count as test logic. Areas are the cells' LEF sizes. Pads, SRAM macros,
 decap and fill cells are left out, and the script prints the decap and fill
-beside the table (7,394 decap cells of 93,910 um2 here). The figures are from
-``make cell-table`` on the closure build of commit ``26032b9`` (run record
-*Closure*). The 21 other added cells are the antenna diodes at the pads'
-core-side inputs.
+beside the table (7,490 decap cells of 95,129 um2 here). The figures are
+those of release 2.0: ``scripts/cell_table.py`` on the synthesized netlist and
+final DEF that ``make signoff`` built on a clean checkout of commit
+``1620496`` (run record *Power recovery*). The 461 other added cells are the
+buffers of the core and link reset trees (391 and 48) with the reset's
+inverter, and the antenna diodes at the pads' core-side inputs (21). The
+scan row holds the scan enable's tree (1,868 buffers). Release 1.0's table
+(closure build of commit ``26032b9``) had 78,344 cells and 1,419,899 um2 in
+the final layout.
 
 .. cells by unit: scripts/cell_table.py
 
 ==============================  ============  ======  ===============  =============  ======
 unit or step                           cells   flops  flop area (um2)     area (um2)   share
 ==============================  ============  ======  ===============  =============  ======
-lanes                                 35,029   5,992          293,619        565,773   39.8%
-reduction tree                         2,022     628           30,765         44,079    3.1%
-pivot                                  9,983   1,173           57,480        142,409   10.0%
-solver sequencer                       3,663     727           35,626         62,726    4.4%
-CIR and coefficient buffers            5,071   1,684           82,499        114,389    8.1%
-link                                   5,608   1,271           62,268        101,064    7.1%
-test logic                             3,565     977           48,013         71,861    5.1%
-resets and clock roots                     9       4              196            240    0.0%
-after synthesis                       64,950  12,456          610,466      1,102,540   77.6%
-scan swap, flops to scan flops                12,243         +177,902       +177,902  +12.5%
-scan                                      17                                    +270   +0.0%
-clock trees                            2,611                                 +40,506   +2.9%
-hold repair                            2,820                                 +35,386   +2.5%
-timing repair                         10,679                                 +74,142   +5.2%
-spare cells                            1,421                                 +27,472   +1.9%
+lanes                                 29,390   6,013          294,695        520,241   37.7%
+reduction tree                         2,293     628           30,776         46,115    3.3%
+pivot                                  9,902   1,173           57,518        141,148   10.2%
+solver sequencer                       3,661     732           35,873         63,234    4.6%
+CIR and coefficient buffers            3,815   1,688           82,695        103,040    7.5%
+link                                   3,339   1,271           62,265         83,081    6.0%
+test logic                             3,290     978           47,922         69,328    5.0%
+resets and clock roots                    12       4              196            287    0.0%
+after synthesis                       55,702  12,487          611,939      1,026,473   74.4%
+scan swap, flops to scan flops                12,274         +178,619       +178,619  +12.9%
+scan                                   1,885                                 +17,721   +1.3%
+clock trees                            4,516                                 +59,884   +4.3%
+hold repair                            3,314                                 +41,357   +3.0%
+timing repair                          6,788                                 +46,826   +3.4%
+spare cells                            1,225                                 +22,760   +1.6%
 macro pin ties                           554                                  +4,021   +0.3%
-antenna diodes                             6                                     +33   +0.0%
-other added cells                         21                                    +114   +0.0%
-synthesis buffers removed             -4,735                                 -42,130   -3.0%
-cells resized in repair                                                         -357   -0.0%
-final layout                          78,344                               1,419,899  100.0%
+antenna diodes                             7                                     +38   +0.0%
+other added cells                        461                                  +4,590   +0.3%
+synthesis buffers removed             -2,849                                 -23,948   -1.7%
+cells resized in repair                                                       +1,736   +0.1%
+final layout                          71,603                               1,380,078  100.0%
 architecture's plan             about 31,000                           about 570,000
 ==============================  ============  ======  ===============  =============  ======
 
-The final layout holds 2.5 times the planned cells and area, and the share
-column gives each part against its cell area. Most of the difference is
-registers. Synthesis keeps 12,456 flops, each with a reset pin and of 49 um2,
-so the flops alone take 610,000 um2 after synthesis and 788,000 um2 once the
-scan stage has made them scan flops, more than the plan gave to all cells.
-The seven lanes hold half of the flops and more cells than the plan gave the
-whole chip. The pivot unit and the CIR and coefficient buffers come next. The
-layout then adds 178,000 um2 for scan and 178,000 um2 for clock trees, timing
-and hold repair and spare cells, less the 42,000 um2 of synthesis buffers that
-placement removed. The core is sized for this area (see Core size), so the
-die is core-limited.
+The final layout holds 2.3 times the planned cells and 2.4 times the planned
+area, and the share column gives each part against its cell area. Most of
+the difference is registers. Synthesis keeps 12,487 flops, each with a reset
+pin and of 49 um2, so the flops alone take 612,000 um2 after synthesis and
+791,000 um2 once the scan stage has made them scan flops, more than the plan
+gave to all cells. The seven lanes hold about half of the flops and nearly as
+many cells as the plan gave the whole chip. The pivot unit and the CIR and
+coefficient buffers come next. The layout then adds 196,000 um2 for scan and
+its enable tree and 171,000 um2 for clock trees, timing and hold repair and
+spare cells, less the 24,000 um2 of synthesis buffers that placement removed.
+The core is sized for this area (see Core size), so the die is core-limited.
 
 Macros
 ======
