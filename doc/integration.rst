@@ -54,7 +54,7 @@ record *Closure*). The drop map of each net is handed off with the views
 Release 2.0 gates the clocks of every register group that holds its value,
 with the die, pad order, pinout and memory BIST behaviour of release 1.1.
 At the correlation build the sign-off command gave 47.27 mW on the layout
-of commit ``0247af1`` against 106.56 mW for release 1.1, and a static drop
+of release 2.0 (commit ``1620496``) against 106.56 mW for release 1.1, and a static drop
 of 0.55% on VDD and 0.42% on VSS, at typical corner with activity from a run
 without cell delays (estimates; run record *Power recovery*). By phase of
 the sustained workload (``make power-phases``, the same kind of estimate),
@@ -315,3 +315,12 @@ On the closure layout and its sign-off run (run record *Closure*), ``make
 handoff`` passed every read-back at every corner. Through the slow timing
 view, the worst link output (``lnk_tx_data[9]``) had 3.44 ns of slack at
 10 pF, and ``tdo`` 19.2 ns.
+
+On the layout of release 2.0 and the ``dfe_chip`` sign-off run of the
+``make signoff`` of commit ``1620496`` on a clean checkout, the target's
+script (``flow/handoff.sh``, started by hand in that checkout once the
+level's run had ended, since its inputs were built) passed its 27 read-back
+checks (run record *Power recovery*). Through the slow timing view the worst
+link output (``lnk_tx_data[1]``) had 2.44 ns of slack at 10 pF, and ``tdo``
+18.7 ns; through the fast view 7.62 and 25.1 ns. The parasitics leave 1,176
+open spare outputs and the 46 pad nets unannotated, by design.
