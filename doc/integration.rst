@@ -317,10 +317,9 @@ view, the worst link output (``lnk_tx_data[9]``) had 3.44 ns of slack at
 10 pF, and ``tdo`` 19.2 ns.
 
 On the layout of release 2.0 and the ``dfe_chip`` sign-off run of the
-``make signoff`` of commit ``1620496`` on a clean checkout, the target's
-script (``flow/handoff.sh``, started by hand in that checkout once the
-level's run had ended, since its inputs were built) passed its 27 read-back
-checks (run record *Power recovery*). Through the slow timing view the worst
+``make signoff`` of commit ``1620496`` on a clean checkout, ``make
+handoff`` in that checkout after the run passed its 27 read-back checks
+(run record *Power recovery*). Through the slow timing view the worst
 link output (``lnk_tx_data[1]``) had 2.44 ns of slack at 10 pF, and ``tdo``
 18.7 ns; through the fast view 7.62 and 25.1 ns. The parasitics leave 1,176
 open spare outputs and the 46 pad nets unannotated, by design.

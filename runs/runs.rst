@@ -128,7 +128,15 @@ standard-cell area (fill and decap included) and the die.
      - 0.00
      - +0.090
      - none
-     - M3Fil.h in 2 windows (fill mended after, not rerun); LVS clean
+     - M3Fil.h in 2 windows (fill mended after); LVS clean
+     - cells 1.38 mm2, die 2,720 um, 52.06% with macros
+   * - Release 2.0, ``make signoff`` of ``1620496``
+     - GDS and whole sign-off of both levels
+     - +0.990
+     - 0.00
+     - +0.090
+     - none
+     - DRC clean with the extra rules; LVS clean
      - cells 1.38 mm2, die 2,720 um, 52.06% with macros
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
@@ -145,6 +153,11 @@ record *Closure*). The release 1.1 row gives the ECO level's figures from
 the ``make signoff`` of ``9b51a7f``, which also rebuilt and signed off 1.0
 with the same figures as the closure (run record *Release 1.1 ECO*). The
 reset trees row gives sign-off's figures of the routed layout, from its
-slack, electrical and clocks checks alone (run record *Reset trees*). The release 2.0 row of ``0247af1`` gives the figures of the ``dfe_chip``
-level of a ``make signoff`` on a clean checkout; the session ended before the
-run reached the level of release 1.1 (run record *Power recovery*).
+slack, electrical and clocks checks alone (run record *Reset trees*). The
+release 2.0 row of ``0247af1`` gives the figures of the ``dfe_chip`` level of
+a ``make signoff`` on a clean checkout; the session ended before the run
+reached the level of release 1.1. The row of ``1620496`` is the release 2.0
+layout, that of 0247af1 with a denser Metal3 fill, signed off whole at both
+levels in one ``make signoff`` on a clean checkout; the figures are those of
+the ``dfe_chip`` level (run record *Power recovery*, section Sign-off of
+release 2.0).

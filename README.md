@@ -11,8 +11,9 @@ block, `dfe_chip`, with its 68-pad ring and 10 SRAM macros, on a die of
 
 ![final GDS](doc/images/chip.png)
 
-The chip is **not signed off**, in either release. The `make signoff` of
-commit `9b51a7f` from a clean checkout (run record *Release 1.1 ECO*,
+The chip is **not signed off** in any of its three releases: each ends
+SIGNOFF OPEN with the mutant check alone open (release 2.0 below). The
+`make signoff` of commit `9b51a7f` from a clean checkout (run record *Release 1.1 ECO*,
 `runs/eco1.rst`) rebuilt release 1.0 and its ECO, release 1.1, and ended
 SIGNOFF OPEN at both levels, `dfe_chip` and `dfe_chip_eco1`: every check of
 the sign-off command passed in every mode at every corner, DRC with the
@@ -57,22 +58,24 @@ Release 2.0, which adds clock gating, changes the RTL in `rtl/` in place,
 so `rtl/` no longer holds release 1.0. The level `dfe_chip` is now the chip of the
 checkout, and release 1.1 is rebuilt from the commit of release 1.0.
 Release 2.0 keeps the function, pinout, die, pad order and testbench of
-release 1.1 and adds 282 clock gates behind the `clk_gate` wrapper, with
-F1 folded into the BIST sequencer's RTL (specification, section Clock
-gating; design review, section Review of release 2.0 clock gating). It is
-**not signed off** (run record *Power recovery*,
-`runs/power_recovery.rst`). The sign-off command's run of the `dfe_chip`
-level within `make signoff` on a clean checkout of commit `0247af1` gave
-SIGNOFF FAIL: 26 checks passed (slack, electrical, crossings, LVS 26 of 26, IR, power, rtl, equiv, bench, gatesim, coverage, goals and the rest), the mutant check stayed open, and two failed: `drc`, on the Metal3 density of two 800 um windows (M3Fil.h, 25% needed), which the fill of the next commit mends but no DRC run has yet checked, and `record`, since `runs/signoff.csv` still held release 1.1's figures; a `--record` run on the same layout has renewed them. Its power at the correlation build was 47.27 mW against 106.56
-mW for release 1.1, under the release's goal of 85.0 mW, with setup
-+0.990 ns, hold +0.090 ns and a static drop of 0.55% (VDD) and 0.42%
-(VSS). The idle tail of the CIR interval fell from 45.6 to 6.5 mW and the
-interval's average from 100.5 to 47.4 mW (`make power-phases`, estimates).
-The mutant check is open at 23 of 30, as at release 1.0, with the testbench
-locked at release 1.1. That run's level `dfe_chip_eco1` and the project's own
-checks after it did not run to their end in the session; the own checks
-passed on the same layout in the working tree (run record *Power
-recovery*, section Second 2.0 layout).
+release 1.1 and adds 285 clock gates behind the `clk_gate` wrapper (292 gate
+cells in its final netlist, against seven), with F1 folded into the BIST
+sequencer's RTL (specification, section Clock gating; design review,
+section Review of release 2.0 clock gating). Its layout is that of commit
+`1620496`. `make signoff` on a clean checkout of that commit (run record
+*Power recovery*, `runs/power_recovery.rst`, section Sign-off of release
+2.0) ended SIGNOFF OPEN at `dfe_chip` with 28 checks passed, DRC with the
+extra rules and LVS on the final GDS included, and only the mutant check
+open (23 of 30 caught against 26, listed in `signoff/pending`; the
+testbench is locked at release 1.1, so no test can be added). The same run gave `dfe_chip_eco1`, release
+1.1 rebuilt from the commit of 1.0 through the ECO, the verdict of its record (SIGNOFF OPEN, 29
+passed, mutants open), and every own check of both levels passed.
+Power at the correlation build is 47.27 mW against 106.56 mW for release
+1.1, under the release's goal of 85.0 mW, with setup +0.990 ns, hold +0.090
+ns and a static drop of 0.55% (VDD) and 0.42% (VSS). The idle tail of the
+CIR interval fell from 45.6 to 6.5 mW and the interval's average from 100.5
+to 47.4 mW (`make power-phases`, estimates). Release 2.0 is therefore not
+signed off either: its verdict is that of releases 1.0 and 1.1.
 
 ## Releases
 
@@ -80,7 +83,7 @@ recovery*, section Second 2.0 layout).
 |---|---|---|---|
 | 1.0 | `6bc99e6` | `dfe_chip` at that commit | `make v1.0`, from that commit |
 | 1.1 | `9b51a7f`, with its records completed at `e439d76` | `dfe_chip_eco1` | `make eco`, the ECO on the rebuilt 1.0 layout |
-| 2.0 | `0247af1`, not signed off (mutants open) | `dfe_chip` | `make gds`, from the checkout |
+| 2.0 | `1620496`, SIGNOFF OPEN (mutants only) | `dfe_chip` | `make gds`, from the checkout |
 
 `make v1.0` extracts commit `6bc99e6` with `git archive` into
 `build/v1.0/src` and builds its layout there with that commit's own
@@ -112,8 +115,7 @@ Sign-off figures of release 1.0 are from the closure's `make signoff` of
 commit `6bc99e6`, and those of release 1.1 from the `make signoff` of
 commit `9b51a7f`, which gave 1.0 the same figures again. Those of release
 2.0 are from the `dfe_chip` level of `make signoff` on a clean checkout of
-commit `0247af1`; "working tree" marks an own check run on the same layout
-built in the working tree at that commit. Parasitics are
+commit `1620496`, own checks included. Parasitics are
 extracted by the command, with the SRAMs' Liberty at each corner. The other
 rows name their run, and "as 1.0" marks a figure that the ECO left as it
 was.
@@ -125,27 +127,27 @@ was.
 | solve time | at most the CIR interval, 36,608 core cycles | 31,021 cycles at Nf 64, Nb 448 (`FIGURE solve_cycles`) | as 1.0 | 31,021 cycles (`FIGURE solve_cycles`) | make signoff, bench `workload` |
 | coefficient latency | exactly 13,312 link clocks | 13,312 on every packet (`FIGURE coef_latency`) | as 1.0 | 13,312 (`FIGURE coef_latency`) | make signoff, bench |
 | accuracy | within 16 output LSBs of double precision, with noise loading | 8.5 LSBs worst over the cases; 4.4 at the largest noise over every legal load; missed at light loading (62.9 LSBs at noise 0x1000, load 1), which stays open | as 1.0 | the arithmetic of 1.0, not rerun | `model/dfe_model.py --accuracy` |
-| link clock-to-out | at most 12 ns into 10 pF | 7.79 ns worst (`lnk_tx_data[9]`), 16 mA pads, slow corner, extracted | as 1.0 | 8.715 ns worst (`lnk_tx_data[1]`), working tree | make signoff, `make check-layout` |
-| `tdo` | the project's 8 pF JTAG line, within the pad's tables | 8.17 pF at the pad pin, slack +19.0 ns against `tck` | as 1.0 | electrical 37 of 37, slack 81 of 81 items | make signoff, slack and electrical |
+| link clock-to-out | at most 12 ns into 10 pF | 7.79 ns worst (`lnk_tx_data[9]`), 16 mA pads, slow corner, extracted | as 1.0 | 8.715 ns worst (`lnk_tx_data[1]`) | make signoff, `make check-layout` |
+| `tdo` | the project's 8 pF JTAG line, within the pad's tables | 8.17 pF at the pad pin, slack +19.0 ns against `tck` | as 1.0 | electrical 37 of 37 and slack 81 of 81 items; `tdo` +18.7 ns through the slow hand-off view | make signoff, slack and electrical |
 | bench | every run passes on RTL and netlists | 12 of 12 runs on the RTL, the synthesized and the final netlist; `nf2` also at 8 and 9 lanes | 12 of 12 runs; `mbist` goes on with seven re-entry sequences, which fail on 1.0 (12 errors) | 17 of 17 items on the RTL; gatesim 24 of 24 items | make signoff, bench and gatesim; `make bench-lanes` |
 | coverage | 90% of lines and branches | 98.0% of lines, 96.5% of branches | as 1.0 | 3 of 3 items (at least 90% of lines and branches) | make signoff, coverage |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 23 of 30 (open), 18 of 20 | 23 of 30 (open), 18 of 20, on the patched RTL | 23 of 30 (open), 17 of 20 | make signoff, mutants |
 | equivalence | final netlist equal to synthesis and RTL | equal to synthesis; equal to the RTL, 499 of 38,741 points on 20,000 random cycles | equal to the patched synthesis; equal to the patched RTL, 508 of 38,744 points on random cycles | equiv 6 of 6; equal to the RTL, 503 of 38,849 points on random cycles | make signoff, equiv and rtl |
 | crossings | every crossing listed with its scheme | 16 of 16 items | as 1.0 | 17 of 17 items | make signoff, crossings |
 | electrical | slew, capacitance and fanout | 37 of 37 items | as 1.0 | 37 of 37 items | make signoff, electrical |
-| cells | about 31,000 planned, 62,000 in the locked limits | 64,996 after synthesis, 60,573 logic cells | 64,146 after the patched synthesis, 60,231 logic cells; 11 spares renamed, none added | 55,748 after synthesis | make signoff, size |
+| cells | about 31,000 planned, 62,000 in the locked limits | 64,996 after synthesis, 60,573 logic cells | 64,146 after the patched synthesis, 60,231 logic cells; 11 spares renamed, none added | 55,748 after synthesis, 53,310 logic cells; 71,603 in the final layout | make signoff, size |
 | SRAM macros | one bank a lane and three buffers | 10 (seven lanes) | as 1.0 | as 1.0 | synthesis |
 | die | 68 pads, near-square; at most 7,398,400 um2 | 2,720 um square, 7,398,400 um2; the core bounded by it | as 1.0 | as 1.0 | make signoff, placement and goals |
-| core utilization | 52% with macros | 52.40% | as 1.0 | 52.06%, working tree | make signoff, `make check-layout` |
-| decap | 6% of standard-cell area, every 100 um square | 6.61%, no logic cell without decap in its 100 um square | as 1.0 | 6.89%, no logic cell without decap in its 100 um square, working tree | make signoff, `make check-layout` |
-| spare cells | 1.5% of instances, every flop within 300 um | 1.81% in 49 groups, farthest flop 194 um | 1.80% (1,410 cells), farthest flop 194 um | 1.710% in 49 groups, farthest flop 197.8 um, working tree | make signoff, `make check-layout` |
+| core utilization | 52% with macros | 52.40% | as 1.0 | 52.06% | make signoff, `make check-layout` |
+| decap | 6% of standard-cell area, every 100 um square | 6.61%, no logic cell without decap in its 100 um square | as 1.0 | 6.89%, no logic cell without decap in its 100 um square | make signoff, `make check-layout` |
+| spare cells | 1.5% of instances, every flop within 300 um | 1.81% in 49 groups, farthest flop 194 um | 1.80% (1,410 cells), farthest flop 194 um | 1.710% (1,225 cells) in 49 groups, farthest flop 197.8 um | make signoff, `make check-layout` |
 | IR drop | 1.6% at 1.25 times the correlation-build power | 0.91% (10.9 mV) at 106.6 mW | as 1.0 | 0.55% VDD, 0.42% VSS, at 47.27 mW | make signoff, power and ir |
 | antennas | none | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each of the 21 core-side pad inputs, which no check sees; no marker from the kit's stricter antenna deck | as 1.0 | antenna 1 of 1 | make signoff, antenna; the stricter deck on the layout of `00d4efc` (run record *Pad ring and antennas*) |
-| routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short, 4.36 m of wire on Metal2 to Metal5 | 21 nets rerouted, 0 router violations, 4.367 m | routing 5 of 5 items; 1 net rerouted by the reroute stage on the layout before, none on this one | make signoff, routing |
-| fill | every density window | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | as 1.0 | DRC failed on M3Fil.h in two 800 um windows (Metal3 fill since made denser, not rerun) | make signoff, drc |
-| seal ring, DRC, LVS | clean on the final GDS | DRC clean with the extra rules (876 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted); LVS 26 of 26 | as 1.0 | DRC failed on M3Fil.h in two 800 um windows (Metal3 fill since made denser, not rerun); LVS 26 of 26 | make signoff, drc and lvs |
-| scan | chains in every core and link domain, shifted on the final netlist | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | as 1.0 | 16 chains shift intact, working tree | make signoff, `make gate-sims` |
-| memory BIST | passes on every macro through the TAP, final netlist | all ten macros, result 1000 (done, no fail) | result 1000; the re-entry case reads 0 until a second test ends, 88.6 us after the entry | all ten macros, result 1000, with the re-entry case, working tree | make signoff, `make gate-sims` |
+| routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short, 4.36 m of wire on Metal2 to Metal5 | 21 nets rerouted, 0 router violations, 4.367 m | 0 router violations, no open or short (routing 5 of 5 items), 4.548 m of wire on Metal2 to Metal5; the reroute stage found no open net | make signoff, routing |
+| fill | every density window | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | as 1.0 | every window; Activ 38.4%, GatPoly 21.3%, Metal1 to Metal5 36.7 to 46.3%, TopMetal 42.7 and 36.6% | make signoff, drc |
+| seal ring, DRC, LVS | clean on the final GDS | DRC clean with the extra rules (876 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted); LVS 26 of 26 | as 1.0 | DRC clean with the extra rules (the same 876 pad markers, not counted); LVS 26 of 26 | make signoff, drc and lvs |
+| scan | chains in every core and link domain, shifted on the final netlist | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | as 1.0 | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | make signoff, `make gate-sims` |
+| memory BIST | passes on every macro through the TAP, final netlist | all ten macros, result 1000 (done, no fail) | result 1000; the re-entry case reads 0 until a second test ends, 88.6 us after the entry | all ten macros, result 1000, with the re-entry case | make signoff, `make gate-sims` |
 
 ## Hand-off views
 
@@ -183,9 +185,10 @@ copy that `make eco-src` writes), the chip bench's `nf2` run at 8 and 9
 lanes, synthesis and the layout flow through global placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 check of the placed layout, the floorplan and scan target check, and the
-early sign-off check of release 1.1's synthesized netlist. It took 10
-minutes on a clean checkout of commit `79c4580`, with an empty home folder
-(330 s before release 1.1). The mutant checks run at the configuration's
+early sign-off check of release 1.1's synthesized netlist. It took 15
+minutes through `.ci/run` on a clean checkout of commit `1620496`, with an
+empty home folder (10 minutes at commit `79c4580`, before clock gating
+slowed the bench). The mutant checks run at the configuration's
 patience of 4, which multiplies the command's time-outs and so costs CI
 nothing unless a step hangs.
 
@@ -200,14 +203,15 @@ its early check need the patched copy. CI does not build the 1.0 layout.
 builds the chip of the checkout to GDS, rebuilds the 1.0 layout from its
 commit and release 1.1 from it through the ECO, runs `signoff run
 signoff/dfe_chip.toml` and `signoff run signoff/dfe_chip_eco1.toml` in every
-mode at every corner, and then each level's own checks: `make check-layout`
-and `make gate-sims` on the chip's layout, and `make eco-check-layout`,
+mode at every corner, and then each level's own checks: `make check-layout`,
+`make gate-sims`, `make gating-benches` and `make power-phases` on release
+2.0, and `make eco-check-layout`,
 `eco-gate-sims`, `eco-bench-1v0` and `xor-base` for release 1.1. It fails
 if either level fails. Its results are under `build/signoff/dfe_chip`,
 `build/signoff/dfe_chip_eco1`, `build/checks`, `build/eco/checks`,
-`build/gatesim`, `build/eco/gatesim` and `build/eco/xor`. The run of commit
-`9b51a7f` took 175 minutes on 15 cores, most of it in the two DRC runs with
-the extra rules.
+`build/gatesim`, `build/eco/gatesim`, `build/power` and `build/eco/xor`.
+The run of commit `9b51a7f` took 175 minutes on 15 cores, most of it in the
+two DRC runs with the extra rules, and that of commit `1620496` 202 minutes.
 
 | target | what it does |
 |---|---|
