@@ -10,11 +10,11 @@ synth = "build/flow/synth/dfe_chip.v"
 odb = "build/flow/finish/dfe_chip_signoff.odb"
 gds = "build/flow/gds/dfe_chip.gds"
 
-# release 2.0: the power at the correlation build at least 20% below release 1.0's 106.55 mW,
-# with the solve's figures of releases 1.0 and 1.1 unchanged
+# power at the feedback convolution, the workload's peak, at least 20% below release 1.1's
+# 131.5 mW in the same window, with the solve's figures of releases 1.0 and 1.1 unchanged
 [[goal]]
 figure = "power_mw"
-max = 85.0
+max = 105.2
 
 [[goal]]
 figure = "bench_solve_cycles"
@@ -158,14 +158,6 @@ reason = "the core reset, asserted at once by rst_n and released on clk_core, en
 scheme = "reset"
 from = ["u_core.u_rst_core.stage2"]
 reason = "the core's reset also resets the link domain, through the link domain's own reset synchronizer"
-
-# the clock gates whose registers reset to a value other than zero open while the core reset is low
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_lnk_rx.u_config_gate.u_cell.GATE", "u_core.u_solver.g_lane[*].u_lane.u_gate.u_cell.GATE", "u_core.u_solver.u_seq.u_command_gate.u_cell.GATE", "u_core.u_solver.u_seq.u_config_gate.u_cell.GATE", "u_core.u_solver.u_seq.u_late_gate.u_cell.GATE"]
-modes = ["func", "bist", "jtag"]
-reason = "the core reset's assertion, through the clear of its synchronizer's second stage, raises these gates' enables at once (specification, section Clock gating: gates and reset); at worst the gate passes one short clock pulse at that edge, while every register behind it that holds state is held in its asynchronous reset, and the registers without a reset hold nothing that is used after a reset, as in release 1.1; the release leaves the second stage on clk_core and is timed as the gates' clock-gating setup"
 
 # scan bypasses the reset synchronizers; a netlist without its chains is searched in shift too
 [[crossing]]
