@@ -157,20 +157,6 @@ dict for {name root} $roots {
   build_tree $name $root [pin_loads $root [expr {$name eq "scan_en" ? "SCE" : "RESET_B"}]] 150.0 2000.0
 }
 
-# A reset's other loads, the link reset's bypass logic and the enables of the clock gates that
-# open in reset, get a tree of their own once they outnumber the fanout limit: the root net is
-# dont_touch, so the repairs cannot buffer them, and 20 such loads on the core reset broke the
-# limit of 8 in release 2.0's first sign-off run.
-dict for {name root} $roots {
-  if {$name eq "scan_en"} continue
-  set others [lmap iterm [$root getITerms] {
-    expr {[$iterm isInputSignal] && ![string match u_${name}_tree_* [[$iterm getInst] getName]] ? $iterm : [continue]}
-  }]
-  puts "$name: [llength $others] loads besides its reset pins"
-  if {[llength $others] > $fanout - 1} {
-    build_tree ${name}_logic $root $others 150.0 2000.0
-  }
-}
 detailed_placement
 
 # Sizes go from the leaves up, the smallest buffer whose loads see at most 0.3 ns of slew at the
