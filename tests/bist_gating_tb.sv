@@ -13,7 +13,7 @@ module bist_gating_tb;
 
   logic clk = 1'b0;
   logic tck = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic trst_n = 1'b0;
   logic sel_mbist = 1'b0;
   logic sel_scan = 1'b0;
@@ -351,7 +351,9 @@ module bist_gating_tb;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
 
-    #(3.1 * TCK_PERIOD);
+    // rst_n high at the start and low at 1 ns, as a board's power-on reset
+    #1 rst_n = 1'b0;
+    #(3.1 * TCK_PERIOD - 1.0);
     trst_n = 1'b1;
     #(2.3 * CORE_PERIOD);
     rst_n = 1'b1;

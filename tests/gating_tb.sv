@@ -21,13 +21,6 @@ module gating_tb #(parameter int LANES = 7);
   longint reset_at = -1;
   longint stop_at = -1;
 
-  // rst_n falls at 1 ns, so that every asynchronous reset acts also behind a
-  // shut gate, as it does in the chip
-  initial begin
-    tb.rst_n = 1'b1;
-    #1 tb.rst_n = 1'b0;
-  end
-
   initial begin
     void'($value$plusargs("abort_at=%d", abort_at));
     void'($value$plusargs("abort_len=%d", abort_len));

@@ -12,7 +12,7 @@ module lane_gating_tb;
   localparam logic [1:0] D_OUT = 2'd1;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        cir_start = 1'b0;
   logic        tap_valid = 1'b0;
   logic [15:0] tap_data = '0;
@@ -98,8 +98,7 @@ module lane_gating_tb;
     lane_ref #(.LANES(LANES), .LANE(l)) u_ref (
       .clk          (clk),
       .rst_n        (rst_n),
-      // release 2.0 opens the lane gate while rst_n is low; the copy's gate opens with it
-      .clock_enable (dut.g_lane[l].u_lane.clock_enable || !rst_n),
+      .clock_enable (dut.g_lane[l].u_lane.clock_enable),
       .test_enable  (dut.g_lane[l].u_lane.test_enable),
       .abort        (dut.g_lane[l].u_lane.abort),
       .cmd_op       (dut.g_lane[l].u_lane.cmd_op),
@@ -413,6 +412,12 @@ module lane_gating_tb;
       $display("0 passed, 1 failed: %0d differences", errors);
     end
     $finish;
+  end
+
+  // rst_n high at the start and low at 1 ns, as a board's power-on reset, so that every
+  // asynchronous reset sees a falling edge
+  initial begin
+    #1 rst_n = 1'b0;
   end
 
   initial begin

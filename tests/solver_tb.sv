@@ -3,7 +3,7 @@
 module solver_tb #(parameter int LANES = 7);
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        cir_start = 1'b0;
   logic        tap_valid = 1'b0;
   logic [15:0] tap_data = '0;
@@ -126,6 +126,12 @@ module solver_tb #(parameter int LANES = 7);
     cir_end <= 1'b0;
     cir_ok <= 1'b0;
   endtask
+
+  // rst_n high at the start and low at 1 ns, as a board's power-on reset, so that every
+  // asynchronous reset sees a falling edge
+  initial begin
+    #1 rst_n = 1'b0;
+  end
 
   // stimulus
   initial begin
