@@ -249,5 +249,55 @@ release 1.1, carried into this release.
    * - G7
      - low
      - found on the integrated RTL after the review: a gated register with a reset value keeps its start value in a simulation that begins with ``rst_n`` already low, since no falling edge of the reset occurs and a shut gate gives no clock edge; the receiver's configuration in force kept zeros, and the testbench's ``mbist`` run stopped on a lane assertion. The hardware's asynchronous reset needs no clock
-     - every gate whose registers have a reset value other than zero also opens while that reset is low (specification, section Clock gating); the receiver's parser registers are gated again
-     - the chip testbench's ``mbist`` run on the RTL (17 of 17 items in run record *Power recovery*); ``tests/lane_gating.sh`` with its fault ``wdata_reset_shut``
+     - release 2.0: every gate whose registers have a reset value other than zero also opened while that reset was low. Release 2.1 takes those terms out again (P4 below): the testbenches start with ``rst_n`` high and drop it, so every asynchronous reset sees a falling edge (specification, section Clock gating)
+     - the chip testbench's ``mbist`` run on the RTL, which fails with the old start and passes with the new one (run record *Release 2.1*); ``tests/lane_gating.sh`` with its fault ``wdata_reset_shut``
+
+
+Review of release 2.0 as landed
+===============================
+
+Findings against release 2.0 as it landed, read from its run record, the
+design review, the pending list, the sign-off configuration, the clock gate
+wrapper, the reset stage and the README, with the same columns. They are
+answered in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 24 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - the drop was signed off at the correlation build, which the power by phase shows is not the peak: the feedback convolution draws 92.8 mW in release 2.0 (1.97 times the build) and 131.5 mW in release 1.1 (1.23 times), and the drop there was never analysed. The requirement sets the limit at the peak
+     - the workload run prints the feedback convolution's window (``feedback_start_ns``, ``feedback_end_ns``) from the specification's fixed schedule, and the sign-off configuration of both levels judges power and drop in it; the specification's power integrity section states the limit at the peak phase with the table of phases; the power goal is restated at that window (at most 105.2 mW, 80% of release 1.1's)
+     - sign-off ``power`` and ``ir`` at both levels; ``make power-phases``, which fails when the printed window and the sequencer's feedback states differ by more than four cycles, and ``make power-phases-bad``, which shows that failing on a window moved by a phase (run record *Release 2.1*)
+   * - P2
+     - medium
+     - ``clk_core`` spread 0.317 ns in release 2.0 against 0.14 ns in 1.1, with no traced cause, while hold at the fast corner (+0.090 ns) rests on it
+     - SPREAD_FIX
+     - ``make check-layout`` (insertion and spread on extracted wires) and sign-off slack, before and after (run record *Release 2.1*)
+   * - P3
+     - medium
+     - survivors 26 and 27 of the mutant check are test holes: no bench case drives a diagonal below 2^23 or puts a sum at a rounding edge, the bench's numeric range was never measured, and the causes in the pending list were read from the RTL, not traced
+     - cases from the specification, computed with the model, for weak CIRs under light loading and for sums at a rounding edge, within the twelve runs; the bench's range of diagonals, pivots and sums measured with the model (specification, section Accuracy); each survivor traced from the command's run files
+     - the sign-off ``mutants`` check at both levels (run record *Release 2.1*)
+   * - P4
+     - low
+     - the clock gates' enables OR in the reset so that a two-state simulation that starts with the reset already low takes the reset values; the silicon's asynchronous reset needs no clock, so that logic and the crossing from ``rst_n`` into the gate enables serve the simulator alone
+     - the terms and their crossing entry are removed; every testbench starts with ``rst_n`` high and drops it, as a board's power-on reset does (specification, section Clock gating)
+     - every run of the chip testbench on the RTL and both netlists, the gate-level scan, reset and memory BIST runs, and the three gating benches under ``tests/``, each with the new start
+   * - P5
+     - low
+     - the reset stage's tree for a reset's other loads had never run on a layout; with the reset terms gone the core reset has no such loads beyond the fanout limit
+     - the branch is removed from the reset stage; a reset net over the fanout limit would now fail the sign-off electrical check
+     - sign-off ``electrical`` (fanout of every net)
+   * - P6
+     - low
+     - the README was 323 lines, with release prose between the picture and the targets table, and the GDS picture hid the macros under the fill and grid
+     - the README gives the design, a picture of the placed units and macros, the targets table with a 2.1 column and the releases in one table; the history moved to the releases document and the run records
+     - not covered by a test
+

@@ -932,12 +932,8 @@ resets to 15, so the command and lane-field registers, which have no reset,
 take the idle values of release 1.1 in the first 15 cycles, and the other
 gates stay shut until their first load.
 
-``nf`` resets to 1 behind ``u_config_gate``, which is shut in reset. The
-reset acts asynchronously, but a two-state simulation that starts with
-``rst_n`` already low gives it no falling edge, and ``nf`` then reads 0 until
-the first ``S_LOAD`` (``lane_nf`` with it). Nothing reads it before that
-load, and a bench that drives ``rst_n`` from high to low sees the value of
-release 1.1.
+``nf`` resets to 1 behind ``u_config_gate``, which is shut in reset, and
+nothing reads it before the first ``S_LOAD``.
 
 Registers without reset that now load less often stay unknown in a
 gate-level simulation until their first valid item. Each is read only
@@ -1167,28 +1163,24 @@ on the entry at the head of the receive FIFO, with ``taken = head_valid &&
 Each enable is high in the cycle in which release 1.1 loaded the group, and
 test forces each gate on.
 
-Gates and reset. Every gate whose registers have a reset value other than
-zero also opens while its reset is low: its enable is the one given in the
-tables of this section ORed with ``!rst_n``. These are the lanes'
-``u_gate`` (``wdata_enable`` resets to 1), the sequencer's
-``u_command_gate`` and ``u_late_gate`` (``dump_kind`` resets to
+Gates and reset. No gate opens for a reset. The asynchronous reset sets or
+clears every register that has one whatever its clock does, so the registers
+whose reset value is not zero take it behind a shut gate too. These are the
+registers behind the lanes' ``u_gate`` (``wdata_enable`` resets to 1), the
+sequencer's ``u_command_gate`` and ``u_late_gate`` (``dump_kind`` resets to
 ``K_COL0``) and ``u_config_gate`` (``nf`` resets to 1), and the receiver's
 ``u_config_gate`` (the configuration in force resets to nf 64, nb 448, delay
-63, load 32). In the hardware the asynchronous reset needs no clock. A
-simulation that starts every variable at zero with ``rst_n`` already low
-sees no falling edge of it, though, and a register behind a shut gate then
-keeps zero in place of its reset value. Gated without this term, the
-receiver's configuration in force kept zeros, and the testbench's memory
-BIST run, whose first CIR runs on the reset configuration, stopped on a lane
-assertion. Registers that reset to zero need no such term. The term costs an
-OR gate per gate and no power in operation, where ``rst_n`` is high. The
-core reset's assertion reaches these enables at once through the clear of
-its synchronizer; the gates' registers that hold state are then in their
-asynchronous reset, so a short clock pulse at that moment changes nothing,
-and the release is timed as the gates' clock-gating setup. The sign-off
-configuration lists this crossing with that reason, and the reset tree's
-stage gives these enables a buffer tree of their own when they outnumber the
-fanout limit.
+63, load 32).
+
+Release 2.0 ORed ``!rst_n`` into these five enables. A two-state simulation
+that starts every variable at zero has the synchronized resets low from its
+first instant, so they never fall, and a register behind a shut gate kept
+zero in place of its reset value. That term served the simulator alone and
+is removed in release 2.1, with the crossing from ``rst_n`` into the gate
+enables that it made. The testbenches instead hold ``rst_n`` high with the
+clocks running until both reset synchronizers have left reset, and then drop
+it, as a board's power-on reset does, so that every asynchronous reset sees
+a falling edge.
 
 The age counter of a buffer runs for 65,535 cycles after each packet end. At
 the CIR interval both counters are below that limit in every cycle of the
