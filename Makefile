@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture ci clean FORCE
+.PHONY: gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture units-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -84,6 +84,16 @@ picture: $(BUILD)/place/$(TOP).odb flow/picture.py
 # picture of the final GDS: routing, power grid, pad ring and seal ring
 chip-picture: $(BUILD)/gds/$(TOP).gds flow/gds_picture.py
 	klayout -zz -r flow/gds_picture.py -rd gds_file=$< -rd png_file=doc/images/chip.png -rd width=800
+
+# the final layout with its standard cells coloured by unit, the macros outlined and labelled
+# and the pad ring plain; UNITS_DEF draws another build's final DEF
+UNITS_DEF ?= $(BUILD)/finish/$(TOP).def
+PYTHON_EXE ?= python3
+
+units-picture: $(UNITS_DEF) flow/units_picture.py
+	$(PYTHON_EXE) flow/units_picture.py $(UNITS_DEF) doc/images/units.png 800
+
+$(BUILD)/finish/$(TOP).def: $(BUILD)/finish/$(TOP).odb ;
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place/$(TOP).odb
