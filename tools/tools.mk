@@ -12,6 +12,10 @@ synth_run = mkdir -p $(4)/reports $(4)/stages && \
 	$(SYNTH_TOOL) --run-record $(4)/run.json tools/synth.tcl > $(4)/synth.log 2>&1 || \
 	{ tail -30 $(4)/synth.log; exit 1; }
 
+# The router's own tree builder trades skew for slack unless bounded, with an option that
+# OpenROAD's builder lacks; flow/cts.tcl appends these to its clock_tree_synthesis.
+export CTS_TOOL_ARGS := -max_skew 0.15
+
 # the router: one OpenROAD Tcl stage, $(1) script, $(2) log; a constraint whose object is
 # not found, or an exception left with nothing to act on, stops the stage too
 pnr_run = $(PNR_TOOL) -threads $(THREADS) -no_init -exit -log $(2) $(1) > /dev/null 2>&1 || \
