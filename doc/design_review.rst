@@ -278,7 +278,7 @@ answered in release 2.1.
    * - P2
      - medium
      - ``clk_core`` spread 0.317 ns in release 2.0 against 0.14 ns in 1.1, with no traced cause, while hold at the fast corner (+0.090 ns) rests on it
-     - SPREAD_FIX
+     - none in the clock tree stage, with the reason traced branch by branch (run record *Release 2.1*): the tree builder balances each gated branch on the placement estimate, which prices the upper tree about 0.2 ns slower than the extracted wires and branches below the gates almost exactly, so free and once-gated registers arrive early and the lane registers behind two gates late, and the estimate's error of about 0.03 ns a branch sets the two ends over 276 branches; gates already stand within a few tens of um of their registers' centroid. Pricing the tree on Metal4 and Metal5 removed the mean error but widened the per-branch error, and the spread rose from 0.223 to 0.274 ns, so it was not kept. Release 2.1's spread is 0.223 ns, most of the difference to 2.0's 0.317 ns being placement variation
      - ``make check-layout`` (insertion and spread on extracted wires) and sign-off slack, before and after (run record *Release 2.1*)
    * - P3
      - medium

@@ -31,8 +31,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # The kit's fanout limit of 8 binds the clock nets too, so no cluster takes more sinks.
 # Registers behind a clock gate are balanced against the free ones through the gate's own
 # delay (-balance_levels); the router does so unasked, OpenROAD only with the option.
+# A tool's own options of the builder come from the environment (none for OpenROAD).
+set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.15 -balance_levels
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -balance_levels {*}$tool_args
 detailed_placement
 
 # the SDC again, now that latencies come from the tree
