@@ -5,6 +5,7 @@ python3 model/dfe_model.py --cases tests/cases   writes the test vectors
 python3 model/dfe_model.py --cycles              prints the solve cycle table
 python3 model/dfe_model.py --accuracy            prints the error of every case
 python3 model/dfe_model.py --drain               prints the drain hold thresholds
+python3 model/dfe_model.py --range               prints the range of the arithmetic over the cases
 """
 
 import argparse
@@ -195,12 +196,14 @@ def solve_fixed(cfg, taps, lanes=LANES):
     # left-looking Cholesky of the bordered matrix; row PROW gives y
     lmat = {}
     rinv = [None] * nf
+    diag = [None] * nf
     for j in range(nf):
         for i in [r for r in range(j, nf)] + [PROW]:
             acc = rmat[(i, j)]
             for k in range(j):
                 acc = wrap(acc - mul_q30(lmat[(i, k)], lmat[(j, k)]))
             if i == j:
+                diag[j] = acc
                 rinv[j], lmat[(j, j)], fl, flag = pivot_diag(acc)
                 floor |= fl
             else:
@@ -210,10 +213,12 @@ def solve_fixed(cfg, taps, lanes=LANES):
 
     # back substitution
     w = [0] * nf
+    back = [0] * nf
     for j in range(nf - 1, -1, -1):
         acc = y[j] << 14
         for i in range(nf - 1, j, -1):
             acc = wrap(acc - mul_q30(lmat[(i, j)], w[i]))
+        back[j] = acc
         w[j], flag = scale(acc, rinv[j])
         ovf |= flag
 
@@ -235,7 +240,8 @@ def solve_fixed(cfg, taps, lanes=LANES):
         coefs.append(value)
 
     status = (STATUS_FLOOR if floor else 0) | (STATUS_OVERFLOW if ovf else 0)
-    trace = {"build_ovf": build_ovf, "col0": col0, "r": rmat, "l": lmat, "y": y, "w": w, "rinv": rinv, "b": bvals}
+    trace = {"build_ovf": build_ovf, "col0": col0, "r": rmat, "l": lmat, "y": y, "w": w, "rinv": rinv, "b": bvals,
+             "diag": diag, "back": back}
     return coefs, status, trace
 
 
@@ -392,6 +398,58 @@ def case_list():
     ]
 
 
+# range of the arithmetic over the test vectors
+
+def coef_edge_distance(t, r):
+    """Steps of 2^-30 that move a back substitution sum t to the next value at which its
+    output coefficient floor((scale(t) + 2) / 4) changes. The two roundings combine into
+    floor((t ry + 5 2^(s-1)) / 2^(s+2)) with s = 31 - e."""
+    ry, e = r
+    shift = 31 - e
+    step = 1 << (shift + 2)
+    rest = (t * ry + 5 * (1 << (shift - 1))) % step
+    return min(-(-(step - rest) // ry), rest // ry + 1)
+
+
+def feed_edge_distance(b):
+    """Steps of 2^-30 that move a feedback sum b to the next value at which
+    floor((b + 2^15) / 2^16) changes."""
+    rest = (b + (1 << 15)) % (1 << 16)
+    return min((1 << 16) - rest, rest + 1)
+
+
+def measure_range(lanes):
+    """Least and largest of each quantity over the test vectors, with the first case that gives
+    it. Reciprocals count for diagonals above the floor, sums only for packets that are sent."""
+    seen = {}
+
+    def note(key, value, name):
+        low, high = seen.setdefault(key, [(value, name), (value, name)])
+        if value < low[0]:
+            seen[key][0] = (value, name)
+        if value > high[0]:
+            seen[key][1] = (value, name)
+
+    for name, cfg, taps, *extra in case_list():
+        coefs, status, trace = solve_fixed(cfg, pad_taps(taps), lanes)
+        for j, s in enumerate(trace["diag"]):
+            ry, e = trace["rinv"][j]
+            note("diagonal s (2^-30)", s, name)
+            if s > FLOOR:
+                note("diagonal s above the floor (2^-30)", s, name)
+                note("reciprocal mantissa ry (2^-17)", ry, name)
+                note("normalizing shift 2e (bits)", 2 * e, name)
+        if transmit(coefs, status) is None:
+            continue
+        for j, t in enumerate(trace["back"]):
+            note("coefficient sum |t| (2^-30)", abs(t), name)
+            note("coefficient sum to its edge (2^-30)", coef_edge_distance(t, trace["rinv"][j]), name)
+        for b in trace["b"]:
+            note("feedback sum |b| (2^-30)", abs(b), name)
+            note("feedback sum to its edge (2^-30)", feed_edge_distance(b), name)
+    return seen
+
+
 def write_case(path, name, cfg, taps, packet, status, reject_load):
     """Word 7 is the load of a configuration packet that follows the one in force with
     the same Nf, Nb and d and is rejected; a withheld packet's words are zero."""
@@ -421,9 +479,10 @@ def main():
     parser.add_argument("--cycles", action="store_true", help="print the solve cycle table")
     parser.add_argument("--accuracy", action="store_true", help="print every case's error")
     parser.add_argument("--drain", action="store_true", help="print the drain hold thresholds")
+    parser.add_argument("--range", action="store_true", help="print the range of the arithmetic over the cases")
     parser.add_argument("--lanes", type=int, default=LANES)
     args = parser.parse_args()
-    if not (args.cases or args.cycles or args.accuracy or args.drain):
+    if not (args.cases or args.cycles or args.accuracy or args.drain or args.range):
         parser.error("nothing to do")
 
     if args.cases or args.accuracy:
@@ -478,6 +537,12 @@ def main():
         print("largest error at noise ffff over loads 1 to %d: %.3f LSB (target %d)" % (LOAD_MAX, top, ACCURACY_TARGET))
         if top > ACCURACY_TARGET:
             return 1
+
+    if args.range:
+        seen = measure_range(args.lanes)
+        print("%-38s %12s  %-14s %12s  %s" % ("quantity (unit)", "least", "case", "largest", "case"))
+        for key, ((low, low_case), (high, high_case)) in seen.items():
+            print("%-38s %12d  %-14s %12d  %s" % (key, low, low_case, high, high_case))
 
     if args.cycles:
         worst = None
