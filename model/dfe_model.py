@@ -381,6 +381,14 @@ def case_list():
     near = [0] * 6 + [16384, 16384]
     # two full-scale paths: R[0][0], about 2 - 2^-13 + delta, saturates
     two_path = [32767, 0, 0, 0, 0, 32767]
+    # Weak CIRs under light loading, whose pivots take a normalizing shift of 12 to 16 bits, and
+    # CIRs whose coefficients lie near a rounding edge. Each seed was picked with this model so
+    # that a change of 2 in a pivot's input or of 32 in a first-column sum reaches the packet.
+    weak_a = multipath_cir(np.random.default_rng(2389), ntaps=24, cursor=5, energy=2.0 ** -9)
+    weak_b = multipath_cir(np.random.default_rng(46544), ntaps=32, cursor=9, energy=2.0 ** -10.5)
+    weak_c = multipath_cir(np.random.default_rng(45301), ntaps=12, cursor=8, energy=2.0 ** -8)
+    edge_a = multipath_cir(np.random.default_rng(50340), ntaps=32, cursor=3, energy=0.5)
+    edge_b = multipath_cir(np.random.default_rng(62870), ntaps=48, cursor=7, energy=2.0 ** -5.5)
     return [
         ("full_d0", (64, 448, 0, 32, noise, 512), full),
         ("full_d63", (64, 448, 63, 32, noise, 512), full),
@@ -395,6 +403,11 @@ def case_list():
         ("load_reject", (1, 0, 0, 32, 0xFFFF, 1), [16384], 255),
         ("load_max", (64, 448, 63, LOAD_MAX, 0xFFFF, 512), unit),
         ("two_path", (16, 24, 5, 32, noise, len(two_path)), two_path),
+        ("weak_a", (4, 24, 0, 2, 64, 24), weak_a),
+        ("weak_b", (6, 8, 4, 4, 12, 32), weak_b),
+        ("weak_c", (8, 12, 0, 4, 12, 12), weak_c),
+        ("edge_a", (8, 8, 6, 1, 512, 32), edge_a),
+        ("edge_b", (8, 16, 4, 4, 6, 48), edge_b),
     ]
 
 
