@@ -242,7 +242,7 @@ precision from the same taps, and reports the largest difference of the
 coefficients in output LSBs (2^-14). The target is 16 LSBs for CIRs with
 noise loading. Most of the error comes from storing L with 16 fractional
 bits. The figures below are from ``python3 model/dfe_model.py --accuracy``
-at commit 55ba7ab.
+at commit 3017ad0.
 
 ==============  ===  ===  ===  ====  ======  ========  ============
 case            Nf   Nb   d    load  noise   status    error (LSB)
@@ -260,14 +260,26 @@ near_singular   64   16   70   0     0       0         66.6
 load_reject     1    0    0    32    0xffff  0         0.3
 load_max        64   448  63   32    0xffff  0         0.6
 two_path        16   24   5    32    0x028f  overflow  no packet
+weak_a          4    24   0    2     0x0040  0         0.5
+weak_b          6    8    4    4     0x000c  0         10.1
+weak_c          8    12   0    4     0x000c  0         2.4
+edge_a          8    8    6    1     0x0200  0         0.7
+edge_b          8    16   4    4     0x0006  0         4.8
 ==============  ===  ===  ===  ====  ======  ========  ============
 
-The largest error of the noise-loaded cases is 8.5 LSBs. ``near_singular``
-has neither noise nor load, and its error follows from the condition of R.
+The largest error of the noise-loaded cases is 10.1 LSBs (``weak_b``).
+``near_singular`` has neither noise nor load, and its error follows from the
+condition of R.
 ``load_reject`` is h[0] = 0.5 alone, solved under load 32 after a packet
 with load 255 has been rejected. ``load_max`` is a CIR of energy 0.999 at the
 largest noise and load, and the largest element of its R is 1.96.
 ``two_path`` has two taps of 32767, whose ``R[0][0]`` saturates.
+``weak_a`` to ``weak_c`` are CIRs of energy 2^-9, 2^-10.5 and 2^-8 under
+light loading (``delta`` of 2^16, 2^14.6 and 2^14.6), so that their least
+diagonals are 2^16, 2^18.3 and 2^14.6 and the normalizing shift reaches 14,
+12 and 16 bits. ``edge_a`` (energy 0.5) and ``edge_b`` (energy 2^-5.5) have
+coefficients that move across a rounding edge when one element of the first
+column of R changes by 2^-25.
 
 The same run solves ``load_max``'s CIR at noise 0xffff for every load from
 1 to 32, and the largest error is 4.4 LSBs (load 1), with no saturation. At
@@ -275,6 +287,30 @@ lighter loading the error grows as R becomes worse conditioned. With noise
 0x1000 the same CIR gives 62.9 LSBs at load 1, 32.5 at load 2 and 13.3 at
 load 4, so the target is met only where ``delta`` is large enough for the
 CIR.
+
+The test vectors cover the ranges below. Diagonals count for every case and
+reciprocals for the diagonals above the floor. Sums count only for packets
+that are sent. The distance of a sum to its rounding edge is the least change
+of the sum, in steps of 2^-30, that changes its output coefficient (back
+substitution sum ``t`` through ``w`` to the coefficient, feedback sum ``b``
+to its coefficient). The table was printed by
+``python3 model/dfe_model.py --range`` at commit 3017ad0.
+
+==============================  ===============  ===========  ===============  ===========
+quantity                        least            case         largest          case
+==============================  ===============  ===========  ===============  ===========
+diagonal ``s[j]`` (2^-30)       0                zero_cir     2^31 - 1         two_path
+above the floor (2^-30)         24,576           weak_c       2^31 - 1         two_path
+reciprocal ``ry`` (2^-17)       92,682           two_path     185,363          near_singular
+normalizing shift ``2e``        0                full_d63     16               weak_c
+``|t|`` (2^-30)                 0                nf2_nb448_b  1,065,517,056    near_singular
+``|b|`` (2^-30)                 0                full_d126    684,228,788      short_cir
+``t`` to its edge (2^-30)       18               weak_b
+``b`` to its edge (2^-30)       1                weak_a
+==============================  ===============  ===========  ===============  ===========
+
+The bench also solves ``zero_cir`` at Nf = 1 and 3 to 6, whose sums are all
+zero as in ``zero_cir``.
 
 Solve cycle count
 =================
