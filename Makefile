@@ -432,10 +432,25 @@ POWER_JOBS := 4
 POWER_WINDOWS := build factorization backsub feedback idle
 POWER_BENCH := $(sort $(wildcard tb/*.sv tb/*.svh tests/cases/*.hex))
 
-# $(1) sums file, $(2) files summed; the file is rewritten only when a sum differs
+# the window that the sign-off's power check judges, for the comparison of instance power
+POWER_REFERENCE_WINDOW ?= feedback
+
+# The printed feedback window may lie this many core cycles off the sequencer's at either end.
+# The bench derives it from the pin time of the CIR's last word and the schedule, not from the
+# sequencer, so a few cycles of the crossing into the core clock are allowed; a window moved by
+# a phase lies thousands of cycles off.
+POWER_FEEDBACK_CYCLES := 4
+
+# The goals of release 2.0 at the build and the idle tail stay as limits of their own, since the
+# sign-off's power figure is now that of the feedback convolution: the build at most 85.0 mW, at
+# least 20% under release 1.1's 106.6 mW, and the idle tail at most 22.8 mW, half of release 1.1's.
+POWER_MAX_MW := build=85.0 idle=22.8
+
+# $(1) sums file, $(2) files summed, $(3) settings summed with them; the file is rewritten only
+# when a sum differs
 define power_sums
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
+	@{ sha256sum $(2); $(if $(3),echo "$(strip $(3))";) } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -443,7 +458,8 @@ endef
 power_time = echo "$(1): $$(( $$(date +%s) - start )) s"
 
 $(POWER_OUT)/run.sums: FORCE
-	$(call power_sums,$@,$(POWER_NETLIST) $(POWER_BENCH) scripts/power_harness.sv scripts/power_phases.py tools/sim.mk)
+	$(call power_sums,$@,$(POWER_NETLIST) $(POWER_BENCH) scripts/power_harness.sv scripts/power_phases.py tools/sim.mk,\
+		feedback tolerance $(POWER_FEEDBACK_CYCLES) cycles)
 
 $(POWER_OUT)/windows.txt: $(POWER_OUT)/run.sums
 	@rm -rf $(POWER_OUT)/run $@ && mkdir -p $(POWER_OUT)/run
@@ -451,7 +467,8 @@ $(POWER_OUT)/windows.txt: $(POWER_OUT)/run.sums
 	@start=$$(date +%s); $(call power_sim,$(POWER_OUT)/run/full.log,$(POWER_OUT)/run/$(TOP).v,scripts/power_harness.sv,$(POWER_JOBS),$(POWER_OUT)/run/cache); \
 	$(call power_time,full run)
 	@grep -E '^FIGURE|^BENCH' $(POWER_OUT)/run/full.log
-	python3 scripts/power_phases.py windows --log $(POWER_OUT)/run/full.log --solve $(POWER_SOLVE) --out $@
+	python3 scripts/power_phases.py windows --log $(POWER_OUT)/run/full.log --solve $(POWER_SOLVE) \
+		--tolerance-cycles $(POWER_FEEDBACK_CYCLES) --out $@
 
 $(POWER_OUT)/activity.sums: $(POWER_OUT)/windows.txt FORCE
 	$(call power_sums,$@,$(POWER_OUT)/windows.txt $(POWER_OUT)/run.sums)
@@ -494,12 +511,17 @@ $(POWER_OUT)/power/%.tsv:
 
 $(POWER_OUT)/report.sums: $(POWER_OUT)/power/done FORCE
 	$(call power_sums,$@,$(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/power/$(window).tsv) $(POWER_ACTIVITIES) $(POWER_OUT)/windows.txt \
-		$(POWER_OUT)/run/$(TOP).v $(POWER_REFERENCE) scripts/power_phases.py scripts/cell_table.py)
+		$(POWER_OUT)/run/$(TOP).v $(POWER_REFERENCE) scripts/power_phases.py scripts/cell_table.py,\
+		limits $(POWER_MAX_MW) reference $(POWER_REFERENCE_WINDOW))
+
+# $(1) folder of the power tables, $(2) report
+power_report = python3 scripts/power_phases.py report --windows $(POWER_OUT)/windows.txt --power-dir $(1) \
+	--activity-dir $(POWER_OUT)/activity --netlist $(POWER_OUT)/run/$(TOP).v --db $(POWER_DB) --spef $(POWER_SPEF) \
+	--solve $(POWER_SOLVE) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --reference-window $(POWER_REFERENCE_WINDOW)) \
+	$(foreach limit,$(POWER_MAX_MW),--max-mw $(limit)) --out $(2)
 
 $(POWER_OUT)/power_phases.rst: $(POWER_OUT)/report.sums
-	@python3 scripts/power_phases.py report --windows $(POWER_OUT)/windows.txt --power-dir $(POWER_OUT)/power \
-		--activity-dir $(POWER_OUT)/activity --netlist $(POWER_OUT)/run/$(TOP).v --db $(POWER_DB) --spef $(POWER_SPEF) \
-		--solve $(POWER_SOLVE) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --out $@ > /dev/null
+	@$(call power_report,$(POWER_OUT)/power,$@)
 
 power-phases: $(POWER_OUT)/power_phases.rst
 	@cat $<
@@ -522,7 +544,8 @@ power-phases-bad: $(POWER_OUT)/windows.txt
 	@rm -rf $(POWER_OUT)/bad && mkdir -p $(POWER_OUT)/bad
 	@awk '/^FIGURE build_start_ns/ { start = $$3 } /^FIGURE build_end_ns/ { $$0 = "FIGURE build_end_ns " start } { print }' \
 		$(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/zero.log
-	@if python3 scripts/power_phases.py windows --log $(POWER_OUT)/bad/zero.log --out $(POWER_OUT)/bad/zero.txt \
+	@if python3 scripts/power_phases.py windows --log $(POWER_OUT)/bad/zero.log \
+		--tolerance-cycles $(POWER_FEEDBACK_CYCLES) --out $(POWER_OUT)/bad/zero.txt \
 		> $(POWER_OUT)/bad/zero.out 2>&1; then cat $(POWER_OUT)/bad/zero.out; echo "a build window of zero length passed"; exit 1; fi
 	@cat $(POWER_OUT)/bad/zero.out
 	@grep -q 'window build from .* holds no clock edge' $(POWER_OUT)/bad/zero.out && \

@@ -18,7 +18,9 @@ WINDOWS = [
     ("idle", "idle tail", range(0, 1)),
 ]
 TITLES = {name: title for name, title, _ in WINDOWS}
+S_IDLE = 0
 S_LOAD = 1
+S_FLUSH = 14
 
 GROUPS = ["clock network", "registers", "combinational", "macros", "pads"]
 
@@ -76,7 +78,7 @@ def write_windows(args):
         fail(f"{args.log}: the workload test did not end with BENCH PASS")
     if period <= 0 or irregular:
         fail(f"{args.log}: the core clock has no steady period ({period} ps, {irregular} irregular intervals)")
-    for figure in ("build_start_ns", "build_end_ns"):
+    for figure in ("build_start_ns", "build_end_ns", "feedback_start_ns", "feedback_end_ns"):
         if figure not in figures:
             fail(f"{args.log} has no FIGURE {figure}")
     while states and states[0][0] is None:
@@ -114,7 +116,8 @@ def write_windows(args):
     rows = []
     for k, name in enumerate(order):
         start, end = bounds[k] - shift, bounds[k + 1] - shift
-        rows.append([name, start, end, edge_count(clock, start, end), edge_count(clock, start, end)])
+        cycles = edge_count(clock, start, end)
+        rows.append([name, start, end, cycles, cycles, start, end])
     interval = edge_count(clock, bounds[0] - shift, bounds[-1] - shift)
 
     # the build window is the bench's own, which lies inside the build phase
@@ -124,9 +127,30 @@ def write_windows(args):
              f"{rows[0][1]} to {rows[0][2]} ps")
     rows[0][1:4] = [build_start, build_end, edge_count(clock, build_start, build_end)]
 
+    # The printed feedback window must match the sequencer's: from the edge that first loads
+    # S_FWAIT to the write of the last coefficient. That write is the edge at which S_FLUSH hands
+    # over to S_IDLE: the coefficient buffer registers the last word for its memory together with
+    # solve_done, and the memory writes it on the next edge, the one at which the sequencer takes
+    # solve_done. The solve cycle count of the specification ends on the same edge.
+    flush = [k for k, (state, _) in enumerate(solve) if state == S_IDLE]
+    if not flush or solve[flush[0] - 1][0] != S_FLUSH:
+        fail(f"{args.log}: solve {args.solve} does not reach S_IDLE from S_FLUSH")
+    ours = (begins["feedback"], solve[flush[0]][1])
+    printed = (figures["feedback_start_ns"] * 1000, figures["feedback_end_ns"] * 1000)
+    offsets = [(theirs - mine) / period for theirs, mine in zip(printed, ours)]
+    for end, theirs, mine, offset in zip(("start", "end"), printed, ours, offsets):
+        print(f"feedback {end}: printed {theirs / 1000:.3f} ns, sequencer {mine / 1000:.3f} ns, {offset:+.2f} cycles")
+    late = [end for end, offset in zip(("start", "end"), offsets) if abs(offset) > args.tolerance_cycles]
+    if late:
+        fail(f"the printed feedback window {printed[0] / 1000:.3f} to {printed[1] / 1000:.3f} ns and the "
+             f"sequencer's {ours[0] / 1000:.3f} to {ours[1] / 1000:.3f} ns differ by more than "
+             f"{args.tolerance_cycles} core cycles at the {' and '.join(late)} "
+             f"(start {offsets[0]:+.2f}, end {offsets[1]:+.2f} cycles)")
+    rows[order.index("feedback")][1:4] = [printed[0], printed[1], edge_count(clock, printed[0], printed[1])]
+
     print(f"solve {args.solve}: core clock {period} ps from {first} ps, interval {interval} cycles to the next start")
     print(f"{'window':<24}{'from (ns)':>14}{'to (ns)':>14}{'first cycle':>13}{'cycles':>9}{'phase cycles':>14}")
-    for name, start, end, cycles, phase_cycles in rows:
+    for name, start, end, cycles, phase_cycles, _, _ in rows:
         cycle = edge_count(clock, first, start)
         print(f"{TITLES[name]:<24}{start / 1000:>14.3f}{end / 1000:>14.3f}{cycle:>13}{cycles:>9}{phase_cycles:>14}")
     check_edges(args.log, clock, {row[0]: row[1:] for row in rows})
@@ -148,7 +172,7 @@ def read_windows(path):
             clock = (int(words[1]), int(words[2]))
         elif words[0] == "interval" and len(words) == 2 and numbers:
             interval = int(words[1])
-        elif words[0] in TITLES and len(words) == 5 and numbers:
+        elif words[0] in TITLES and len(words) == 7 and numbers:
             rows[words[0]] = tuple(int(word) for word in words[1:])
         else:
             fail(f"{path}: line not understood: {line}")
@@ -159,7 +183,7 @@ def read_windows(path):
 
 # every window must hold at least one rising edge of the core clock
 def check_edges(path, clock, rows):
-    for name, (start, end, _, _) in rows.items():
+    for name, (start, end, *_) in rows.items():
         if end <= start or edge_count(clock, start, end) == 0:
             fail(f"{path}: window {name} from {start} to {end} ps holds no clock edge")
 
@@ -351,26 +375,28 @@ def report(args):
         if len(unattributed) > 0.01 * len(rows):
             fail(f"{len(unattributed)} instances of the layout, such as {unattributed[0]}, are not in {args.netlist}")
 
-    # the build window stands for the whole build phase in the interval average
+    # the printed windows stand for their whole phases in the interval average
     weights = {name: row[3] for name, row in windows.items()}
     if sum(weights.values()) != interval:
         fail(f"the phases add up to {sum(weights.values())} cycles, the interval to {interval}")
     average = lambda table, key: sum(table[name][key] * weights[name] for name in windows) / interval
 
     lines = [f"Layout {args.db}, parasitics {args.spef}, typical corner (1.20 V, 25 C), activity of the "
-             f"workload test's solve {args.solve} on the netlist without delays. The build window stands for "
-             f"the whole build phase in the interval average, and a pad that drives a clock root gives its "
-             f"switching power to the clock network.", ""]
+             f"workload test's solve {args.solve} on the netlist without delays. The build and feedback windows "
+             f"are those that the test prints, and each stands for its whole phase in the interval average. "
+             f"A phase of the sequencer's states starts a quarter period before the edge that loads its first "
+             f"state. A pad that drives a clock root gives its switching power to the clock network.", ""]
     period = clock[1]
     lines += list_table(
         f"Windows of solve {args.solve}, core clock {period / 1000:.3f} ns",
-        ["phase", "window (ns)", "window cycles", "phase cycles", "annotated pins", "nets unknown throughout",
-         "nets unknown in part"],
-        [[TITLES[name], f"{start / 1000:.3f} to {end / 1000:.3f}", f"{cycles:,}", f"{phase:,}",
+        ["phase", "window (ns)", "phase from the states (ns)", "window cycles", "phase cycles", "annotated pins",
+         "nets unknown throughout", "nets unknown in part"],
+        [[TITLES[name], f"{start / 1000:.3f} to {end / 1000:.3f}",
+          f"{phase_start / 1000:.3f} to {phase_end / 1000:.3f}", f"{cycles:,}", f"{phase:,}",
           f"{100 * coverage[name]['annotated_pins'] / coverage[name]['leaf_pins']:.1f}% of "
           f"{coverage[name]['leaf_pins']:,.0f}", f"{unknown[name][0]:,}", f"{unknown[name][1]:,}"]
-         for name, (start, end, cycles, phase) in windows.items()] +
-        [["CIR interval", "", "", f"{interval:,}", "", "", ""]])
+         for name, (start, end, cycles, phase, phase_start, phase_end) in windows.items()] +
+        [["CIR interval", "", "", "", f"{interval:,}", "", "", ""]])
 
     header = ["phase"] + GROUPS + ["total"]
     rows = []
@@ -396,16 +422,31 @@ def report(args):
     lines += list_table("Power by unit and phase (mW)", header, rows)
 
     if args.reference:
-        lines += cross_check(args.reference, power_rows["build"])
+        if not args.reference_window:
+            fail("a reference table needs the window that it was taken in")
+        lines += cross_check(args.reference, args.reference_window, power_rows[args.reference_window])
+
+    # phase totals against their own limits
+    over = []
+    checks = []
+    for name, limit in args.max_mw:
+        total = sum(by_group[name].values())
+        checks.append(f"{TITLES[name]} {total:.3f} mW (at most {limit:.1f})")
+        print(f"{TITLES[name]}: {total:.3f} mW, limit {limit:.1f} mW")
+        if total > limit:
+            over.append(f"the {TITLES[name]} draws {total:.3f} mW, over its limit of {limit:.1f} mW")
+    if checks:
+        lines += [f"Limits by phase: {', '.join(checks)}.", ""]
 
     text = "\n".join(lines)
     open(args.out, "w").write(text + "\n")
-    print(text)
+    if over:
+        fail("; ".join(over))
 
 
-# the build window against another per-instance table of the same layout, both taken by this
-# script's groups
-def cross_check(path, rows):
+# one window against another per-instance table of the same layout and window, both taken by
+# this script's groups
+def cross_check(path, window, rows):
     reference = {}
     for number, line in enumerate(read_lines(path), 1):
         words = line.split("\t")
@@ -439,12 +480,23 @@ def cross_check(path, rows):
                  for part, ours, theirs in zip(("internal", "switching", "leakage"), parts_ours, parts_theirs)]
     rows_out.append(["total", f"{total_ours:.3f}", f"{total_theirs:.3f}",
                      f"{total_ours - total_theirs:+.3f} ({100 * (total_ours / total_theirs - 1):+.2f}%)"])
-    lines = list_table(f"Correlation build against {os.path.basename(path)} (mW)",
+    lines = list_table(f"{TITLES[window].capitalize()} against {os.path.basename(path)} (mW)",
                        ["group or part", "this script", "reference", "difference"], rows_out)
     lines.append(f"{missing} instances of the layout are not in the reference, and {extra} of the reference "
                  f"not in the layout.")
     lines.append("")
     return lines
+
+
+def phase_limit(text):
+    name, _, value = text.partition("=")
+    try:
+        limit = float(value)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text}: PHASE=MW expected")
+    if name not in TITLES:
+        raise argparse.ArgumentTypeError(f"{text}: no phase {name}")
+    return name, limit
 
 
 def main():
@@ -454,6 +506,7 @@ def main():
     command = commands.add_parser("windows", help="phase windows from the full run's log")
     command.add_argument("--log", required=True)
     command.add_argument("--solve", type=int, default=1)
+    command.add_argument("--tolerance-cycles", type=int, required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=write_windows)
 
@@ -476,6 +529,8 @@ def main():
     command.add_argument("--netlist", required=True)
     command.add_argument("--solve", type=int, default=1)
     command.add_argument("--reference")
+    command.add_argument("--reference-window", choices=list(TITLES))
+    command.add_argument("--max-mw", type=phase_limit, action="append", default=[])
     command.add_argument("--out", required=True)
     command.set_defaults(run=report)
 
