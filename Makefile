@@ -537,19 +537,52 @@ power-phases-eco1:
 	@$(MAKE) --no-print-directory power-phases POWER_NETLIST=$(POWER_NETLIST) POWER_DB=$(POWER_DB) \
 		POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) POWER_REFERENCE="$(POWER_REFERENCE)"
 
-# The power steps refusing two bad inputs, each for its own reason: a build window of zero
-# length, and the activity of the RTL, another design, whose net names the layout lacks.
-# Both take the windows of the last power-phases run in the same folder.
-power-phases-bad: $(POWER_OUT)/windows.txt
+# $(1) case, $(2) pattern of the window step's refusal, $(3) what the case holds
+define power_refuse_window
+	@if python3 scripts/power_phases.py windows --log $(POWER_OUT)/bad/$(1).log --tolerance-cycles $(POWER_FEEDBACK_CYCLES) \
+		--out $(POWER_OUT)/bad/$(1).txt > $(POWER_OUT)/bad/$(1).out 2>&1; then \
+		cat $(POWER_OUT)/bad/$(1).out; echo "$(3) passed"; exit 1; fi
+	@cat $(POWER_OUT)/bad/$(1).out
+	@grep -q -E '$(2)' $(POWER_OUT)/bad/$(1).out && echo "the window step refused $(3), as it must" || \
+		{ echo "the window step failed on $(3) for another reason"; exit 1; }
+endef
+
+# The power steps refusing bad inputs, each for its own reason: a build window of zero length;
+# a printed feedback window moved onto the back substitution, one whose end is a cycle past the
+# tolerance, and a log without it; power tables that put the feedback's power in the build and
+# the factorization's in the idle tail; and the activity of the RTL, another design, whose net
+# names the layout lacks. All take the run, windows and power tables of the last power-phases
+# run in the same folder.
+power-phases-bad: $(POWER_OUT)/power/done
 	@rm -rf $(POWER_OUT)/bad && mkdir -p $(POWER_OUT)/bad
 	@awk '/^FIGURE build_start_ns/ { start = $$3 } /^FIGURE build_end_ns/ { $$0 = "FIGURE build_end_ns " start } { print }' \
 		$(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/zero.log
-	@if python3 scripts/power_phases.py windows --log $(POWER_OUT)/bad/zero.log \
-		--tolerance-cycles $(POWER_FEEDBACK_CYCLES) --out $(POWER_OUT)/bad/zero.txt \
-		> $(POWER_OUT)/bad/zero.out 2>&1; then cat $(POWER_OUT)/bad/zero.out; echo "a build window of zero length passed"; exit 1; fi
-	@cat $(POWER_OUT)/bad/zero.out
-	@grep -q 'window build from .* holds no clock edge' $(POWER_OUT)/bad/zero.out && \
-		echo "the window step refused the empty build window, as it must" || { echo "the window step failed for another reason"; exit 1; }
+	$(call power_refuse_window,zero,window build from .* holds no clock edge,a build window of zero length)
+
+	@set -- $$(awk '$$1 == "backsub" { print int($$6 / 1000), int($$7 / 1000) }' $(POWER_OUT)/windows.txt); test $$# -eq 2 || exit 1; \
+	awk -v start=$$1 -v end=$$2 '/^FIGURE feedback_start_ns/ { $$0 = "FIGURE feedback_start_ns " start } \
+		/^FIGURE feedback_end_ns/ { $$0 = "FIGURE feedback_end_ns " end } { print }' $(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/moved.log
+	$(call power_refuse_window,moved,printed feedback window .* differ by more than [0-9]+ core cycles at the start and end,the feedback window moved onto the back substitution)
+
+	@set -- $$(awk '$$1 == "clock" { period = $$3 } $$1 == "feedback" { print int(($$7 + period / 4 + ($(POWER_FEEDBACK_CYCLES) + 1) * period) / 1000) + 1 }' \
+		$(POWER_OUT)/windows.txt); test $$# -eq 1 || exit 1; \
+	awk -v end=$$1 '/^FIGURE feedback_end_ns/ { $$0 = "FIGURE feedback_end_ns " end } { print }' $(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/late.log
+	$(call power_refuse_window,late,printed feedback window .* differ by more than [0-9]+ core cycles at the end .start,a feedback window that ends a cycle past the tolerance)
+
+	@awk '!/^FIGURE feedback_(start|end)_ns /' $(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/unprinted.log
+	$(call power_refuse_window,unprinted,has no FIGURE feedback_start_ns,a log without the feedback window)
+
+	@mkdir -p $(POWER_OUT)/bad/power
+	@for window in $(POWER_WINDOWS); do ln -s $(abspath $(POWER_OUT)/power/$$window.tsv) $(POWER_OUT)/bad/power/$$window.tsv; done
+	@ln -sf $(abspath $(POWER_OUT)/power/feedback.tsv) $(POWER_OUT)/bad/power/build.tsv
+	@ln -sf $(abspath $(POWER_OUT)/power/factorization.tsv) $(POWER_OUT)/bad/power/idle.tsv
+	@if $(call power_report,$(POWER_OUT)/bad/power,$(POWER_OUT)/bad/limits.rst) > $(POWER_OUT)/bad/limits.out 2>&1; then \
+		cat $(POWER_OUT)/bad/limits.out; echo "the report took a build and an idle tail over their limits"; exit 1; fi
+	@cat $(POWER_OUT)/bad/limits.out
+	@grep -q -E 'correlation build draws [0-9.]+ mW, over its limit of [0-9.]+ mW; the idle tail draws [0-9.]+ mW, over its limit' \
+		$(POWER_OUT)/bad/limits.out && echo "the report step refused the build and the idle tail over their limits, as it must" || \
+		{ echo "the report step failed for another reason"; exit 1; }
+
 	@set -- $$(awk '$$1 == "build" { print $$2, $$3 }' $(POWER_OUT)/windows.txt); test $$# -eq 2 || exit 1; \
 	$(call power_sim_rtl,$(POWER_OUT)/bad/rtl.log,scripts/power_harness.sv +window_end_ps=$$2 \
 		$(call power_activity,$(POWER_OUT)/bad/rtl.saif,$$1),$(POWER_JOBS),$(POWER_OUT)/bad/cache)
