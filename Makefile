@@ -442,10 +442,25 @@ POWER_JOBS := 4
 POWER_WINDOWS := build factorization backsub feedback idle
 POWER_BENCH := $(sort $(wildcard tb/*.sv tb/*.svh tests/cases/*.hex))
 
-# $(1) sums file, $(2) files summed; the file is rewritten only when a sum differs
+# the window that the sign-off's power check judges, for the comparison of instance power
+POWER_REFERENCE_WINDOW ?= feedback
+
+# The printed feedback window may lie this many core cycles off the sequencer's at either end.
+# The bench derives it from the pin time of the CIR's last word and the schedule, not from the
+# sequencer, so a few cycles of the crossing into the core clock are allowed; a window moved by
+# a phase lies thousands of cycles off.
+POWER_FEEDBACK_CYCLES := 4
+
+# The goals of release 2.0 at the build and the idle tail stay as limits of their own, since the
+# sign-off's power figure is now that of the feedback convolution: the build at most 85.0 mW, at
+# least 20% under release 1.1's 106.6 mW, and the idle tail at most 22.8 mW, half of release 1.1's.
+POWER_MAX_MW := build=85.0 idle=22.8
+
+# $(1) sums file, $(2) files summed, $(3) settings summed with them; the file is rewritten only
+# when a sum differs
 define power_sums
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
+	@{ sha256sum $(2); $(if $(3),echo "$(strip $(3))";) } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -453,7 +468,8 @@ endef
 power_time = echo "$(1): $$(( $$(date +%s) - start )) s"
 
 $(POWER_OUT)/run.sums: FORCE
-	$(call power_sums,$@,$(POWER_NETLIST) $(POWER_BENCH) scripts/power_harness.sv scripts/power_phases.py tools/sim.mk)
+	$(call power_sums,$@,$(POWER_NETLIST) $(POWER_BENCH) scripts/power_harness.sv scripts/power_phases.py tools/sim.mk,\
+		feedback tolerance $(POWER_FEEDBACK_CYCLES) cycles)
 
 $(POWER_OUT)/windows.txt: $(POWER_OUT)/run.sums
 	@rm -rf $(POWER_OUT)/run $@ && mkdir -p $(POWER_OUT)/run
@@ -461,7 +477,8 @@ $(POWER_OUT)/windows.txt: $(POWER_OUT)/run.sums
 	@start=$$(date +%s); $(call power_sim,$(POWER_OUT)/run/full.log,$(POWER_OUT)/run/$(TOP).v,scripts/power_harness.sv,$(POWER_JOBS),$(POWER_OUT)/run/cache); \
 	$(call power_time,full run)
 	@grep -E '^FIGURE|^BENCH' $(POWER_OUT)/run/full.log
-	python3 scripts/power_phases.py windows --log $(POWER_OUT)/run/full.log --solve $(POWER_SOLVE) --out $@
+	python3 scripts/power_phases.py windows --log $(POWER_OUT)/run/full.log --solve $(POWER_SOLVE) \
+		--tolerance-cycles $(POWER_FEEDBACK_CYCLES) --out $@
 
 $(POWER_OUT)/activity.sums: $(POWER_OUT)/windows.txt FORCE
 	$(call power_sums,$@,$(POWER_OUT)/windows.txt $(POWER_OUT)/run.sums)
@@ -504,12 +521,17 @@ $(POWER_OUT)/power/%.tsv:
 
 $(POWER_OUT)/report.sums: $(POWER_OUT)/power/done FORCE
 	$(call power_sums,$@,$(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/power/$(window).tsv) $(POWER_ACTIVITIES) $(POWER_OUT)/windows.txt \
-		$(POWER_OUT)/run/$(TOP).v $(POWER_REFERENCE) scripts/power_phases.py scripts/cell_table.py)
+		$(POWER_OUT)/run/$(TOP).v $(POWER_REFERENCE) scripts/power_phases.py scripts/cell_table.py,\
+		limits $(POWER_MAX_MW) reference $(POWER_REFERENCE_WINDOW))
+
+# $(1) folder of the power tables, $(2) report
+power_report = python3 scripts/power_phases.py report --windows $(POWER_OUT)/windows.txt --power-dir $(1) \
+	--activity-dir $(POWER_OUT)/activity --netlist $(POWER_OUT)/run/$(TOP).v --db $(POWER_DB) --spef $(POWER_SPEF) \
+	--solve $(POWER_SOLVE) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --reference-window $(POWER_REFERENCE_WINDOW)) \
+	$(foreach limit,$(POWER_MAX_MW),--max-mw $(limit)) --out $(2)
 
 $(POWER_OUT)/power_phases.rst: $(POWER_OUT)/report.sums
-	@python3 scripts/power_phases.py report --windows $(POWER_OUT)/windows.txt --power-dir $(POWER_OUT)/power \
-		--activity-dir $(POWER_OUT)/activity --netlist $(POWER_OUT)/run/$(TOP).v --db $(POWER_DB) --spef $(POWER_SPEF) \
-		--solve $(POWER_SOLVE) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --out $@ > /dev/null
+	@$(call power_report,$(POWER_OUT)/power,$@)
 
 power-phases: $(POWER_OUT)/power_phases.rst
 	@cat $<
@@ -525,18 +547,52 @@ power-phases-eco1:
 	@$(MAKE) --no-print-directory power-phases POWER_NETLIST=$(POWER_NETLIST) POWER_DB=$(POWER_DB) \
 		POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) POWER_REFERENCE="$(POWER_REFERENCE)"
 
-# The power steps refusing two bad inputs, each for its own reason: a build window of zero
-# length, and the activity of the RTL, another design, whose net names the layout lacks.
-# Both take the windows of the last power-phases run in the same folder.
-power-phases-bad: $(POWER_OUT)/windows.txt
+# $(1) case, $(2) pattern of the window step's refusal, $(3) what the case holds
+define power_refuse_window
+	@if python3 scripts/power_phases.py windows --log $(POWER_OUT)/bad/$(1).log --tolerance-cycles $(POWER_FEEDBACK_CYCLES) \
+		--out $(POWER_OUT)/bad/$(1).txt > $(POWER_OUT)/bad/$(1).out 2>&1; then \
+		cat $(POWER_OUT)/bad/$(1).out; echo "$(3) passed"; exit 1; fi
+	@cat $(POWER_OUT)/bad/$(1).out
+	@grep -q -E '$(2)' $(POWER_OUT)/bad/$(1).out && echo "the window step refused $(3), as it must" || \
+		{ echo "the window step failed on $(3) for another reason"; exit 1; }
+endef
+
+# The power steps refusing bad inputs, each for its own reason: a build window of zero length;
+# a printed feedback window moved onto the back substitution, one whose end is a cycle past the
+# tolerance, and a log without it; power tables that put the feedback's power in the build and
+# the factorization's in the idle tail; and the activity of the RTL, another design, whose net
+# names the layout lacks. All take the run, windows and power tables of the last power-phases
+# run in the same folder.
+power-phases-bad: $(POWER_OUT)/power/done
 	@rm -rf $(POWER_OUT)/bad && mkdir -p $(POWER_OUT)/bad
 	@awk '/^FIGURE build_start_ns/ { start = $$3 } /^FIGURE build_end_ns/ { $$0 = "FIGURE build_end_ns " start } { print }' \
 		$(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/zero.log
-	@if python3 scripts/power_phases.py windows --log $(POWER_OUT)/bad/zero.log --out $(POWER_OUT)/bad/zero.txt \
-		> $(POWER_OUT)/bad/zero.out 2>&1; then cat $(POWER_OUT)/bad/zero.out; echo "a build window of zero length passed"; exit 1; fi
-	@cat $(POWER_OUT)/bad/zero.out
-	@grep -q 'window build from .* holds no clock edge' $(POWER_OUT)/bad/zero.out && \
-		echo "the window step refused the empty build window, as it must" || { echo "the window step failed for another reason"; exit 1; }
+	$(call power_refuse_window,zero,window build from .* holds no clock edge,a build window of zero length)
+
+	@set -- $$(awk '$$1 == "backsub" { print int($$6 / 1000), int($$7 / 1000) }' $(POWER_OUT)/windows.txt); test $$# -eq 2 || exit 1; \
+	awk -v start=$$1 -v end=$$2 '/^FIGURE feedback_start_ns/ { $$0 = "FIGURE feedback_start_ns " start } \
+		/^FIGURE feedback_end_ns/ { $$0 = "FIGURE feedback_end_ns " end } { print }' $(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/moved.log
+	$(call power_refuse_window,moved,printed feedback window .* differ by more than [0-9]+ core cycles at the start and end,the feedback window moved onto the back substitution)
+
+	@set -- $$(awk '$$1 == "clock" { period = $$3 } $$1 == "feedback" { print int(($$7 + period / 4 + ($(POWER_FEEDBACK_CYCLES) + 1) * period) / 1000) + 1 }' \
+		$(POWER_OUT)/windows.txt); test $$# -eq 1 || exit 1; \
+	awk -v end=$$1 '/^FIGURE feedback_end_ns/ { $$0 = "FIGURE feedback_end_ns " end } { print }' $(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/late.log
+	$(call power_refuse_window,late,printed feedback window .* differ by more than [0-9]+ core cycles at the end .start,a feedback window that ends a cycle past the tolerance)
+
+	@awk '!/^FIGURE feedback_(start|end)_ns /' $(POWER_OUT)/run/full.log > $(POWER_OUT)/bad/unprinted.log
+	$(call power_refuse_window,unprinted,has no FIGURE feedback_start_ns,a log without the feedback window)
+
+	@mkdir -p $(POWER_OUT)/bad/power
+	@for window in $(POWER_WINDOWS); do ln -s $(abspath $(POWER_OUT)/power/$$window.tsv) $(POWER_OUT)/bad/power/$$window.tsv; done
+	@ln -sf $(abspath $(POWER_OUT)/power/feedback.tsv) $(POWER_OUT)/bad/power/build.tsv
+	@ln -sf $(abspath $(POWER_OUT)/power/factorization.tsv) $(POWER_OUT)/bad/power/idle.tsv
+	@if $(call power_report,$(POWER_OUT)/bad/power,$(POWER_OUT)/bad/limits.rst) > $(POWER_OUT)/bad/limits.out 2>&1; then \
+		cat $(POWER_OUT)/bad/limits.out; echo "the report took a build and an idle tail over their limits"; exit 1; fi
+	@cat $(POWER_OUT)/bad/limits.out
+	@grep -q -E 'correlation build draws [0-9.]+ mW, over its limit of [0-9.]+ mW; the idle tail draws [0-9.]+ mW, over its limit' \
+		$(POWER_OUT)/bad/limits.out && echo "the report step refused the build and the idle tail over their limits, as it must" || \
+		{ echo "the report step failed for another reason"; exit 1; }
+
 	@set -- $$(awk '$$1 == "build" { print $$2, $$3 }' $(POWER_OUT)/windows.txt); test $$# -eq 2 || exit 1; \
 	$(call power_sim_rtl,$(POWER_OUT)/bad/rtl.log,scripts/power_harness.sv +window_end_ps=$$2 \
 		$(call power_activity,$(POWER_OUT)/bad/rtl.saif,$$1),$(POWER_JOBS),$(POWER_OUT)/bad/cache)
