@@ -2,23 +2,27 @@ name,figure,value
 dfe_chip,bench_build_end_ns,414865
 dfe_chip,bench_build_start_ns,325905
 dfe_chip,bench_coef_latency,13312
+dfe_chip,bench_feedback_end_ns,587040
+dfe_chip,bench_feedback_start_ns,548636
 dfe_chip,bench_solve_cycles,31021
-dfe_chip,cell_area_um2,1.38008e+06
-dfe_chip,core_area_um2,3.98338e+06
+dfe_chip,cell_area_um2,1.389e+06
+dfe_chip,core_area_um2,3.9938e+06
 dfe_chip,die_area_um2,7.3984e+06
-dfe_chip,excepted_endpoints,8915
+dfe_chip,excepted_endpoints,8827
 dfe_chip,exceptions,159
-dfe_chip,hold_slack_ns,0.0904
+dfe_chip,hold_slack_ns,0.08396
 dfe_chip,max_delays_ns,28
 dfe_chip,period_ns,8.447
-dfe_chip,power_mw,47.2693
-dfe_chip,setup_slack_ns,0.989913
-dfe_chip,synth_cells,55748
+dfe_chip,power_mw,94.4993
+dfe_chip,setup_slack_ns,0.889217
+dfe_chip,synth_cells,55882
 dfe_chip,timed_endpoints,110717
-dfe_chip,wire_length_um,4.54819e+06
+dfe_chip,wire_length_um,4.60563e+06
 dfe_chip_eco1,bench_build_end_ns,414865
 dfe_chip_eco1,bench_build_start_ns,325905
 dfe_chip_eco1,bench_coef_latency,13312
+dfe_chip_eco1,bench_feedback_end_ns,587040
+dfe_chip_eco1,bench_feedback_start_ns,548636
 dfe_chip_eco1,bench_solve_cycles,31021
 dfe_chip_eco1,cell_area_um2,1.4199e+06
 dfe_chip_eco1,core_area_um2,4.03395e+06
@@ -28,7 +32,7 @@ dfe_chip_eco1,exceptions,159
 dfe_chip_eco1,hold_slack_ns,0.1018
 dfe_chip_eco1,max_delays_ns,28
 dfe_chip_eco1,period_ns,8.447
-dfe_chip_eco1,power_mw,106.562
+dfe_chip_eco1,power_mw,131.754
 dfe_chip_eco1,setup_slack_ns,1.05732
 dfe_chip_eco1,synth_cells,64146
 dfe_chip_eco1,timed_endpoints,110725
