@@ -554,9 +554,10 @@ power-phases-eco1: POWER_SPEF = build/signoff/$(TOP)_eco1/parasitics/typ_1p20V_2
 power-phases-eco1: POWER_OUT = build/power/$(TOP)_eco1
 power-phases-eco1: POWER_REFERENCE = $(wildcard build/signoff/$(TOP)_eco1/power/instances.tsv)
 
+# release 1.1 is the baseline that the phase limits are set against, so they do not apply to it
 power-phases-eco1:
 	@$(MAKE) --no-print-directory power-phases POWER_NETLIST=$(POWER_NETLIST) POWER_DB=$(POWER_DB) \
-		POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) POWER_REFERENCE="$(POWER_REFERENCE)"
+		POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) POWER_REFERENCE="$(POWER_REFERENCE)" POWER_MAX_MW=
 
 # $(1) case, $(2) pattern of the window step's refusal, $(3) what the case holds
 define power_refuse_window
