@@ -46,26 +46,35 @@ per pair rests on the placement above and on the weaker drive, not on a
 simulation. A board that needs the noise on IOVSS must simulate it with the
 package model.
 
-The static drop on the core grid, fed at the supply pads, was 0.91% on VDD
-(10.9 mV) and 0.87% on VSS (10.5 mV) in the closure's sign-off run (run
-record *Closure*). The drop map of each net is handed off with the views
-(see Hand-off views).
+The static drop on the core grid is analysed with the grid fed at the supply
+pads. The drop map of each net is handed off with the views (see Hand-off
+views).
 
 Release 2.0 gates the clocks of every register group that holds its value,
-with the die, pad order, pinout and memory BIST behaviour of release 1.1.
-At the correlation build the sign-off command gave 47.27 mW on the layout
-of release 2.0 (commit ``1620496``) against 106.56 mW for release 1.1, and a static drop
-of 0.55% on VDD and 0.42% on VSS, at typical corner with activity from a run
-without cell delays (estimates; run record *Power recovery*). By phase of
-the sustained workload (``make power-phases``, the same kind of estimate),
-release 2.0 draws 47.1 mW in the build, 58.4 in the factorization, 24.4 in
-the back substitution, 92.8 in the feedback convolution and 6.5 in the idle
-tail, 47.4 mW on average over the CIR interval, against 106.5, 111.5, 95.1,
-131.5, 45.6 and 100.5 mW for release 1.1. The feedback convolution, not the
-build, is the phase of highest power in both releases, and the drop was not
-analysed at its power: a supply sized for release 2.0 should allow for
-about 93 mW at 1.2 V in that phase, and its steps between the idle tail and
-the next build.
+with the die, pad order, pinout and memory BIST behaviour of release 1.1,
+and release 2.1 keeps them. The supply must carry the sustained workload's
+peak phase, the feedback convolution, where release 2.1 draws 94.5 mW by
+the sign-off command (release 1.1: 131.8 mW), with a static drop of 0.91% on
+VDD (10.9 mV) and 0.69% on VSS (8.2 mV); release 1.1 drops 1.06% and 1.00%
+there. Both drops are judged against 1.6% at that power, which is 2% at 1.25
+times it. By phase (``make power-phases``, run record *Release 2.1*):
+
+==========================  ===========  ===========
+phase (mW)                  release 2.1  release 1.1
+==========================  ===========  ===========
+correlation build           48.3         106.5
+Cholesky factorization      59.9         111.5
+back substitution           25.4         95.1
+feedback convolution        94.2         131.5
+idle tail                   6.9          45.6
+CIR interval average        48.6         100.5
+==========================  ===========  ===========
+
+Every figure is an estimate at the typical corner, with activity from the
+workload test on the final netlist without cell delays. The supply sees a
+step from about 7 mW in the idle tail to about 48 mW when the next build
+starts, and from 25 to 94 mW when the feedback convolution starts.
+No dynamic drop analysis was run.
 
 Clocks
 ======

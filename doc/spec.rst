@@ -498,6 +498,45 @@ added. That is far inside the budget of 32,888. The longest solve (Nf = 64,
 Nb = 448) writes its first coefficient more than 22,000 cycles after its
 start and is never held, so it keeps its margin of 1,867 cycles.
 
+Power integrity
+===============
+
+The static drop on each core rail must stay within 2% of the supply at 1.25
+times the power of the sustained workload's peak phase. Static drop is
+linear in current, so the sign-off judges 1.6% at the peak power itself.
+The sustained workload is a CIR every 36,608 core cycles at Nf 64 and Nb
+448. Its solve passes through the phases below, in core cycles from the
+solve's first cycle, and then idles until the next CIR.
+
+==========================  =======  ======  ==============  =============
+phase                       from     cycles  release 2.1 mW  release 1.1 mW
+==========================  =======  ======  ==============  =============
+correlation build           0        10,649  48.3            106.5
+Cholesky factorization      10,649   11,470  59.9            111.5
+back substitution           22,119   4,356   25.4            95.1
+feedback convolution        26,475   4,546   94.2            131.5
+idle tail                   31,021   5,587   6.9             45.6
+==========================  =======  ======  ==============  =============
+
+The feedback convolution is the peak. The correlation build was planned as
+the peak, but the feedback phase keeps the lanes multiplying and uses the
+macros more than any other phase (26.3 mW of macro power in release 1.1,
+against 5.7 mW in the build), and it draws the most in every release. The powers are estimates at the typical corner
+from the workload's activity on the final netlist without cell delays
+(``make power-phases``, run record *Release 2.1*).
+
+The workload test prints the peak window as ``FIGURE feedback_start_ns``
+and ``FIGURE feedback_end_ns``, for the second solve (d = 0). The window is
+fixed by the schedule and counted from the pins. The link edge that samples
+the CIR's last word (with ``lnk_rx_eop``) loads the input register, the next
+link edge writes the word into the receive FIFO, and five core edges later
+(two synchronizer stages, the empty flag, the parser's read and its end
+flag) the solve's first cycle begins. The window opens 26,475 core cycles
+later and closes 31,021 cycles after that first cycle, at the edge that
+writes the last coefficient. The sign-off's power and drop checks use this
+window, and ``make power-phases`` fails when it lies more than four core
+cycles from the sequencer's feedback states in the netlist run.
+
 Clocks and resets
 =================
 
