@@ -283,8 +283,8 @@ answered in release 2.1.
    * - P3
      - medium
      - survivors 26 and 27 of the mutant check are test holes: no bench case drives a diagonal below 2^23 or puts a sum at a rounding edge, the bench's numeric range was never measured, and the causes in the pending list were read from the RTL, not traced
-     - cases from the specification, computed with the model, for weak CIRs under light loading and for sums at a rounding edge, within the twelve runs; the bench's range of diagonals, pivots and sums measured with the model (specification, section Accuracy); each survivor traced from the command's run files
-     - the sign-off ``mutants`` check at both levels (run record *Release 2.1*)
+     - five cases from the specification, computed with the model, for weak CIRs under light loading and for sums at a rounding edge, in two of the twelve runs and filled into the second CIR buffer; the bench's range of diagonals, pivots and sums measured with the model (specification, section Accuracy); each survivor traced from the command's run files
+     - the sign-off ``mutants`` check at both levels: 26 of 30 at ``dfe_chip``, which catches 26, 27 and 15; 23 of 30 at ``dfe_chip_eco1``, whose draw holds none of them (run record *Release 2.1*)
    * - P4
      - low
      - the clock gates' enables OR in the reset so that a two-state simulation that starts with the reset already low takes the reset values; the silicon's asynchronous reset needs no clock, so that logic and the crossing from ``rst_n`` into the gate enables serve the simulator alone
