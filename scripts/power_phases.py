@@ -203,8 +203,11 @@ def convert_activity(args):
     if window_end != end:
         fail(f"{args.log}: the run ended at {window_end} ps, the window at {end} ps")
     if args.reference_log:
+        # The first entry is the state out of reset. A four-state run of the RTL can take it
+        # before the power-on reset, from registers that are still unknown, so only the changes
+        # after it must agree.
         reference = read_run_log(args.reference_log)[0]
-        if states != reference[:len(states)]:
+        if states[1:] != reference[1:len(states)]:
             fail(f"{args.log}: the sequencer states differ from those of {args.reference_log}")
 
     scope = args.scope.split("/")
