@@ -325,6 +325,14 @@ handoff`` passed every read-back at every corner. Through the slow timing
 view, the worst link output (``lnk_tx_data[9]``) had 3.44 ns of slack at
 10 pF, and ``tdo`` 19.2 ns.
 
+On the layout of release 2.1, rebuilt by the ``make signoff`` of commit
+``e5e4d1d`` on a clean checkout, ``make handoff`` in that checkout read the
+parasitics, timing reports and drop maps of that make's ``dfe_chip`` run,
+whose checks had all passed before the run was stopped in its DRC (run
+record *Release 2.1*), and passed its 27 read-back checks. Through the slow
+timing view the worst link output (``lnk_tx_data[4]``) had 3.06 ns of slack
+at 10 pF, and ``tdo`` 19.0 ns; through the fast view 7.87 and 25.2 ns.
+
 On the layout of release 2.0 and the ``dfe_chip`` sign-off run of the
 ``make signoff`` of commit ``1620496`` on a clean checkout, ``make
 handoff`` in that checkout after the run passed its 27 read-back checks
