@@ -2,8 +2,7 @@
 Releases
 ========
 
-``dfe_chip`` has been released three times, and release 2.1 is in work on
-the checkout. Every release is judged by the sign-off command at a sign-off
+``dfe_chip`` has been released four times, the last as release 2.1. Every release is judged by the sign-off command at a sign-off
 level of its own, and every one so far has ended SIGNOFF OPEN with the
 mutant check alone open, so the chip is not signed off in any release.
 
@@ -16,7 +15,7 @@ release  commit                           sign-off level      how it is rebuilt
          completed at ``e439d76``                             layout
 2.0      ``1620496``, SIGNOFF OPEN        ``dfe_chip``        ``make gds`` on a checkout of that commit
          (mutants only)
-2.1      in work, not yet signed off      ``dfe_chip``        ``make gds``, from the checkout
+2.1      ``e5e4d1d``, SIGNOFF PASS      ``dfe_chip``        ``make gds`` on a checkout of that commit
 =======  ===============================  ==================  ==========================================
 
 Sign-off verdicts
@@ -112,14 +111,21 @@ give the power of every phase of the workload for both releases.
 Release 2.1
 ===========
 
-Release 2.1 is the chip of the checkout after release 2.0, and has not yet
-had its sign-off run. Its locked limits move the power and drop windows of
-both levels from the correlation build to the feedback convolution, the
-workload's peak, with the drop limit unchanged. Its power goal is at most
-105.2 mW in that window, 80% of release 1.1's 131.5 mW there. Its RTL takes
-the reset terms out of the clock gates' enables, since the asynchronous
-reset needs no clock, and the crossing entry from ``rst_n`` into the gate
-enables is removed from the sign-off configuration with them.
+Release 2.1 is commit ``e5e4d1d`` (run record *Release 2.1*). Its locked
+limits move the power and drop windows of both levels from the correlation
+build to the feedback convolution, the workload's peak, with the drop limit
+unchanged, and its power goal is at most 105.2 mW there, 80% of release
+1.1's 131.5 mW. It draws 94.5 mW there, with a static drop of 0.91% on VDD
+and 0.69% on VSS. Its RTL takes the reset terms out of the clock gates'
+enables, since the asynchronous reset needs no clock, and every testbench
+starts with ``rst_n`` high and drops it. Five bench cases over the edges of
+the arithmetic's range bring the mutant check of ``dfe_chip`` to 26 of 30.
+Both levels run the testbench of ``tb/``.
+
+Release 2.1 is signed off at ``dfe_chip``: a whole run of the sign-off
+command on the layout that the ``make signoff`` of ``e5e4d1d`` built on a
+clean checkout ended SIGNOFF PASS. The ``dfe_chip_eco1`` level was not run
+whole in this release and stays open on its mutant check (23 of 30).
 
 Rebuilding releases 1.0 and 1.1
 ===============================

@@ -138,6 +138,22 @@ standard-cell area (fill and decap included) and the die.
      - none
      - DRC clean with the extra rules; LVS clean
      - cells 1.38 mm2, die 2,720 um, 52.06% with macros
+   * - Release 2.1 layout, ``make gds`` of ``96e55d4``
+     - GDS; ``--only`` sign-off of size, placement, routing, slack, clocks, electrical, power and ir
+     - +0.889
+     - 0.00
+     - +0.084
+     - none
+     - 0 router violations; DRC not run in this row
+     - cells 1.39 mm2, die 2,720 um, 52.15% with macros
+   * - Release 2.1, ``make signoff`` of ``e5e4d1d``
+     - GDS and whole sign-off of both levels
+     - +0.889
+     - 0.00
+     - +0.084
+     - none
+     - DRC clean with the extra rules; LVS clean; SIGNOFF PASS
+     - cells 1.39 mm2, die 2,720 um, 52.15% with macros
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
 hand, before the die was derived from the core. Its only setup miss was the
@@ -161,3 +177,8 @@ layout, that of 0247af1 with a denser Metal3 fill, signed off whole at both
 levels in one ``make signoff`` on a clean checkout; the figures are those of
 the ``dfe_chip`` level (run record *Power recovery*, section Sign-off of
 release 2.0).
+
+The release 2.1 rows are the layout of this release built once in the
+working tree (its figures from the ``--only`` runs of run record *Release
+2.1*) and the same layout rebuilt and signed off whole at both levels from a
+clean checkout; the figures are those of the ``dfe_chip`` level.

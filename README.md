@@ -7,8 +7,9 @@ correlation matrix, factors it by Cholesky on seven multiply-accumulate
 lanes at 118.38 MHz, and returns up to 64 feedforward and 448 feedback taps
 exactly 13,312 link clocks after the last CIR word. The chip is one flat
 block, `dfe_chip`, with its 68-pad ring and 10 SRAM macros, on a die of
-2,720 um square. It is **not signed off**, since every release so far has
-ended SIGNOFF OPEN with the mutant check alone open.
+2,720 um square. Release 2.1 is signed off at the `dfe_chip` level
+(SIGNOFF PASS); earlier releases ended SIGNOFF OPEN with the mutant check
+alone open.
 
 ![the final layout by unit](doc/images/units.png)
 
@@ -24,8 +25,9 @@ clean checkout of commit `1620496`, own checks included. Those of release
 same figures again, and those of release 1.0 from the closure's `make
 signoff` of commit `6bc99e6`. Parasitics are extracted by the sign-off
 command, with the SRAMs' Liberty at each corner. The other rows name their
-run, and "as 1.0" marks a figure that the ECO left as it was. The release
-2.1 column waits for that release's sign-off run.
+run, and "as 1.0" marks a figure that the ECO left as it was. Figures of
+release 2.1 are from the whole `dfe_chip` run on the layout that `make
+signoff` of commit `e5e4d1d` built (run record *Release 2.1*).
 
 | target | specification | release 2.1 | release 2.0 | release 1.1 | release 1.0 | run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -52,8 +54,8 @@ run, and "as 1.0" marks a figure that the ECO left as it was. The release
 | IR drop | 1.6% at the power of the workload's peak phase (2% at 1.25 times it); 2.0 and earlier judged at the correlation build | 0.91% VDD, 0.69% VSS, at 94.50 mW in the feedback convolution | 0.55% VDD, 0.42% VSS, at 47.27 mW | 1.06% VDD, 1.00% VSS, at 131.75 mW in the feedback convolution (2.1 run) | 0.91% (10.9 mV) at 106.6 mW | make signoff, power and ir |
 | antennas | none | antenna 1 of 1 | antenna 1 of 1 | as 1.0 | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each of the 21 core-side pad inputs, which no check sees; no marker from the kit's stricter antenna deck | make signoff, antenna; the stricter deck on the layout of `00d4efc` (run record *Pad ring and antennas*) |
 | routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short (routing 5 of 5 items), 4.606 m of wire on Metal2 to Metal5 | 0 router violations, no open or short (routing 5 of 5 items), 4.548 m of wire on Metal2 to Metal5; the reroute stage found no open net | 21 nets rerouted, 0 router violations, 4.367 m | 0 router violations, no open or short, 4.36 m of wire on Metal2 to Metal5 | make signoff, routing |
-| fill | every density window | TBD | every window; Activ 38.4%, GatPoly 21.3%, Metal1 to Metal5 36.7 to 46.3%, TopMetal 42.7 and 36.6% | as 1.0 | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | make signoff, drc |
-| seal ring, DRC, LVS | clean on the final GDS | TBD | DRC clean with the extra rules (the same 876 pad markers, not counted); LVS 26 of 26 | as 1.0 | DRC clean with the extra rules (876 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted); LVS 26 of 26 | make signoff, drc and lvs |
+| fill | every density window | every window (drc 3 of 3, density deck) | every window; Activ 38.4%, GatPoly 21.3%, Metal1 to Metal5 36.7 to 46.3%, TopMetal 42.7 and 36.6% | as 1.0 | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | make signoff, drc |
+| seal ring, DRC, LVS | clean on the final GDS | DRC clean with the extra rules (876 pad markers, not counted); LVS 26 of 26 | DRC clean with the extra rules (the same 876 pad markers, not counted); LVS 26 of 26 | as 1.0 | DRC clean with the extra rules (876 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted); LVS 26 of 26 | make signoff, drc and lvs |
 | scan | chains in every core and link domain, shifted on the final netlist | 16 chains shift intact | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | as 1.0 | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | make signoff, `make gate-sims` |
 | memory BIST | passes on every macro through the TAP, final netlist | all ten macros, result 1000, with the re-entry case | all ten macros, result 1000, with the re-entry case | result 1000; the re-entry case reads 0 until a second test ends, 88.6 us after the entry | all ten macros, result 1000 (done, no fail) | make signoff, `make gate-sims` |
 
@@ -61,7 +63,7 @@ run, and "as 1.0" marks a figure that the ECO left as it was. The release
 
 | release | commit | what changed | verdict | run record |
 |---|---|---|---|---|
-| 2.1 | TBD | the clock gates' enables without reset terms, and the power and drop windows moved to the feedback convolution, with a power goal of 105.2 mW | TBD | TBD |
+| 2.1 | `e5e4d1d` | the clock gates' enables without reset terms, and the power and drop windows moved to the feedback convolution, with a power goal of 105.2 mW | SIGNOFF PASS at `dfe_chip`; `dfe_chip_eco1` open on mutants (23 of 30) | *Release 2.1* |
 | 2.0 | `1620496` | 285 clock gates and F1 in the RTL, for 47.27 mW at the correlation build against 106.56 mW | SIGNOFF OPEN, mutants alone open (23 of 30) | *Power recovery* |
 | 1.1 | `9b51a7f`, records completed at `e439d76` | metal-only ECO of 1.0 for review finding F1, with eleven spares rewired and 21 nets rerouted | SIGNOFF OPEN, mutants alone open (23 of 30) | *Release 1.1 ECO* |
 | 1.0 | `6bc99e6` | the closure layout, with review findings R1 to R4 in the RTL | SIGNOFF OPEN, mutants alone open (23 of 30), and SIGNOFF FAIL on them under the release bars | *Closure*, *Release 1.0* |
