@@ -15,7 +15,7 @@ release  commit                           sign-off level      how it is rebuilt
          completed at ``e439d76``                             layout
 2.0      ``1620496``, SIGNOFF OPEN        ``dfe_chip``        ``make gds`` on a checkout of that commit
          (mutants only)
-2.1      ``e5e4d1d``, SIGNOFF PASS      ``dfe_chip``        ``make gds`` on a checkout of that commit
+2.1      ``e5e4d1d``, SIGNOFF PASS        ``dfe_chip``        ``make gds`` on a checkout of that commit
 =======  ===============================  ==================  ==========================================
 
 Sign-off verdicts

@@ -54,15 +54,15 @@ cell's supply pin) were summarized by the largest drop in each of 16 tiles of
 farthest from the pads, hold the largest drop on both rails, and the edge
 tiles about half of it:
 
-============================  =====  ======  ====  ==============  ==================
-level, rail                   worst  median  99%   over 0.5% (of   worst tile, edge
-                                                   supply pins)    tiles (largest)
-============================  =====  ======  ====  ==============  ==================
-release 2.1, VDD              0.91%  0.46%   0.57% 27.3%           0.91%, 0.56%
-release 2.1, VSS              0.69%  0.37%   0.48% 0.2%            0.69%, 0.49%
-release 1.1, VDD              1.06%  0.64%   0.75% 89.5%           1.06%, 0.81%
-release 1.1, VSS              1.00%  0.51%   0.62% 55.5%           1.00%, 0.63%
-============================  =====  ======  ====  ==============  ==================
+============================  =====  ======  =====  ==============  ==================
+level, rail                   worst  median  99%    over 0.5% (of   worst tile, edge
+                                                    supply pins)    tiles (largest)
+============================  =====  ======  =====  ==============  ==================
+release 2.1, VDD              0.91%  0.46%   0.57%  27.3%           0.91%, 0.56%
+release 2.1, VSS              0.69%  0.37%   0.48%  0.2%            0.69%, 0.49%
+release 1.1, VDD              1.06%  0.64%   0.75%  89.5%           1.06%, 0.81%
+release 1.1, VSS              1.00%  0.51%   0.62%  55.5%           1.00%, 0.63%
+============================  =====  ======  =====  ==============  ==================
 
 ``make power-phases`` on the 2.1 layout, with the typical parasitics of that
 run, split the workload's second solve (estimates: typical corner, activity
@@ -153,16 +153,15 @@ starts as soon as the CIR before it ends, so that it fills the second CIR
 buffer while the solve before it runs. Each packet is checked word by word,
 and every case is within the accuracy target.
 
-==========  ==  ==  ==  ====  ======  =========  ==========  =====  =====  ===========
-case        Nf  Nb  d   load  noise   energy     least diag  shift  error  words moved
-                                                             (bits) (LSB)  by 26 / 27
-==========  ==  ==  ==  ====  ======  =========  ==========  =====  =====  ===========
-weak_a      4   24  0   2     0x0040  2^-9       65,536      14     0.5    5 / 0
-weak_b      6   8   4   4     0x000c  2^-10.5    326,089     12     10.1   2 / 6
-weak_c      8   12  0   4     0x000c  2^-8       24,576      16     2.4    2 / 0
-edge_a      8   8   6   1     0x0200  0.5        110,519,977 4      0.7    0 / 9
-edge_b      8   16  4   4     0x0006  2^-5.5     1,337,743   10     4.8    0 / 17
-==========  ==  ==  ==  ====  ======  =========  ==========  =====  =====  ===========
+==========  ==  ==  ==  ====  ======  =========  ===========  ============  ===========  ======================
+case        Nf  Nb  d   load  noise   energy     least diag   shift (bits)  error (LSB)  words moved by 26 / 27
+==========  ==  ==  ==  ====  ======  =========  ===========  ============  ===========  ======================
+weak_a      4   24  0   2     0x0040  2^-9       65,536       14            0.5          5 / 0
+weak_b      6   8   4   4     0x000c  2^-10.5    326,089      12            10.1         2 / 6
+weak_c      8   12  0   4     0x000c  2^-8       24,576       16            2.4          2 / 0
+edge_a      8   8   6   1     0x0200  0.5        110,519,977  4             0.7          0 / 9
+edge_b      8   16  4   4     0x0006  2^-5.5     1,337,743    10            4.8          0 / 17
+==========  ==  ==  ==  ====  ======  =========  ===========  ============  ===========  ======================
 
 The bench's range over all its cases, from ``model/dfe_model.py --range``, is
 in the specification's accuracy section: diagonals down to 24,576 above the
