@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco-tb-patch gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture units-picture ci clean FORCE
+.PHONY: case-criterion case-criterion-bad eco-tb-patch gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture units-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -616,6 +616,31 @@ power-phases-bad: $(POWER_OUT)/power/done
 	@grep -q '^ERROR: [0-9]* of [0-9]* leaf pins annotated, under 95%' $(POWER_OUT)/bad/rtl.out && \
 		echo "the power step refused the RTL's activity for its coverage, as it must" || \
 		{ echo "the power step failed for another reason"; exit 1; }
+
+# range cases of the bench, each of which must carry its criterion's change into its packet
+RANGE_CASES := $(sort $(wildcard tests/cases/weak_*.hex tests/cases/edge_*.hex))
+CRITERION_OUT := build/criterion
+
+case-criterion:
+	python3 model/dfe_model.py --criterion $(RANGE_CASES)
+
+# $(1) case file, $(2) pattern of the refusal, $(3) what the case holds
+define criterion_refuse
+	@if python3 model/dfe_model.py --criterion $(1) > $(1:.hex=.out) 2>&1; then \
+		cat $(1:.hex=.out); echo "$(3) passed"; exit 1; fi
+	@cat $(1:.hex=.out)
+	@grep -q -E '$(2)' $(1:.hex=.out) && echo "the criterion refused $(3), as it must" || \
+		{ echo "the criterion failed on $(3) for another reason"; exit 1; }
+endef
+
+# A weak case with a strong CIR, whose pivots take too small a shift for bit 1 of their input
+# to reach the reciprocal, and a committed case cut short.
+case-criterion-bad:
+	@rm -rf $(CRITERION_OUT) && mkdir -p $(CRITERION_OUT)
+	python3 model/dfe_model.py --strong-case $(CRITERION_OUT)/weak_strong.hex
+	$(call criterion_refuse,$(CRITERION_OUT)/weak_strong.hex,^weak_strong +pivot inputs x .* packet unchanged,a weak case with a strong CIR)
+	@head -n 520 tests/cases/weak_a.hex > $(CRITERION_OUT)/weak_a.hex
+	$(call criterion_refuse,$(CRITERION_OUT)/weak_a.hex,^weak_a.hex +cannot be read: 519 words,weak_a cut to 519 words)
 
 clean:
 	rm -rf $(BUILD)

@@ -104,6 +104,7 @@ adds the release bars and then `make handoff`.
 | `make picture`, `chip-picture`, `units-picture`, `eco-picture` | pictures of the placed layout, the final GDS, the final layout by unit (another build's with `UNITS_DEF`) and the ECO's wires |
 | `make v1.0`, `eco-src`, `eco-synth`, `eco`, `eco-check-layout`, `eco-gate-sims`, `eco-bench-1v0`, `xor-base`, `eco-handoff` | releases 1.0 and 1.1, rebuilt and checked |
 | `python3 model/dfe_model.py --cases tests/cases`, `--cycles`, `--accuracy` | the reference model's test vectors, cycle table and accuracy over the cases |
+| `make case-criterion`, `case-criterion-bad` | the range cases' criterion over the committed cases, and its refusal of a weak case with a strong CIR and of a cut file |
 
 Every stage keeps its database under `build/` and is rerun only when the
 content of its inputs changes.
