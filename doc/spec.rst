@@ -278,8 +278,8 @@ largest noise and load, and the largest element of its R is 1.96.
 light loading (``delta`` of 2^16, 2^14.6 and 2^14.6), so that their least
 diagonals are 2^16, 2^18.3 and 2^14.6 and the normalizing shift reaches 14,
 12 and 16 bits. ``edge_a`` (energy 0.5) and ``edge_b`` (energy 2^-5.5) have
-coefficients that move across a rounding edge when one element of the first
-column of R changes by 2^-25.
+coefficients that move across a rounding edge when ``R[2][0]`` changes by
+2^-25.
 
 The same run solves ``load_max``'s CIR at noise 0xffff for every load from
 1 to 32, and the largest error is 4.4 LSBs (load 1), with no saturation. At
@@ -311,6 +311,38 @@ normalizing shift ``2e``        0                full_d63     16               w
 
 The bench also solves ``zero_cir`` at Nf = 1 and 3 to 6, whose sums are all
 zero as in ``zero_cir``.
+
+Range cases
+-----------
+
+A range case counts when setting one bit inside the arithmetic changes its
+coefficient packet. For ``weak_a`` to ``weak_c`` the bit is bit 1 (2^-29) of
+the input x of every pivot, set before the reciprocal. It can reach the
+packet only through a pivot whose normalizing shift is 8 bits or more, because
+the reciprocal reads xn from bit 9 up. For ``edge_a`` and ``edge_b`` it is
+bit 5 (2^-25) of ``R[2][0]``, the first-column sum that lane 2 forms, set
+before the sum is saturated. The case is solved from its file, whose status
+and packet must equal the model's, and again with the bit set, and the two
+packets are compared word by word. A case fails if its packet does not
+change, if its file cannot be read, or if its name starts with neither
+``weak`` nor ``edge``.
+
+``python3 model/dfe_model.py --criterion FILE...`` prints one line a case
+and exits non-zero if any case fails. ``make case-criterion`` runs it over
+the committed range cases, and ``make case-criterion-bad`` shows it refusing
+a weak case with a strong CIR (energy 0.5, normalizing shift at most 2 bits),
+which the model writes under ``build/``, and a case file cut short. Both
+targets passed at commit 7f92145, and the first printed:
+
+==========  ======================  ===  ===============  ==========
+case        quantity                bit  words changed    first word
+==========  ======================  ===  ===============  ==========
+weak_a      pivot inputs x          1    5 of 28          ``b[7]``
+weak_b      pivot inputs x          1    2 of 14          ``w[1]``
+weak_c      pivot inputs x          1    2 of 20          ``w[0]``
+edge_a      ``R[2][0]``             5    9 of 16          ``w[0]``
+edge_b      ``R[2][0]``             5    17 of 24         ``w[0]``
+==========  ======================  ===  ===============  ==========
 
 Solve cycle count
 =================

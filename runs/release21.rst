@@ -147,7 +147,9 @@ Five cases were added, written from the specification and computed with the
 model: weak CIRs under light loading, whose diagonals fall far below 2^23,
 and CIRs whose coefficients lie at a rounding edge. Their seeds were picked
 with a copy of the model with each mutation, kept outside the project; the
-committed model stays the reference. They run in two of the twelve runs,
+committed model stays the reference. The committed model now repeats that
+choice from the case files with ``--criterion`` (specification, section
+Accuracy, *Range cases*), and finds the word counts of the table below. They run in two of the twelve runs,
 after the cases of ``singular`` and ``delays``, and every case after the first
 starts as soon as the CIR before it ends, so that it fills the second CIR
 buffer while the solve before it runs. Each packet is checked word by word,
