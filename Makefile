@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: eco-tb-patch gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture units-picture ci clean FORCE
+.PHONY: worst-paths worst-paths-bad eco-tb-patch gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture units-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -298,6 +298,20 @@ handoff-bad:
 # each layout check failing on a broken copy of the layout
 check-layout-bad: $(BUILD)/finish/$(TOP).odb
 	CHECK_LAYOUT=$(LAYOUT_DEF) scripts/check_layout_bad.sh
+
+# worst setup path of each mode and path group in a sign-off run's timing reports, as text and
+# as a table for the run record
+SIGNOFF_RUN ?= build/signoff/$(TOP)
+WORST_CORNER ?= slow_1p08V_125C
+
+worst-paths:
+	@mkdir -p build/worst_paths
+	python3 scripts/worst_paths.py $(SIGNOFF_RUN) --corner $(WORST_CORNER) \
+		--rst build/worst_paths/$(notdir $(SIGNOFF_RUN))_$(WORST_CORNER).rst
+
+# the worst path script refusing broken copies of the run's setup reports
+worst-paths-bad:
+	SIGNOFF_RUN=$(SIGNOFF_RUN) scripts/worst_paths_bad.sh
 
 # Release 1.0 is rebuilt from its own commit by that commit's Makefile, in a copy under
 # build/, so that the ECO of release 1.1 keeps its base while rtl/ and flow/ move on. The

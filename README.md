@@ -99,8 +99,9 @@ adds the release bars and then `make handoff`.
 | `make synth`, `floorplan`, `place`, `groute`, `cts`, `route`, `finish`, `gds` | the flow's stages, from synthesis to the GDS with seal ring and fill |
 | `make check-layout`, `gate-sims`, `gating-benches`, `power-phases` | the project's own checks of the final layout and netlist |
 | `make equiv`, `signoff-early`, `check-floorplan`, `bench-lanes` | the checks of the placed layout and the bench at 8 and 9 lanes, in CI |
-| `make check-layout-bad`, `gate-faults`, `trees-bad`, `handoff-bad`, `pinout-bad`, `bsdl-bad`, `xor-base-bad`, `eco-tb-check-bad` | each own check on broken inputs, which must fail |
+| `make check-layout-bad`, `gate-faults`, `trees-bad`, `handoff-bad`, `pinout-bad`, `bsdl-bad`, `xor-base-bad`, `eco-tb-check-bad`, `worst-paths-bad` | each own check on broken inputs, which must fail |
 | `make handoff`, `pinout`, `bsdl`, `cell-table` | hand-off views, pinout, BSDL description and the cell table |
+| `make worst-paths` | the worst setup path of each mode and path group in the timing reports of a sign-off run (`SIGNOFF_RUN`, `WORST_CORNER`), as text and as a table for the run record |
 | `make picture`, `chip-picture`, `units-picture`, `eco-picture` | pictures of the placed layout, the final GDS, the final layout by unit (another build's with `UNITS_DEF`) and the ECO's wires |
 | `make v1.0`, `eco-src`, `eco-synth`, `eco`, `eco-check-layout`, `eco-gate-sims`, `eco-bench-1v0`, `xor-base`, `eco-handoff` | releases 1.0 and 1.1, rebuilt and checked |
 | `python3 model/dfe_model.py --cases tests/cases`, `--cycles`, `--accuracy` | the reference model's test vectors, cycle table and accuracy over the cases |
