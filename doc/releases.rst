@@ -122,10 +122,12 @@ starts with ``rst_n`` high and drops it. Five bench cases over the edges of
 the arithmetic's range bring the mutant check of ``dfe_chip`` to 26 of 30.
 Both levels run the testbench of ``tb/``.
 
-Release 2.1 is signed off at ``dfe_chip``: a whole run of the sign-off
-command on the layout that the ``make signoff`` of ``e5e4d1d`` built on a
-clean checkout ended SIGNOFF PASS. The ``dfe_chip_eco1`` level was not run
-whole in this release and stays open on its mutant check (23 of 30).
+Release 2.1 is signed off at ``dfe_chip``. ``make signoff`` on a clean
+checkout of ``d6e5aed``, the commit of the release's records, ran both
+levels whole and every own check of both levels: ``dfe_chip`` ended SIGNOFF
+PASS, and ``dfe_chip_eco1`` SIGNOFF OPEN with its mutant check (23 of 30)
+alone open. The make of ``e5e4d1d`` before it had been killed for memory by
+a CI run beside it.
 
 Rebuilding releases 1.0 and 1.1
 ===============================
@@ -169,9 +171,9 @@ netlist against the RTL, the early sign-off check of the placed layout, the
 floorplan and scan target check, and the early sign-off check of release
 1.1's synthesized netlist.
 
-It took 15 minutes through ``.ci/run`` on a clean checkout of commit
-``1620496``, with an empty home folder (10 minutes at commit ``79c4580``,
-before clock gating slowed the bench). The mutant checks run at the
+Its last run took 16 minutes (974 s) through ``.ci/run`` on a clean
+checkout of commit ``d6e5aed`` with an empty home folder; the run of
+``b563333`` took 20 minutes, and that of ``1620496`` 15 minutes. The mutant checks run at the
 configuration's patience of 4, which multiplies the command's time-outs and
 so costs CI nothing unless a step hangs.
 
@@ -197,8 +199,8 @@ Its results are under ``build/signoff/dfe_chip``,
 ``build/signoff/dfe_chip_eco1``, ``build/checks``, ``build/eco/checks``,
 ``build/gatesim``, ``build/eco/gatesim``, ``build/power`` and
 ``build/eco/xor``. The run of commit ``9b51a7f`` took 175 minutes on 15
-cores, most of it in the two DRC runs with the extra rules, and that of
-commit ``1620496`` 202 minutes.
+cores, most of it in the two DRC runs with the extra rules, that of
+commit ``1620496`` 202 minutes and that of ``d6e5aed`` 182 minutes.
 
 ``make release`` runs ``make signoff`` under the sign-off command's release
 bars and then ``make handoff``.

@@ -388,17 +388,60 @@ its gate-level runs with the new testbench were not run. The lock check is N/A o
 run --only lock`` on a checkout of ``e5e4d1d`` beside the locked limits
 passed 2 of 2 items at each level.
 
+Sign-off of the release commit
+==============================
+
+``make signoff`` ran again from a clean checkout of commit ``d6e5aed``, the
+commit of this release's records, with an empty build folder and nothing
+else on the machine while its DRC and LVS ran. The commits after the layout
+commit ``e5e4d1d`` change records, documents and own scripts only, and the
+make rebuilt the same layout: its figures below equal those of the runs
+above. It took 182 minutes on 15 cores, with 13.2 GB at its largest, and
+ended with exit status 0. Both levels ran whole, and every own check of
+both levels passed::
+
+    PASS  lvs          26 of 26 items passed, 1702 s
+    PASS  mutants      2 of 2 items passed, 2165 s
+    PASS  gatesim      24 of 24 items passed, 2419 s
+    PASS  drc          3 of 3 items passed, 4254 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dfe_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    layout checks passed
+    scan shift: 16 chains listed, 16 ports checked, 16 passed, 0 failed, 0 bench errors
+    13 passed, 0 failed        (tests/gating_tb.sh)
+    5 passed, 0 failed         (tests/lane_gating.sh)
+    4 passed, 0 failed         (tests/bist_gating.sh)
+    correlation build: 48.264 mW, limit 85.0 mW
+    idle tail: 6.910 mW, limit 22.8 mW
+    OPEN  mutants      1 of 2 items passed, 1396 s
+    PASS  lvs          26 of 26 items passed, 1502 s
+    PASS  drc          3 of 3 items passed, 3976 s
+    SIGNOFF OPEN dfe_chip_eco1 (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+    XOR PASS
+
+At ``dfe_chip`` every figure equals that of the whole run above: setup
++0.889 ns, hold +0.084 ns, power 94.499 mW and drop 0.909% at the peak,
+mutants 26 of 30 (survivors 0, 5, 18 and 25). ``dfe_chip_eco1`` passed 29
+checks with the testbench of ``tb/``, its gate-level runs among them
+(gatesim 24 of 24, and the make's scan, reset and memory BIST runs with
+re-entry on the 1.1 netlist, which still fail on the 1.0 netlist as they
+must). Its only open check is ``mutants`` at 23 of 30 with the survivors 0,
+1, 5, 6, 9, 15 and 25, the row that ``signoff/pending`` lists. Its power at
+the peak is 131.754 mW. ``make power-phases`` placed the printed window
+0.95 cycles before the sequencer's first feedback state and 0.02 cycles
+before its end.
+
 Misses
 ======
 
 * The ``make signoff`` of ``e5e4d1d`` gave no verdict at ``dfe_chip``: the
   sign-off process was killed for memory by a CI run started beside it. The
-  level was run whole again in the same checkout (above). Neither the make's
-  gating benches and power phases nor the ``dfe_chip_eco1`` level ran whole
-  in this release, so the done-when run of one ``make signoff`` is not met.
+  ``make signoff`` of ``d6e5aed`` (above) then ran both levels whole with
+  nothing beside it.
 * ``dfe_chip_eco1``: mutants 23 of 30 against 26, the same survivors as
   before (0, 1, 5, 6, 9, 15 and 25), none of the kinds that the range cases
-  catch; its gate-level runs with the new testbench were not run.
+  catch.
 * ``dfe_chip`` survivors 0, 5, 18 and 25 stay, under the bar: 0 and 25 are
   traced to nothing at the pins, 5 is a redundant term, and 18 shows only as
   power. The accumulator under survivor 0 was not probed.

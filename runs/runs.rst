@@ -147,12 +147,20 @@ standard-cell area (fill and decap included) and the die.
      - 0 router violations; DRC not run in this row
      - cells 1.39 mm2, die 2,720 um, 52.15% with macros
    * - Release 2.1, ``make signoff`` of ``e5e4d1d``
-     - GDS and whole sign-off of both levels
+     - GDS; ``dfe_chip`` killed for memory in DRC, then run whole again alone; ``dfe_chip_eco1`` not run whole
      - +0.889
      - 0.00
      - +0.084
      - none
-     - DRC clean with the extra rules; LVS clean; SIGNOFF PASS
+     - DRC clean with the extra rules; LVS clean; SIGNOFF PASS at ``dfe_chip``
+     - cells 1.39 mm2, die 2,720 um, 52.15% with macros
+   * - Release 2.1, ``make signoff`` of ``d6e5aed``
+     - GDS and whole sign-off of both levels with every own check, nothing beside it
+     - +0.889
+     - 0.00
+     - +0.084
+     - none
+     - DRC clean with the extra rules; LVS clean; SIGNOFF PASS at ``dfe_chip``, OPEN on mutants alone at ``dfe_chip_eco1``
      - cells 1.39 mm2, die 2,720 um, 52.15% with macros
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
@@ -180,5 +188,7 @@ release 2.0).
 
 The release 2.1 rows are the layout of this release built once in the
 working tree (its figures from the ``--only`` runs of run record *Release
-2.1*) and the same layout rebuilt and signed off whole at both levels from a
-clean checkout; the figures are those of the ``dfe_chip`` level.
+2.1*), the same layout rebuilt from a clean checkout of ``e5e4d1d``, whose
+make was killed for memory and whose ``dfe_chip`` level was run whole again
+alone, and the make of ``d6e5aed`` that ran both levels whole; the figures
+are those of the ``dfe_chip`` level.

@@ -26,8 +26,8 @@ same figures again, and those of release 1.0 from the closure's `make
 signoff` of commit `6bc99e6`. Parasitics are extracted by the sign-off
 command, with the SRAMs' Liberty at each corner. The other rows name their
 run, and "as 1.0" marks a figure that the ECO left as it was. Figures of
-release 2.1 are from the whole `dfe_chip` run on the layout that `make
-signoff` of commit `e5e4d1d` built (run record *Release 2.1*).
+release 2.1 are from the `make signoff` of commit `d6e5aed`, which ran both
+levels whole with their own checks (run record *Release 2.1*).
 
 | target | specification | release 2.1 | release 2.0 | release 1.1 | release 1.0 | run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -63,7 +63,7 @@ signoff` of commit `e5e4d1d` built (run record *Release 2.1*).
 
 | release | commit | what changed | verdict | run record |
 |---|---|---|---|---|
-| 2.1 | `e5e4d1d` | the clock gates' enables without reset terms, and the power and drop windows moved to the feedback convolution, with a power goal of 105.2 mW | SIGNOFF PASS at `dfe_chip`; `dfe_chip_eco1` open on mutants (23 of 30) | *Release 2.1* |
+| 2.1 | `e5e4d1d` | the clock gates' enables without reset terms, and the power and drop windows moved to the feedback convolution, with a power goal of 105.2 mW | SIGNOFF PASS at `dfe_chip`, and SIGNOFF OPEN at `dfe_chip_eco1` on mutants alone (23 of 30), in one `make signoff` of `d6e5aed` | *Release 2.1* |
 | 2.0 | `1620496` | 285 clock gates and F1 in the RTL, for 47.27 mW at the correlation build against 106.56 mW | SIGNOFF OPEN, mutants alone open (23 of 30) | *Power recovery* |
 | 1.1 | `9b51a7f`, records completed at `e439d76` | metal-only ECO of 1.0 for review finding F1, with eleven spares rewired and 21 nets rerouted | SIGNOFF OPEN, mutants alone open (23 of 30) | *Release 1.1 ECO* |
 | 1.0 | `6bc99e6` | the closure layout, with review findings R1 to R4 in the RTL | SIGNOFF OPEN, mutants alone open (23 of 30), and SIGNOFF FAIL on them under the release bars | *Closure*, *Release 1.0* |
@@ -82,7 +82,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL of both levels, the bench at 8 and 9 lanes, the flow
 through global placement, equivalence of the placed netlist with the RTL,
-and the early sign-off and floorplan checks, in about 15 minutes. A shallow
+and the early sign-off and floorplan checks. Its last run took 16 minutes
+(974 s) at commit `d6e5aed`. A shallow
 clone lacks the commit of release 1.0, so CI then runs only the lock check
 of release 1.1.
 
@@ -91,7 +92,7 @@ of release 1.1.
 builds the chip to GDS, rebuilds release 1.0 from its commit and release
 1.1 through the ECO, runs `signoff run` on both levels in every mode at
 every corner with each level's own checks, and fails if either level
-fails. It took 202 minutes on 15 cores at commit `1620496`. `make release`
+fails. It took 182 minutes on 15 cores at commit `d6e5aed`. `make release`
 adds the release bars and then `make handoff`.
 
 | target | what it does |
