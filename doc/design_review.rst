@@ -301,3 +301,48 @@ answered in release 2.1.
      - the README gives the design, a picture of the placed units and macros, the targets table with a 2.1 column and the releases in one table; the history moved to the releases document and the run records
      - not covered by a test
 
+
+
+Review of release 2.1 as landed
+===============================
+
+Findings against release 2.1 as it landed, read from its closing records,
+the run record, the mutant record, the specification's accuracy and power
+integrity sections, the floorplan's cell table, the pending list, the
+sign-off configuration, the testbench's changes and the README, with the
+same columns. They are answered in release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 24 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Q1
+     - medium
+     - the release was not one sign-off run: the ``make signoff`` of ``e5e4d1d`` was killed for memory in DRC by a CI run beside it, the ``dfe_chip`` PASS came from a second whole run on that layout, and ``dfe_chip_eco1`` was never run whole with the 2.1 testbench, while the README gave that level's verdict
+     - ``make signoff`` of ``d6e5aed`` on a clean checkout with nothing beside it during DRC and LVS. Both levels ran whole with every own check: SIGNOFF PASS at ``dfe_chip``, SIGNOFF OPEN at ``dfe_chip_eco1`` with only its listed mutant row open (23 of 30), the gate-level runs of 1.1 with the 2.1 testbench passing. The README and the releases document take the 2.1 verdicts and figures from that run
+     - that run (run record *Release 2.1*, section Sign-off of the release commit)
+   * - Q2
+     - low
+     - the README gave ``make ci`` as about 15 minutes while CI took 20 minutes at ``b563333``, at the edge of its aim
+     - the README and the releases document give the last CI run's time (16 minutes, 974 s, at ``d6e5aed``) and are updated with each release
+     - the CI run of each landing
+   * - Q3
+     - low
+     - synthesis gave 134 more cells than for release 2.0 although 2.1 only removed logic (five reset terms), with no traced cause
+     - traced by unit: synthesis of ``1620496`` run again gave 2.0's netlist count exactly, and the cell table of both netlists by unit and cell type shows the difference spread over units whose RTL did not change (reduction tree -307 cells, pivot +88, test logic +50, link +28, buffers +19, lanes +248, sequencer +12) and over cell types (-351 ``a21oi_1``, +234 ``inv_1``, -172 ``o21ai_1``, +131 ``xor2_1``). The timing-driven mapping of the whole netlist chose other structures once its input changed: its estimated miss before the layout moved from 0.68 to 0.61 ns. The 2,638 um2 (+0.26%) is mapping variation, not logic, so no change follows
+     - the cell tables by unit of releases 2.0, 2.1 and 3.0 (specification of the floorplan, section Cells by unit; run record *Area recovery*)
+   * - Q4
+     - low
+     - the range cases' seeds were chosen with mutated copies of the model kept outside the project, so the choice could not be repeated from the checkout
+     - the criterion is written in the specification's accuracy section (section Range cases): a weak case must change its packet when bit 1 of every pivot input is set, an edge case when bit 5 of ``R[2][0]`` is set. ``model/dfe_model.py --criterion`` reprints it over the committed cases (5 of 5)
+     - ``make case-criterion``, and ``make case-criterion-bad``, which shows the option refusing a weak case with a strong CIR and a cut case file
+   * - Q5
+     - low
+     - the run records gave the worst setup slack but never its path, so it could not be told which logic stands near the period
+     - ``scripts/worst_paths.py`` (``make worst-paths``) gives the worst setup path of each mode and path group of a sign-off run (start, end, logic levels, cell and wire delay), and each release's run record gives that table before and after. In release 2.1 the worst ``clk_core`` path is a lane bank's read into its capture register (+0.889 ns, no logic between), the worst ``clk_link`` path the transmit register of ``lnk_tx_data[4]`` to its pad (+3.071 ns)
+     - ``make worst-paths-bad`` (cut, unknown and slack-less reports refused); run record *Area recovery*
