@@ -204,6 +204,159 @@ its enable tree and 171,000 um2 for clock trees, timing and hold repair and
 spare cells, less the 24,000 um2 of synthesis buffers that placement removed.
 The core is sized for this area (see Core size), so the die is core-limited.
 
+Area plan of release 3.0
+========================
+
+Release 3.0 cuts the standard-cell area of the final layout by 15%, to at
+most 1,180,650 um2 from release 2.1's 1,389,001 um2, with the function, the
+pins, the solve schedule (``solve_cycles`` 31,021, the 24-cycle pivot
+recursion, 13,312 link clocks to the first coefficient), scan, memory BIST,
+boundary scan and the clock gating unchanged. The trace behind it is in the
+run record *Area recovery*: every register group of every unit of the 2.1
+sign-off netlist, the logic by function and the layout's additions by cause.
+A removed flop saves its scan flop (63.5 um2) and, on average, 8.7 um2 of
+clock tree and hold cells. Every figure below is an estimate from the 2.1
+netlist and the cells' LEF areas; none was synthesized.
+
+Cuts in the RTL. "Exact" means that every remaining register holds, in every
+cycle, the value of a register of release 2.1, so that the two designs are
+equivalent with a register map. "At reads" means equal in every cycle in
+which a reader uses the value; such a cut gets an assertion of its
+condition, which the unit and chip testbenches run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 50 8 10 12
+
+   * - cut
+     - change
+     - flops
+     - um2
+     - class
+   * - C1
+     - one capture of the pivot broadcast for all lanes, in place of seven equal copies (``bc_*_q``)
+     - -282
+     - 18,100
+     - exact
+   * - C2
+     - raw words (R elements, reciprocals, right-hand sides, passes) carried in the operand and partial-product registers, since a raw slot never shares a stage with a product slot; ``raw_q`` and ``c5_raw_value`` removed
+     - -448
+     - 26,000
+     - at reads
+   * - C3
+     - ``row_l[9]`` removed: rows are written and read only for t <= 8, since Nf <= 64 at seven lanes
+     - -126
+     - 9,000
+     - at reads
+   * - C4
+     - ``sum_out`` replaced by a registered select of ``acc`` and ``hold``, after two schedule conditions are asserted
+     - -273
+     - 17,500
+     - at reads
+   * - C5
+     - one copy of ``tap_h0_q``, ``c4_pidx`` and ``c6_self`` for all lanes
+     - -186
+     - 11,800
+     - exact (``c6_self``), at reads
+   * - C6
+     - one copy of the command fields ``c1_i``, ``c1_j``, ``c1_jl`` and ``nf`` for all lanes, if timing allows
+     - -150
+     - 9,500
+     - exact
+   * - C7
+     - ``bank_wdata`` removed, the macro's data taken from ``wq_data``, only if no enqueue ever falls in a dequeue cycle
+     - -224
+     - 14,200
+     - at reads
+   * - C8
+     - pivot: the reciprocal's fields ride in the ``value`` side pipeline, which a diagonal item does not use after stage 1, and ``x1`` (a copy of ``value[0]``) goes
+     - -211
+     - 12,300
+     - at reads
+   * - C9
+     - pivot: one multiplier for the three reciprocal steps (y0 squared, m times y0 squared, y0 times u), which a diagonal item uses in different cycles, with at most one diagonal item in those stages
+     - about -40
+     - about 20,000
+     - at reads
+   * - C10
+     - reduction tree with three-input additions, same latency
+     - -80
+     - 5,100
+     - exact
+   * - C11
+     - memory BIST collars: one ``bist_din`` flop per collar (all its bits are equal), ``issue_read`` and ``issue_value`` merged into their twins, one ``bist_mode`` flop, and most of the 603 hold cells on ``A_BIST_DIN``
+     - -291
+     - 28,300
+     - exact
+   * - C12
+     - one March sequencer for the ten collars, which start on one edge and step together; each collar keeps its pin registers, its compare and its fail bit
+     - -189
+     - 18,000
+     - exact
+   * - C13
+     - ``wdone`` (64 flags) kept as the lowest written index, since feedback taps are written in falling index order
+     - -57
+     - 5,400
+     - at reads
+   * - C14
+     - constant bits of the TAP view registers and of ``delta``, parser fields held at their legal width, one write-data register for both CIR macros, the transmit ``sop`` derived
+     - -75
+     - 6,900
+     - exact
+
+Cuts in the layout stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 60 14
+
+   * - cut
+     - change
+     - um2
+   * - L1
+     - scan chains stitched by clock-gate branch: 916 of the 919 hold cells on scan paths join flops of different branches
+     - 6,000 to 8,000
+   * - L2
+     - the registers of each clock gate placed together, so that the 4,171 buffers below the gates approach the fanout bound (about 2,000)
+     - 10,000 to 20,000
+   * - L3
+     - the macros' clock taken earlier in the tree, which clears most of the 1,684 hold cells on macro inputs while the read paths gain the same time
+     - about 9,700
+   * - L4
+     - the clock tree and hold share of the removed flops (about 2,300)
+     - about 20,000
+
+The RTL cuts add up to about 202,000 um2 and the layout cuts to about
+45,000 to 58,000 um2, about 250,000 um2 against the 208,400 um2 needed. The
+work goes in this order, each step synthesized and placed before the next:
+the exact cuts with no timing question (C1, C3, C11, C14, the ``c6_self`` part
+of C5), then those with a timing or schedule condition (C2, C4, C5, C6, C8,
+C9, C13, C7 if its condition holds), then the layout cuts, then C10 and C12
+if the target is still missed.
+
+What stays. The lag line of the CIR buffer holds 63 past taps and the
+current one with one read a cycle from a single-port macro, so it keeps its
+1,024 flops. Every arithmetic stage of the lanes, tree and pivot has 1.2 to
+1.5 ns of slack after repair, so no two stages merge, and the tree's input
+registers stay. The operand holds (``held_x``, ``held_ya``, ``row_l``) stand
+in for a second bank port. The receive and transmit FIFO depths, the fanout
+limit of the constraints, the hold margin of the repair and the scan enable
+tree are kept: the FIFO depths rest on derivations of the specification, and
+the constraints and margins are not changed in this release. Latches in
+place of flops were not taken, since the design has no latch timing or latch
+scan.
+
+The die. The core is sized at 52% by the rule under Core size. At 1,180,650
+um2 of cells it is about 1,899 um, against 2,010 um, and the die derived
+from it is 1,899 + 710 = 2,609 um. The pad ring needs 2,664 um (section Die
+and pad ring), so the die becomes pad-limited at about 1,291,000 um2 of
+cells, and cuts beyond that shrink the core only. With the die rounded to a
+whole number of pad pitches (80 um), as in release 2.1, 2,664 um rounds up to
+2,720 um and the die would not shrink at all; release 3.0 therefore rounds
+the die to the 5 um grid of the pads, which gives 2,665 um (7,102,225 um2,
+4.0% below 7,398,400 um2), with the core centred and the rows' slots derived
+as before.
+
 Macros
 ======
 
