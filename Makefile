@@ -139,6 +139,7 @@ ci-shallow:
 	$(MAKE) ci-layout
 
 ci-layout:
+	$(MAKE) case-criterion case-criterion-bad
 	$(MAKE) bench-lanes
 	$(MAKE) place
 	$(MAKE) equiv

@@ -165,7 +165,8 @@ Continuous integration
 CI runs ``make ci`` through ``.ci/run``. It runs the sign-off command's
 lock, design, bench, coverage and mutant checks on the RTL of both levels,
 side by side (release 1.1 on the patched copy that ``make eco-src``
-writes), the chip bench's ``nf2`` run at 8 and 9 lanes, synthesis and the
+writes), the model's criterion over the range cases and its refusal of a
+bad case, the chip bench's ``nf2`` run at 8 and 9 lanes, synthesis and the
 layout flow through global placement, the equivalence check of the placed
 netlist against the RTL, the early sign-off check of the placed layout, the
 floorplan and scan target check, and the early sign-off check of release

@@ -80,7 +80,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL of both levels, the bench at 8 and 9 lanes, the flow
+checks on the RTL of both levels, the range cases' criterion, the bench at 8 and 9 lanes, the flow
 through global placement, equivalence of the placed netlist with the RTL,
 and the early sign-off and floorplan checks. Its last run took 16 minutes
 (974 s) at commit `d6e5aed`. A shallow
