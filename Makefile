@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: case-criterion case-criterion-bad worst-paths worst-paths-bad eco-tb-patch gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture units-picture ci clean FORCE
+.PHONY: area-conditions area-conditions-bad case-criterion case-criterion-bad worst-paths worst-paths-bad eco-tb-patch gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture units-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -631,6 +631,15 @@ power-phases-bad: $(POWER_OUT)/power/done
 	@grep -q '^ERROR: [0-9]* of [0-9]* leaf pins annotated, under 95%' $(POWER_OUT)/bad/rtl.out && \
 		echo "the power step refused the RTL's activity for its coverage, as it must" || \
 		{ echo "the power step failed for another reason"; exit 1; }
+
+# schedule conditions of the release 3.0 area cuts, checked by monitors bound into the
+# solver testbench over every case and the back-to-back runs
+area-conditions:
+	tests/area_conditions.sh
+
+# the same monitors catching a copy of the RTL whose pivot x1 no longer copies value[0]
+area-conditions-bad:
+	tests/area_conditions.sh -bad
 
 # range cases of the bench, each of which must carry its criterion's change into its packet
 RANGE_CASES := $(sort $(wildcard tests/cases/weak_*.hex tests/cases/edge_*.hex))
