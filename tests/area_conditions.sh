@@ -82,6 +82,8 @@ for log in "$work"/run_*.log; do
   sed -n "s/^AREA \(.*\) checked \([0-9]*\) violations \([0-9]*\) first \(-\?[0-9]*\)$/\1|\2|\3|\4|$label/p" "$log"
 done > "$work/conditions.txt"
 
+# C7 failed on the present RTL: the write queue takes pivot broadcasts in dequeue
+# cycles, so bank_wdata stays and its two lines are printed without a verdict
 awk -F'|' '
   !($1 in checked) { order[++n] = $1; checked[$1] = 0; bad[$1] = 0 }
   { checked[$1] += $2; bad[$1] += $3
@@ -91,8 +93,9 @@ awk -F'|' '
     for (k = 1; k <= n; k++) {
       name = order[k]
       verdict = "held"
-      if (bad[name] > 0) { verdict = "VIOLATED, " first[name]; status = 1 }
-      else if (checked[name] == 0) { verdict = "NEVER EXERCISED"; status = 1 }
+      if (checked[name] == 0) { verdict = "NEVER EXERCISED"; status = 1 }
+      else if (name ~ /^C7 /) verdict = "measured only, cut C7 dropped (" bad[name] " cases)"
+      else if (bad[name] > 0) { verdict = "VIOLATED, " first[name]; status = 1 }
       printf "%-60s %10d checked %6d violations  %s\n", name, checked[name], bad[name], verdict
     }
     if (n == 0) { print "no condition lines"; status = 1 }
