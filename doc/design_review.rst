@@ -346,3 +346,92 @@ same columns. They are answered in release 3.0.
      - the run records gave the worst setup slack but never its path, so it could not be told which logic stands near the period
      - ``scripts/worst_paths.py`` (``make worst-paths``) gives the worst setup path of each mode and path group of a sign-off run (start, end, logic levels, cell and wire delay), and each release's run record gives that table before and after. In release 2.1 the worst ``clk_core`` path is a lane bank's read into its capture register (+0.889 ns, no logic between), the worst ``clk_link`` path the transmit register of ``lnk_tx_data[4]`` to its pad (+3.071 ns)
      - ``make worst-paths-bad`` (cut, unknown and slack-less reports refused); run record *Area recovery*
+
+
+Review of the area plan of release 3.0
+======================================
+
+One reviewer who had no part in the plan read the requirements, the
+specification, the interface and floorplan documents with the area plan, the
+trace of release 2.1, and the RTL of the units that the cuts change, and
+worked cases through it: command sequences through the changed lane
+pipelines, abort and reset in the cycle of a removed load, the pivot's item
+stream, the BIST collars with re-entry and ``trst_n``, the scan view, and
+the area and die arithmetic. One short solver testbench run with observing
+monitors on a copy of the RTL showed F1 to F3. Synthesis, timing, the flow
+and the gate-level runs were not run for the review. The monitors of
+``make area-conditions`` then checked the plan's conditions on the 2.1 RTL
+over every solver testbench run. The plan in the floorplan document was
+fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 26 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - C4 on a back-substitution pass: the accumulator adds zero on the pass slot, so ``acc`` still holds the previous column's sum, and the select of ``acc`` sends that sum to the tree where release 2.1 sends the reciprocal, on every column of every solve (64 of 64 passes wrong in ``full_d0``)
+     - C4 treats the pass as a first term with the product as addend, and asserts that the slot after a pass has ``c6_first``; with this change the four cases of the review passed
+     - the solver and chip testbenches on the C4 RTL; the assertion
+   * - F2
+     - high
+     - C4 on a feedback dump at Nf = 1: lane 6's dump of group q-1 and the only term of group q reach the last lane stage in the same cycle; release 2.1 sends the old ``hold`` and the select sends the new one (two wrong words in lane 6)
+     - where a hold load meets a dump of the same lane, ``hold`` loads one cycle later from ``acc``, which stays unchanged for at least six more cycles; an Nf = 1, Nb >= 8 case written by the model joins the runs of the C4 assertions
+     - the solver testbench with that case; the chip testbench
+   * - F3
+     - medium
+     - C7's condition is false: an enqueue falls in a dequeue cycle in every first-column broadcast burst and in every factorization column at q = 0, so the macro would take the next word
+     - C7 is dropped (14,200 um2); the condition's counts are printed by ``make area-conditions`` without a verdict
+     - ``make area-conditions`` (7,420 enqueues in dequeue cycles over 21 runs)
+   * - F4
+     - medium
+     - the area sum is overstated: C7 falls away, L4 counts clock-tree and hold area that L1 to L3 and C11 to C14 already claim (recounted 7,000 to 12,000 um2), and C9 rests on no trace; without C6 and C9 the low end is about 191,000 um2 against 208,351
+     - the plan carries the recount, C6 and C9 count only after synthesis and timing, and a reserve is named
+     - synthesis and the placed layout of each step (run record *Area recovery*)
+   * - F5
+     - medium
+     - C6 timing: a shared ``c1_i`` drives the same 9-bit address adders as ``col_offset(c1_q)`` (1.32 ns at ``bank_addr``) one decode later, so the plan's own estimate gives about -0.9 ns
+     - C6 is taken only after a timing query on the placed layout, with one copy per lane pair as the fallback
+     - timing of the placed trial
+   * - F6
+     - low
+     - C1 put the kept copy "behind one gate enabled by ``bc_valid``"; with ``bc_valid_q`` behind that gate it stays 1 after a broadcast and the same word is enqueued every cycle
+     - ``bc_valid_q`` keeps its ungated clock, reset and abort clear as in release 2.1; only the 46 data flops go behind the gate
+     - the solver and chip testbenches; the queue overflow assertion
+   * - F7
+     - low
+     - "exact" is claimed where no register map exists: C10's level-1 three-term sum, C14's new range flags, and C14's shared CIR write data, which moves the idle macro's data pins that release 2.1 holds still
+     - C10 is classed equal at the tree output, and the C14 items as "at reads" with an assertion on the idle macro's enable
+     - equivalence of the tree output in the chip flow; the assertions
+   * - F8
+     - low
+     - C13's reason named the feedback taps, which are written in rising order; ``wdone`` tracks the feedforward taps w, which are written in falling order
+     - reworded, with the assertion on ``w_valid`` and ``w_idx``
+     - ``make area-conditions`` (734 writes in falling order)
+   * - F9
+     - low
+     - the die rule: the flow has no 5 um pad grid (pads stand on whole micrometres), the pad-limited 2,664 um leaves the east slots at 80 um with no filler, which stops the floorplan stage, and the floorplan check still rounds the die to 80 um
+     - the die is the larger of the core-limited side and 640 + 25 x 81 = 2,665 um, in whole micrometres; the Die and pad ring section, the floorplan check and the integration notes change with it
+     - ``make check-floorplan`` and the pad order check on the 3.0 layout
+   * - F10
+     - low
+     - C14's derived ``sop``: a memory BIST entry while a packet is sent flushes its middle words; a flag set only by an eop or a skip then marks the next packet's first word as not ``sop``, and that packet is missed
+     - the flag is also set by the link reset and by the link abort, and a bench case enters memory BIST in mid-drain; otherwise the stored ``sop`` stays
+     - the chip testbench's ``mbist`` run and a unit case of the transmitter
+
+Cases that held: raw and product slots never share a stage (C2); row 9 is
+never written or read for a legal Nf (C3); the shared tap, pair index and
+self-address copies equal the lanes' copies at every read (C5); ``x1``
+equals ``value[0]`` on every diagonal item, and diagonal items are at least
+28 cycles apart, so at most one is in pivot stages 3 to 7 (C8, C9); the
+collars step together, and re-entry, reset and ``trst_n`` during memory BIST
+are unchanged (C11, C12); an abort in the cycle of a dump or a pass changes
+nothing that is read; no cut adds a cycle between units, changes a port or
+removes a register that a testbench probes; an earlier macro clock keeps the
+read capture's hold at the fast corner (L3); the core of 1,899 um holds the
+macro stack without scaling its channels.

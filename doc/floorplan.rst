@@ -234,7 +234,7 @@ condition, which the unit and chip testbenches run.
      - um2
      - class
    * - C1
-     - one capture of the pivot broadcast for all lanes, in place of seven equal copies (``bc_*_q``)
+     - one capture of the pivot broadcast for all lanes, in place of seven equal copies (``bc_*_q``); the valid flag keeps its ungated clock and abort clear, and only the data flops are gated
      - -282
      - 18,100
      - exact
@@ -249,7 +249,7 @@ condition, which the unit and chip testbenches run.
      - 9,000
      - at reads
    * - C4
-     - ``sum_out`` replaced by a registered select of ``acc`` and ``hold``, after two schedule conditions are asserted
+     - ``sum_out`` replaced by a registered select of ``acc`` and ``hold``; a pass becomes a first term with the product as addend, and a hold load that meets a dump of the same lane loads one cycle later from ``acc``
      - -273
      - 17,500
      - at reads
@@ -259,15 +259,10 @@ condition, which the unit and chip testbenches run.
      - 11,800
      - exact (``c6_self``), at reads
    * - C6
-     - one copy of the command fields ``c1_i``, ``c1_j``, ``c1_jl`` and ``nf`` for all lanes, if timing allows
+     - one copy of the command fields ``c1_i``, ``c1_j``, ``c1_jl`` and ``nf`` for all lanes, only after a timing query on the placed layout (estimate -0.9 ns), else one copy per lane pair
      - -150
      - 9,500
      - exact
-   * - C7
-     - ``bank_wdata`` removed, the macro's data taken from ``wq_data``, only if no enqueue ever falls in a dequeue cycle
-     - -224
-     - 14,200
-     - at reads
    * - C8
      - pivot: the reciprocal's fields ride in the ``value`` side pipeline, which a diagonal item does not use after stage 1, and ``x1`` (a copy of ``value[0]``) goes
      - -211
@@ -276,13 +271,13 @@ condition, which the unit and chip testbenches run.
    * - C9
      - pivot: one multiplier for the three reciprocal steps (y0 squared, m times y0 squared, y0 times u), which a diagonal item uses in different cycles, with at most one diagonal item in those stages
      - about -40
-     - about 20,000
+     - at most 20,000, counted only after synthesis
      - at reads
    * - C10
      - reduction tree with three-input additions, same latency
      - -80
      - 5,100
-     - exact
+     - equal at the tree output
    * - C11
      - memory BIST collars: one ``bist_din`` flop per collar (all its bits are equal), ``issue_read`` and ``issue_value`` merged into their twins, one ``bist_mode`` flop, and most of the 603 hold cells on ``A_BIST_DIN``
      - -291
@@ -294,15 +289,15 @@ condition, which the unit and chip testbenches run.
      - 18,000
      - exact
    * - C13
-     - ``wdone`` (64 flags) kept as the lowest written index, since feedback taps are written in falling index order
+     - ``wdone`` (64 flags) kept as the lowest written index, since the feedforward taps w are written in falling index order
      - -57
      - 5,400
      - at reads
    * - C14
-     - constant bits of the TAP view registers and of ``delta``, parser fields held at their legal width, one write-data register for both CIR macros, the transmit ``sop`` derived
+     - constant bits of the TAP view registers and of ``delta``, parser fields held at their legal width, one write-data register for both CIR macros, the transmit ``sop`` derived with its flag also set by the link reset and abort
      - -75
      - 6,900
-     - exact
+     - at reads
 
 Cuts in the layout stages:
 
@@ -320,19 +315,27 @@ Cuts in the layout stages:
      - the registers of each clock gate placed together, so that the 4,171 buffers below the gates approach the fanout bound (about 2,000)
      - 10,000 to 20,000
    * - L3
-     - the macros' clock taken earlier in the tree, which clears most of the 1,684 hold cells on macro inputs while the read paths gain the same time
+     - the macros' clock taken earlier in the tree, which clears most of the 1,081 hold cells on macro inputs other than ``A_BIST_DIN`` while the read paths gain the same time
      - about 9,700
    * - L4
-     - the clock tree and hold share of the removed flops (about 2,300)
-     - about 20,000
+     - the clock and hold share of the flops of C1 to C10 that L1 to L3 and C11 to C14 do not already claim
+     - 7,000 to 12,000
 
-The RTL cuts add up to about 202,000 um2 and the layout cuts to about
-45,000 to 58,000 um2, about 250,000 um2 against the 208,400 um2 needed. The
-work goes in this order, each step synthesized and placed before the next:
-the exact cuts with no timing question (C1, C3, C11, C14, the ``c6_self`` part
-of C5), then those with a timing or schedule condition (C2, C4, C5, C6, C8,
-C9, C13, C7 if its condition holds), then the layout cuts, then C10 and C12
-if the target is still missed.
+The RTL cuts add up to about 188,000 um2, of which C6 and C9 (29,500 um2)
+count only once synthesis and timing show them, and the layout cuts to
+about 33,000 to 50,000 um2: about 221,000 to 238,000 um2 against the 208,351
+um2 needed, and 191,000 to 208,000 without C6 and C9. C7 (``bank_wdata``)
+was dropped, because the write queue takes broadcast entries in dequeue
+cycles (review of the area plan, F3). The reserve is the receive FIFO at 8
+words (about 13,000 um2), once its depth is derived in the specification.
+The work goes in this order, each step synthesized and placed before the
+next: the cuts with no timing question (C1, C3, C8, C11, C14, the
+``c6_self`` part of C5), then those with a timing or schedule condition (C2,
+C4, C5, C13, then C6 and C9), then the layout cuts, then C10 and C12 if the
+target is still missed. ``make area-conditions`` checks the schedule
+conditions of the "at reads" cuts on the release 2.1 RTL with monitors in
+the solver testbench, and each cut carries its condition into the RTL as an
+assertion.
 
 What stays. The lag line of the CIR buffer holds 63 past taps and the
 current one with one read a cycle from a single-port macro, so it keeps its
@@ -348,14 +351,15 @@ scan.
 
 The die. The core is sized at 52% by the rule under Core size. At 1,180,650
 um2 of cells it is about 1,899 um, against 2,010 um, and the die derived
-from it is 1,899 + 710 = 2,609 um. The pad ring needs 2,664 um (section Die
-and pad ring), so the die becomes pad-limited at about 1,291,000 um2 of
-cells, and cuts beyond that shrink the core only. With the die rounded to a
-whole number of pad pitches (80 um), as in release 2.1, 2,664 um rounds up to
-2,720 um and the die would not shrink at all; release 3.0 therefore rounds
-the die to the 5 um grid of the pads, which gives 2,665 um (7,102,225 um2,
-4.0% below 7,398,400 um2), with the core centred and the rows' slots derived
-as before.
+from it is 1,899 + 710 = 2,609 um. The pad ring needs 640 + 25 x 81 = 2,665
+um (25 east pads in slots of 81 um, with 1 um of filler between them), so
+the die becomes pad-limited at about 1,291,000 um2 of cells, and cuts beyond
+that shrink the core only. Release 2.1 rounded the die up to a whole number
+of pad pitches (80 um), which would keep 2,720 um; release 3.0 takes the
+larger of the two sides in whole micrometres, 2,665 um (7,102,225 um2, 4.0%
+below 7,398,400 um2), with the core centred and the rows' slots derived as
+before. The section Die and pad ring, the floorplan check and the
+integration notes change with it.
 
 Macros
 ======
