@@ -265,3 +265,28 @@ the wire column holds only the wire into the endpoint or output port.
 The worst ``clk_core`` path is a bank's read into its capture register, with
 no logic between them: the macro's clock-to-output is 6.74 ns. The worst
 logic paths of the core stand at 1.2 to 1.5 ns (above).
+
+Conditions of the plan on release 2.1
+=====================================
+
+``make area-conditions`` binds monitors into the lanes, pivot, sequencer
+and solver top of the 2.1 RTL and runs the solver testbench over every case
+of ``tests/cases`` and its three back-to-back runs (21 runs, seven lanes,
+about 16 s). Every condition was exercised, and each holds except C7's::
+
+    C13 w written in falling index order                     734 checked      0 violations  held
+    C9 one diagonal item in stages 3 to 7                   3670 checked      0 violations  held
+    C8 x1 equals value[0][30:0] at a diagonal stage-2 read   734 checked      0 violations  held
+    C1 bc_*_q equal in all lanes                          332906 checked      0 violations  held
+    C5 tap_h0_q equal in all lanes at every read          242914 checked      0 violations  held
+    C6 c1_i c1_j c1_jl nf equal in all lanes              332906 checked      0 violations  held
+    C2 raw_q read without q_mac                            40032 checked      0 violations  held
+    C4 hold not reloaded on a dump edge                     6242 checked      0 violations  held
+    C7 no enqueue in a dequeue cycle                       61832 checked   7420 violations  measured only, cut C7 dropped
+
+All 7,420 enqueues in a dequeue cycle are pivot broadcasts, so
+``bank_wdata`` stays. ``make area-conditions-bad`` runs the same monitors
+on a copy of the RTL whose ``x1`` takes a flipped bit, and C8 reports 734
+violations of 734. The solver testbench never asserts ``abort``, and no
+case sweeps Nf and Nb beyond the committed cases; the review's Nf = 1 case
+(finding F2) is not among them.
