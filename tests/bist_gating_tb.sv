@@ -2,7 +2,8 @@
 
 // The gated memory BIST sequencer, SRAM wrappers and test control run beside
 // release 1.1's ungated copies (module names ending in _ref) on the same
-// stimulus, and every register is compared after every core clock edge.
+// stimulus, and every register is compared after every core clock edge. A collar
+// register merged into its twin is compared through the twin.
 module bist_gating_tb;
 
   localparam real CORE_PERIOD = 8.447;
@@ -275,7 +276,7 @@ module bist_gating_tb;
              128'({u_bank_ref.u_bist.bist_men, u_bank_ref.u_bist.bist_wen, u_bank_ref.u_bist.bist_ren}));
       differ("bank.bist_addr", 128'(u_bank.u_bist.bist_addr), 128'(u_bank_ref.u_bist.bist_addr));
       differ("bank.bist_din", 128'(u_bank.u_bist.bist_din), 128'(u_bank_ref.u_bist.bist_din));
-      differ("bank.compare", 128'({u_bank.u_bist.issue_read, u_bank.u_bist.issue_value,
+      differ("bank.compare", 128'({u_bank.u_bist.bist_ren, u_bank.u_bist.din_value,
                                    u_bank.u_bist.expect_read_1, u_bank.u_bist.expect_read_2,
                                    u_bank.u_bist.expect_value_1, u_bank.u_bist.expect_value_2}),
              128'({u_bank_ref.u_bist.issue_read, u_bank_ref.u_bist.issue_value,
@@ -293,7 +294,7 @@ module bist_gating_tb;
              128'({u_buffer_ref.u_bist.bist_men, u_buffer_ref.u_bist.bist_wen, u_buffer_ref.u_bist.bist_ren}));
       differ("buffer.bist_addr", 128'(u_buffer.u_bist.bist_addr), 128'(u_buffer_ref.u_bist.bist_addr));
       differ("buffer.bist_din", 128'(u_buffer.u_bist.bist_din), 128'(u_buffer_ref.u_bist.bist_din));
-      differ("buffer.compare", 128'({u_buffer.u_bist.issue_read, u_buffer.u_bist.issue_value,
+      differ("buffer.compare", 128'({u_buffer.u_bist.bist_ren, u_buffer.u_bist.din_value,
                                      u_buffer.u_bist.expect_read_1, u_buffer.u_bist.expect_read_2,
                                      u_buffer.u_bist.expect_value_1, u_buffer.u_bist.expect_value_2}),
              128'({u_buffer_ref.u_bist.issue_read, u_buffer_ref.u_bist.issue_value,
