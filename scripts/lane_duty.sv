@@ -1,5 +1,5 @@
 // share of the solver's correlation build and whole solve in which each
-// clock gate of the lanes is open, from the lanes' own registers
+// clock gate of the lanes, and the solver's broadcast gate that serves them all, is open
 module lane_duty;
   solver_tb #(.LANES(7)) tb ();
   localparam int NE = 15;
@@ -27,7 +27,7 @@ module lane_duty;
     e[1] = `L(n).c4_caprow; \
     e[2] = `L(n).sum_enable; \
     e[3] = `L(n).hold_enable; \
-    e[4] = `L(n).bc_valid; \
+    e[4] = tb.dut.broadcast_enable; \
     e[5] = `L(n).c4_capx; \
     e[6] = `L(n).c4_capy; \
     e[7] = `L(n).enq; \
