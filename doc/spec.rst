@@ -676,7 +676,7 @@ gate                      registers                       flops  enable         
 ========================  ==============================  =====  ============================================  ===============
 ``u_gate``                pipeline flags, see below       82     ``clock_enable``, a solve in progress, the    load cycle
                                                                  31 cycles after it, or ``abort``
-``g_row[r].u_row_gate``   ``row_l[r]``, r = 0 to 9        18     ``c4_caprow && c4_row == r``, the factor      load cycle
+``g_row[r].u_row_gate``   ``row_l[r]``, r = 0 to 8        18     ``c4_caprow && c4_row == r``, the factor      load cycle
                                                                  takes row r of ``L[j][k]`` from the bank
 ``u_sum_gate``            ``sum_out``                     40     ``sum_load || sum_loaded || abort``, a        load cycle and
                                                                  dump, a pass or a sum to the tree now         the cycle after
@@ -686,8 +686,6 @@ gate                      registers                       flops  enable         
                                                                  zero, or an abort
 ``u_hold_gate``           ``hold``                        40     ``c6_last && c6_dest == D_HOLD``, the last    load cycle
                                                                  term of a first-column sum
-``u_broadcast_gate``      ``bc_all_q``, ``bc_lane_q``,    46     ``bc_valid``, the pivot unit broadcasts a     load cycle
-                          ``bc_addr_q``, ``bc_data_q``           word
 ``u_held_x_gate``         ``held_x``                      32     ``c4_capx``, a bank word is taken as x        load cycle
 ``u_held_ya_gate``        ``held_ya``                     16     ``c4_capy``, a bank word is taken as y        load cycle
 ``u_queue_gate``          ``wq_addr``, ``wq_data``        41     ``enq``, a broadcast hit, a pair or a         load cycle
@@ -711,8 +709,20 @@ gate                      registers                       flops  enable         
                                                                  term of a sum, or a term that adds
 ========================  ==============================  =====  ============================================  ===============
 
-The figures are per lane. The seven lanes have 161 gates over 5,208 flops,
-and ``u_gate`` keeps 82 flops and the 23 lower gates of its lane. No register behind a
+The figures are per lane. A lane has ``ROWS`` = ceil(63 / ``LANES``) rows,
+nine at seven lanes, since a row is written and read only for t <= 8 when
+Nf <= 64 (an assertion checks every row capture and row product). The seven
+lanes have 147 gates over 4,760 flops, and ``u_gate`` keeps 81 flops and the
+21 lower gates of its lane.
+
+The pivot broadcast is captured once for all lanes in the solver top, in
+the cycle in which each lane captured it before release 3.0: ``bc_valid_q``
+on the free clock, cleared by ``abort`` and ``rst_n``, and ``bc_all_q``,
+``bc_lane_q``, ``bc_addr_q`` and ``bc_data_q`` (46 flops) behind the
+solver's ``u_broadcast_gate``, enabled by ``bc_valid && lane_enable``. An
+assertion checks that no broadcast arrives while the lane clocks are
+stopped, so the free-running flag equals the lanes' gated ones that it
+replaces. No register behind a
 lower gate is cleared by ``abort``, memory BIST or a configuration, and
 ``u_gate`` is open during ``abort``, so only ``u_sum_gate`` takes ``abort``
 in its enable, to return ``sum_out`` to zero (see Hazards). In memory BIST
@@ -724,7 +734,7 @@ and read capture (section Memory BIST). The lane connects the wrapper's
 Registers behind ``u_row_gate``, ``u_sum_gate``, ``u_hold_gate``,
 ``u_held_x_gate``, ``u_held_ya_gate``, ``u_queue_gate``, ``u_wdata_gate`` and
 ``u_accumulator_gate`` hold the value of release 1.1 in every cycle. Those
-behind ``u_broadcast_gate``, ``u_command_gate``, ``u_select_gate``,
+behind the solver's ``u_broadcast_gate``, ``u_command_gate``, ``u_select_gate``,
 ``u_operand_gate``, ``u_partial_gate`` and ``u_product_gate`` load every
 cycle in release 1.1. Behind their gates they keep their last value while no
 operation reads them, so that the multiplier and adders behind them stand
@@ -737,10 +747,9 @@ conditions of the second group.
 =============================================  =====  ===============================================
 left on ``u_gate``                             flops  reason
 =============================================  =====  ===============================================
-``c1_op``, ``c1_dump``, the flags of stages    48     cleared by ``abort`` and ``rst_n``, one flop
+``c1_op``, ``c1_dump``, the flags of stages    47     cleared by ``abort`` and ``rst_n``, one flop
 ``c2`` to ``c6``, ``c4_pair``, ``wq_full``,           a flag, and read in every cycle
-``bank_req``, ``bank_we``, ``bc_valid_q``,
-``ovf_event``
+``bank_req``, ``bank_we``, ``ovf_event``
 ``c1_mask``                                    1      read in every first-column cycle
 ``c2_dest`` to ``c6_dest``, ``q_dest``,        22     small, and loaded with every command that
 ``c6_sub``, ``c6_self``                               carries them
@@ -1215,7 +1224,7 @@ Groups left on the ungated clock:
      - a deadline counter counts every link clock for 13,309 clocks after each
        arm, which covers most of the CIR interval
    * - read captures of the three macros and the CIR and coefficient
-       collars' ``bist_din``, ``bist_addr`` and counters
+       collars' ``din_value``, ``bist_addr`` and counters
      - they belong to the memory wrapper and the BIST collar, which are gated
        with the other collars outside memory BIST
 
@@ -1332,8 +1341,9 @@ sides of each ``A_BIST_EN`` change.
    * - ``u_bank.u_collar_gate`` in each of the 7 lanes
      - ``u_bank.u_bist``: ``state``, ``element``, ``second``, ``count``,
        ``drain_count``, ``bist_men``, ``bist_wen``, ``bist_ren``,
-       ``bist_addr``, ``bist_din``, ``issue_*``, ``expect_*``,
-       ``bist_done``, ``bist_fail`` (69 per lane, 483)
+       ``bist_addr``, ``din_value`` (one flop that drives every
+       ``A_BIST_DIN`` bit), ``expect_*``, ``bist_done``, ``bist_fail`` (36
+       per lane, 252)
      - memory BIST in progress, from entry to the end of the exit sequence:
        ``collar_enable = abort``
      - every cycle of memory BIST, first load (start of the March test)
@@ -1342,7 +1352,7 @@ sides of each ``A_BIST_EN`` change.
        the collar asynchronously
    * - ``u_mem.u_collar_gate`` in each CIR buffer and in the coefficient
        buffer (3)
-     - ``u_mem.u_bist``, as above at 16 bits (53 each, 159)
+     - ``u_mem.u_bist``, as above at 16 bits (36 each, 108)
      - ``collar_enable = abort``
      - as above
      - as above
@@ -1355,9 +1365,9 @@ sides of each ``A_BIST_EN`` change.
      - ``test_mode || scan_en``; ``rst_n``, which holds the gate open
        through the reset
    * - ``u_mbist.u_sequencer_gate``
-     - ``state``, ``wait_count``, ``rerun``, ``abort``, ``bist_mode``,
-       ``bist_start``, ``result``, ``st_bist_done``, ``st_bist_fail``
-       (33, with ``bist_mode[7]`` left out by synthesis at seven lanes)
+     - ``state``, ``wait_count``, ``rerun``, ``abort``, ``mode`` (one
+       flop that drives every ``bist_mode`` bit), ``bist_start``,
+       ``result``, ``st_bist_done``, ``st_bist_fail`` (24)
      - MBIST requested, or the sequencer not at rest:
        ``sequencer_enable = request || state != OFF || wait_count != 0``
      - the cycle in which the request is first seen, and every cycle
