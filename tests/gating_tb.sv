@@ -5,11 +5,14 @@
 // solve_seq_ref) on the same inputs, and their registers are compared in
 // every cycle. A register that holds an item is compared while its stage's
 // valid bit says that it holds one; every other register in every cycle.
+// The reciprocal registers of stages 2 to 6 are compared only while they
+// hold a diagonal item, since no other item uses them.
 module gating_tb #(parameter int LANES = 7);
 
   solver_tb #(.LANES(LANES)) tb ();
 
   localparam int LEVELS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam logic [2:0] K_DIAG = 3'd2;
 
   logic clk;
   assign clk = tb.clk;
@@ -268,28 +271,28 @@ module gating_tb #(parameter int LANES = 7);
           `SAME(tb.dut.u_pivot.flag_ovf[n], u_pivot_ref.flag_ovf[n], $sformatf("pivot flag_ovf[%0d]", n))
         end
       end
-      if (u_pivot_ref.valid[0]) begin
-        `SAME(tb.dut.u_pivot.x1, u_pivot_ref.x1, "pivot x1")
+      if (u_pivot_ref.valid[0] && u_pivot_ref.kind[0] == K_DIAG) begin
+        `SAME(tb.dut.u_pivot.value[0][30:0], u_pivot_ref.x1, "pivot value[0] as x1")
       end
-      if (u_pivot_ref.valid[1]) begin
+      if (u_pivot_ref.valid[1] && u_pivot_ref.kind[1] == K_DIAG) begin
         `SAME(tb.dut.u_pivot.xn2, u_pivot_ref.xn2, "pivot xn2")
         `SAME(tb.dut.u_pivot.e2, u_pivot_ref.e2, "pivot e2")
       end
-      if (u_pivot_ref.valid[2]) begin
+      if (u_pivot_ref.valid[2] && u_pivot_ref.kind[2] == K_DIAG) begin
         `SAME({tb.dut.u_pivot.y3, tb.dut.u_pivot.m3, tb.dut.u_pivot.e3},
               {u_pivot_ref.y3, u_pivot_ref.m3, u_pivot_ref.e3}, "pivot stage 3")
       end
-      if (u_pivot_ref.valid[3]) begin
+      if (u_pivot_ref.valid[3] && u_pivot_ref.kind[3] == K_DIAG) begin
         `SAME({tb.dut.u_pivot.ysq4, tb.dut.u_pivot.y4, tb.dut.u_pivot.m4, tb.dut.u_pivot.e4},
               {u_pivot_ref.ysq4, u_pivot_ref.y4, u_pivot_ref.m4, u_pivot_ref.e4}, "pivot stage 4")
       end
-      if (u_pivot_ref.valid[4]) begin
+      if (u_pivot_ref.valid[4] && u_pivot_ref.kind[4] == K_DIAG) begin
         `SAME({tb.dut.u_pivot.t5[0], tb.dut.u_pivot.t5[1], tb.dut.u_pivot.t5[2], tb.dut.u_pivot.t5[3],
                tb.dut.u_pivot.y5, tb.dut.u_pivot.e5},
               {u_pivot_ref.t5[0], u_pivot_ref.t5[1], u_pivot_ref.t5[2], u_pivot_ref.t5[3],
                u_pivot_ref.y5, u_pivot_ref.e5}, "pivot stage 5")
       end
-      if (u_pivot_ref.valid[5]) begin
+      if (u_pivot_ref.valid[5] && u_pivot_ref.kind[5] == K_DIAG) begin
         `SAME({tb.dut.u_pivot.u6, tb.dut.u_pivot.y6, tb.dut.u_pivot.e6},
               {u_pivot_ref.u6, u_pivot_ref.y6, u_pivot_ref.e6}, "pivot stage 6")
       end
