@@ -6,12 +6,16 @@
 // every cycle. A register that holds an item is compared while its stage's
 // valid bit says that it holds one; every other register in every cycle.
 // The reciprocal registers of stages 2 to 6 are compared only while they
-// hold a diagonal item, since no other item uses them.
+// hold a diagonal item, since no other item uses them. From stage 8 on, bits
+// 31:16 of value carry the reciprocal for every kind but COL0, so they are
+// compared with e and ry of release 1.1, and out10 is compared only for
+// those kinds.
 module gating_tb #(parameter int LANES = 7);
 
   solver_tb #(.LANES(LANES)) tb ();
 
   localparam int LEVELS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam logic [2:0] K_COL0 = 3'd1;
   localparam logic [2:0] K_DIAG = 3'd2;
 
   logic clk;
@@ -266,7 +270,11 @@ module gating_tb #(parameter int LANES = 7);
           `SAME(tb.dut.u_pivot.kind[n], u_pivot_ref.kind[n], $sformatf("pivot kind[%0d]", n))
           `SAME(tb.dut.u_pivot.addr[n], u_pivot_ref.addr[n], $sformatf("pivot addr[%0d]", n))
           `SAME(tb.dut.u_pivot.lane[n], u_pivot_ref.lane[n], $sformatf("pivot lane[%0d]", n))
-          `SAME(tb.dut.u_pivot.value[n], u_pivot_ref.value[n], $sformatf("pivot value[%0d]", n))
+          if (n < 7 || u_pivot_ref.kind[n] == K_COL0) begin
+            `SAME(tb.dut.u_pivot.value[n], u_pivot_ref.value[n], $sformatf("pivot value[%0d]", n))
+          end else begin
+            `SAME(tb.dut.u_pivot.value[n][15:0], u_pivot_ref.value[n][15:0], $sformatf("pivot value[%0d][15:0]", n))
+          end
           `SAME(tb.dut.u_pivot.flag_floor[n], u_pivot_ref.flag_floor[n], $sformatf("pivot flag_floor[%0d]", n))
           `SAME(tb.dut.u_pivot.flag_ovf[n], u_pivot_ref.flag_ovf[n], $sformatf("pivot flag_ovf[%0d]", n))
         end
@@ -301,17 +309,26 @@ module gating_tb #(parameter int LANES = 7);
       end
       if (u_pivot_ref.valid[7]) begin
         `SAME({tb.dut.u_pivot.q8[0], tb.dut.u_pivot.q8[1], tb.dut.u_pivot.q8s[0], tb.dut.u_pivot.q8s[1],
-               tb.dut.u_pivot.e8, tb.dut.u_pivot.ry8},
+               tb.dut.u_pivot.ry_low8},
               {u_pivot_ref.q8[0], u_pivot_ref.q8[1], u_pivot_ref.q8s[0], u_pivot_ref.q8s[1],
-               u_pivot_ref.e8, u_pivot_ref.ry8}, "pivot stage 8")
+               u_pivot_ref.ry8[5:0]}, "pivot stage 8")
+        if (u_pivot_ref.kind[7] != K_COL0) begin
+          `SAME(tb.dut.u_pivot.value[7][31:16], {u_pivot_ref.e8, u_pivot_ref.ry8[17:6]}, "pivot value[7] as e8, ry8")
+        end
       end
       if (u_pivot_ref.valid[8]) begin
-        `SAME({tb.dut.u_pivot.prod9, tb.dut.u_pivot.e9, tb.dut.u_pivot.ry9},
-              {u_pivot_ref.prod9, u_pivot_ref.e9, u_pivot_ref.ry9}, "pivot stage 9")
+        `SAME({tb.dut.u_pivot.prod9, tb.dut.u_pivot.ry_low9},
+              {u_pivot_ref.prod9, u_pivot_ref.ry9[5:0]}, "pivot stage 9")
+        if (u_pivot_ref.kind[8] != K_COL0) begin
+          `SAME(tb.dut.u_pivot.value[8][31:16], {u_pivot_ref.e9, u_pivot_ref.ry9[17:6]}, "pivot value[8] as e9, ry9")
+        end
       end
       if (u_pivot_ref.valid[9]) begin
-        `SAME({tb.dut.u_pivot.out10, tb.dut.u_pivot.ovf10, tb.dut.u_pivot.r10},
-              {u_pivot_ref.out10, u_pivot_ref.ovf10, u_pivot_ref.r10}, "pivot stage 10")
+        `SAME(tb.dut.u_pivot.ry_low10, u_pivot_ref.r10[5:0], "pivot stage 10")
+        if (u_pivot_ref.kind[9] != K_COL0) begin
+          `SAME({tb.dut.u_pivot.out10, tb.dut.u_pivot.ovf10, tb.dut.u_pivot.value[9][31:16]},
+                {u_pivot_ref.out10, u_pivot_ref.ovf10, u_pivot_ref.r10[21:6]}, "pivot stage 10, value[9] as r10")
+        end
       end
       if (u_pivot_ref.valid[10]) begin
         `SAME({tb.dut.bc_all, tb.dut.bc_lane, tb.dut.bc_addr, tb.dut.bc_data, tb.dut.coef_addr,
