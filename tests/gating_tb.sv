@@ -5,11 +5,13 @@
 // solve_seq_ref) on the same inputs, and their registers are compared in
 // every cycle. A register that holds an item is compared while its stage's
 // valid bit says that it holds one; every other register in every cycle.
-// The reciprocal registers of stages 2 to 6 are compared only while they
-// hold a diagonal item, since no other item uses them. From stage 8 on, bits
-// 31:16 of value carry the reciprocal for every kind but COL0, so they are
-// compared with e and ry of release 1.1, and out10 is compared only for
-// those kinds.
+//
+// Some pivot registers of release 1.1 ride in value now, so a pivot register
+// is compared only for the kinds that read it. The reciprocal registers of
+// stages 2 to 6 are compared for diagonal items, whose seed rides in
+// value[2..5][29:16]. From stage 8 on, value[31:16] of every kind but COL0
+// is compared with e and ry. The product (q8s, prod9, out10, ovf10) is not
+// compared for a diagonal item, and out10 and ovf10 not for a COL0 item.
 module gating_tb #(parameter int LANES = 7);
 
   solver_tb #(.LANES(LANES)) tb ();
@@ -270,7 +272,10 @@ module gating_tb #(parameter int LANES = 7);
           `SAME(tb.dut.u_pivot.kind[n], u_pivot_ref.kind[n], $sformatf("pivot kind[%0d]", n))
           `SAME(tb.dut.u_pivot.addr[n], u_pivot_ref.addr[n], $sformatf("pivot addr[%0d]", n))
           `SAME(tb.dut.u_pivot.lane[n], u_pivot_ref.lane[n], $sformatf("pivot lane[%0d]", n))
-          if (n < 7 || u_pivot_ref.kind[n] == K_COL0) begin
+          if (n >= 2 && n < 7 && u_pivot_ref.kind[n] == K_DIAG) begin
+            `SAME({tb.dut.u_pivot.value[n][31:30], tb.dut.u_pivot.value[n][15:0]},
+                  {u_pivot_ref.value[n][31:30], u_pivot_ref.value[n][15:0]}, $sformatf("pivot value[%0d] beside the seed", n))
+          end else if (n < 7 || u_pivot_ref.kind[n] == K_COL0) begin
             `SAME(tb.dut.u_pivot.value[n], u_pivot_ref.value[n], $sformatf("pivot value[%0d]", n))
           end else begin
             `SAME(tb.dut.u_pivot.value[n][15:0], u_pivot_ref.value[n][15:0], $sformatf("pivot value[%0d][15:0]", n))
@@ -291,12 +296,12 @@ module gating_tb #(parameter int LANES = 7);
               {u_pivot_ref.y3, u_pivot_ref.m3, u_pivot_ref.e3}, "pivot stage 3")
       end
       if (u_pivot_ref.valid[3] && u_pivot_ref.kind[3] == K_DIAG) begin
-        `SAME({tb.dut.u_pivot.ysq4, tb.dut.u_pivot.y4, tb.dut.u_pivot.m4, tb.dut.u_pivot.e4},
+        `SAME({tb.dut.u_pivot.ysq4, tb.dut.u_pivot.value[3][29:16], tb.dut.u_pivot.m4, tb.dut.u_pivot.e4},
               {u_pivot_ref.ysq4, u_pivot_ref.y4, u_pivot_ref.m4, u_pivot_ref.e4}, "pivot stage 4")
       end
       if (u_pivot_ref.valid[4] && u_pivot_ref.kind[4] == K_DIAG) begin
         `SAME({tb.dut.u_pivot.t5[0], tb.dut.u_pivot.t5[1], tb.dut.u_pivot.t5[2], tb.dut.u_pivot.t5[3],
-               tb.dut.u_pivot.y5, tb.dut.u_pivot.e5},
+               tb.dut.u_pivot.value[4][29:16], tb.dut.u_pivot.e5},
               {u_pivot_ref.t5[0], u_pivot_ref.t5[1], u_pivot_ref.t5[2], u_pivot_ref.t5[3],
                u_pivot_ref.y5, u_pivot_ref.e5}, "pivot stage 5")
       end
@@ -308,17 +313,20 @@ module gating_tb #(parameter int LANES = 7);
         `SAME(tb.dut.u_pivot.r7, u_pivot_ref.r7, "pivot r7")
       end
       if (u_pivot_ref.valid[7]) begin
-        `SAME({tb.dut.u_pivot.q8[0], tb.dut.u_pivot.q8[1], tb.dut.u_pivot.q8s[0], tb.dut.u_pivot.q8s[1],
-               tb.dut.u_pivot.ry_low8},
-              {u_pivot_ref.q8[0], u_pivot_ref.q8[1], u_pivot_ref.q8s[0], u_pivot_ref.q8s[1],
-               u_pivot_ref.ry8[5:0]}, "pivot stage 8")
+        `SAME({tb.dut.u_pivot.q8[0], tb.dut.u_pivot.q8[1], tb.dut.u_pivot.ry_low8},
+              {u_pivot_ref.q8[0], u_pivot_ref.q8[1], u_pivot_ref.ry8[5:0]}, "pivot stage 8")
+        if (u_pivot_ref.kind[7] != K_DIAG) begin
+          `SAME({tb.dut.u_pivot.q8s[0], tb.dut.u_pivot.q8s[1]}, {u_pivot_ref.q8s[0], u_pivot_ref.q8s[1]}, "pivot q8s")
+        end
         if (u_pivot_ref.kind[7] != K_COL0) begin
           `SAME(tb.dut.u_pivot.value[7][31:16], {u_pivot_ref.e8, u_pivot_ref.ry8[17:6]}, "pivot value[7] as e8, ry8")
         end
       end
       if (u_pivot_ref.valid[8]) begin
-        `SAME({tb.dut.u_pivot.prod9, tb.dut.u_pivot.ry_low9},
-              {u_pivot_ref.prod9, u_pivot_ref.ry9[5:0]}, "pivot stage 9")
+        `SAME(tb.dut.u_pivot.ry_low9, u_pivot_ref.ry9[5:0], "pivot stage 9")
+        if (u_pivot_ref.kind[8] != K_DIAG) begin
+          `SAME(tb.dut.u_pivot.prod9, u_pivot_ref.prod9, "pivot prod9")
+        end
         if (u_pivot_ref.kind[8] != K_COL0) begin
           `SAME(tb.dut.u_pivot.value[8][31:16], {u_pivot_ref.e9, u_pivot_ref.ry9[17:6]}, "pivot value[8] as e9, ry9")
         end
@@ -326,8 +334,10 @@ module gating_tb #(parameter int LANES = 7);
       if (u_pivot_ref.valid[9]) begin
         `SAME(tb.dut.u_pivot.ry_low10, u_pivot_ref.r10[5:0], "pivot stage 10")
         if (u_pivot_ref.kind[9] != K_COL0) begin
-          `SAME({tb.dut.u_pivot.out10, tb.dut.u_pivot.ovf10, tb.dut.u_pivot.value[9][31:16]},
-                {u_pivot_ref.out10, u_pivot_ref.ovf10, u_pivot_ref.r10[21:6]}, "pivot stage 10, value[9] as r10")
+          `SAME(tb.dut.u_pivot.value[9][31:16], u_pivot_ref.r10[21:6], "pivot value[9] as r10")
+        end
+        if (u_pivot_ref.kind[9] != K_COL0 && u_pivot_ref.kind[9] != K_DIAG) begin
+          `SAME({tb.dut.u_pivot.out10, tb.dut.u_pivot.ovf10}, {u_pivot_ref.out10, u_pivot_ref.ovf10}, "pivot stage 10")
         end
       end
       if (u_pivot_ref.valid[10]) begin
