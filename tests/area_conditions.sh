@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # schedule conditions of the area cuts, checked by bound monitors over every
 # case of tests/cases and the back-to-back runs of the solver testbench;
-# with -bad, on a copy of the RTL whose x1 register no longer copies value[0]
+# with -bad, on a copy of the RTL whose lanes take different tap_h0 words
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,8 +12,8 @@ if [ "$mode" = "-bad" ]; then
   work="build/area_conditions/bad"
   rtl="$work/rtl"
   rm -rf "$rtl" && mkdir -p "$rtl" && cp rtl/*.sv "$rtl"/
-  sed -i 's/^    x1 <= s1_x;$/    x1 <= s1_x ^ 31'"'"'d1;/' "$rtl/pivot.sv"
-  grep -q "x1 <= s1_x ^ 31'd1;" "$rtl/pivot.sv" || { echo "the bad copy of pivot.sv was not made"; exit 1; }
+  sed -i 's/^    tap_h0_q <= tap_h0;$/    tap_h0_q <= tap_h0 ^ 16'"'"'(LANE);/' "$rtl/lane.sv"
+  grep -q "tap_h0_q <= tap_h0 ^ 16'(LANE);" "$rtl/lane.sv" || { echo "the bad copy of lane.sv was not made"; exit 1; }
 fi
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$work"
@@ -107,13 +107,13 @@ grep -h "^AREA-INFO" "$work"/run_*.log | sort | uniq -c | sort -rn | head -3 > "
 runs=$(ls "$work"/run_*.log | wc -l)
 echo "$runs runs"
 
-# the bad copy must be caught by the x1 condition, whatever else it upsets
+# the bad copy must be caught by the tap_h0_q condition, whatever else it upsets
 if [ "$mode" = "-bad" ]; then
-  if grep -q "^C8 x1 equals .* VIOLATED" "$work/summary.txt"; then
-    echo "the bad copy was caught by C8 x1, as it must be"
+  if grep -q "^C5 tap_h0_q equal .* VIOLATED" "$work/summary.txt"; then
+    echo "the bad copy was caught by C5 tap_h0_q, as it must be"
     exit 0
   fi
-  echo "the bad copy was not caught by C8 x1"
+  echo "the bad copy was not caught by C5 tap_h0_q"
   exit 1
 fi
 

@@ -300,7 +300,7 @@ module area_lanes_check #(parameter int LANES = 7) (
   end
 
   final begin
-    `AREA_REPORT("C1 bc_*_q equal in all lanes", all_cycles, bc_bad, bc_first);
+    `AREA_REPORT("C1 bc_*_q equal in all lanes (one register since the cut)", all_cycles, bc_bad, bc_first);
     `AREA_REPORT("C5 c6_self equal in all lanes", all_cycles, self_bad, self_first);
     `AREA_REPORT("C5 tap_h0_q equal in all lanes at every read", h0_reads, h0_bad, h0_first);
     `AREA_REPORT("C5 c4_pidx equal in all lanes at every read", pidx_reads, pidx_bad, pidx_first);
@@ -312,14 +312,13 @@ module area_lanes_check #(parameter int LANES = 7) (
 
 endmodule
 
-// pivot: C8 and C9
+// pivot: C9; C8 is made, and the gating bench compares value[0][30:0] with release 1.1's x1
 module area_pivot_check (
   input logic              clk,
   input logic              rst_n,
   input logic [10:0]       valid,
   input logic [10:0][2:0]  kind,
-  input logic [10:0][31:0] value,
-  input logic [30:0]       x1
+  input logic [10:0][31:0] value
 );
 
   localparam logic [2:0] K_DIAG = 3'd2;
@@ -328,7 +327,6 @@ module area_pivot_check (
   longint diag_cycles = 0, diag_bad = 0, diag_first = -1;
   longint multiply_cycles = 0, multiply_bad = 0, multiply_first = -1;
   longint square_uses = 0, scale_uses = 0, newton_uses = 0;
-  longint x1_reads = 0, x1_bad = 0, x1_first = -1;
 
   function automatic logic is_diag(input int n, input logic [10:0] v, input logic [10:0][2:0] k);
     return v[n] && k[n] == K_DIAG;
@@ -358,12 +356,6 @@ module area_pivot_check (
         if (multiplies > 1) `AREA_FAIL("C9", multiply_bad, multiply_first, cycle, "two reciprocal products in one cycle")
       end
 
-      // stage 2 normalizes x1 of a diagonal item
-      if (is_diag(0, valid, kind)) begin
-        x1_reads++;
-        if (x1 !== value[0][30:0])
-          `AREA_FAIL("C8", x1_bad, x1_first, cycle, $sformatf("x1 %0h value[0] %0h", x1, value[0]))
-      end
     end
   end
 
@@ -372,7 +364,6 @@ module area_pivot_check (
     `AREA_REPORT("C9 one reciprocal product a cycle", multiply_cycles, multiply_bad, multiply_first);
     $display("AREA-INFO C9 y0 squared %0d cycles (stage 4 from stage 3), m x y0^2 %0d (stage 5 from stage 4), y0 x u %0d (stage 7 from stage 6)",
              square_uses, scale_uses, newton_uses);
-    `AREA_REPORT("C8 x1 equals value[0][30:0] at a diagonal stage-2 read", x1_reads, x1_bad, x1_first);
   end
 
 endmodule
