@@ -862,29 +862,29 @@ and which goes to the test enable of every gate below.
 =======================  =============================  =====  ======================================
 gate                     registers                      flops  enable
 =======================  =============================  =====  ======================================
-``u_pivot.g_stage[1]``   ``kind[0]``, ``addr[0]``,      81     ``stage_enable[1] = in_valid``, a
+``u_pivot.g_stage[1]``   ``kind[0]``, ``addr[0]``,      50     ``stage_enable[1] = in_valid``, a
 ``.u_gate``              ``lane[0]``, ``value[0]``,            tree sum arrives
                          ``flag_floor[0]``,
-                         ``flag_ovf[0]``, ``x1``
+                         ``flag_ovf[0]``
 ``u_pivot.g_stage[2]``   side pipeline [1], ``xn2``,    76     ``stage_enable[2] = valid[0]``
 ``.u_gate``              ``e2``
-``u_pivot.g_stage[3]``   side pipeline [2], ``y3``,     90     ``valid[1]``
-``.u_gate``              ``m3``, ``e3``
-``u_pivot.g_stage[4]``   side pipeline [3], ``ysq4``,   113    ``valid[2]``
-``.u_gate``              ``y4``, ``m4``, ``e4``
-``u_pivot.g_stage[5]``   side pipeline [4], ``t5``,     173    ``valid[3]``
-``.u_gate``              ``y5``, ``e5``
-``u_pivot.g_stage[6]``   side pipeline [5], ``u6``,     92     ``valid[4]``
-``.u_gate``              ``y6``, ``e6``
+``u_pivot.g_stage[3]``   side pipeline [2], ``m3``,     76     ``valid[1]``
+``.u_gate``              ``e3``
+``u_pivot.g_stage[4]``   side pipeline [3], ``ysq4``,   99     ``valid[2]``
+``.u_gate``              ``m4``, ``e4``
+``u_pivot.g_stage[5]``   side pipeline [4], ``t5``,     159    ``valid[3]``
+``.u_gate``              ``e5``
+``u_pivot.g_stage[6]``   side pipeline [5], ``u6``,     78     ``valid[4]``
+``.u_gate``              ``e6``
 ``u_pivot.g_stage[7]``   side pipeline [6], ``r7``,     94     ``valid[5]``; ``r_column`` keeps its
 ``.u_gate``              ``r_column``                          own load (a diagonal or a reciprocal
                                                                reload in stage 6)
-``u_pivot.g_stage[8]``   side pipeline [7], ``q8``,     164    ``valid[6]``
-``.u_gate``              ``q8s``, ``e8``, ``ry8``
-``u_pivot.g_stage[9]``   side pipeline [8], ``prod9``,  107    ``valid[7]``
-``.u_gate``              ``e9``, ``ry9``
-``u_pivot.g_stage[10]``  side pipeline [9], ``out10``,  91     ``valid[8]``
-``.u_gate``              ``ovf10``, ``r10``
+``u_pivot.g_stage[8]``   side pipeline [7], ``q8``,     148    ``valid[6]``
+``.u_gate``              ``q8s``, ``ry_low8``
+``u_pivot.g_stage[9]``   side pipeline [8], ``prod9``,  91     ``valid[7]``
+``.u_gate``              ``ry_low9``
+``u_pivot.g_stage[10]``  side pipeline [9], ``out10``,  75     ``valid[8]``
+``.u_gate``              ``ovf10``, ``ry_low10``
 ``u_pivot.g_stage[11]``  ``bc_all``, ``bc_lane``,       77     ``valid[9]``, a result leaves the
 ``.u_gate``              ``bc_addr``, ``bc_data``,             unit
                          ``coef_addr``, ``coef_data``,
@@ -899,8 +899,15 @@ gate                     registers                      flops  enable
 ``.u_gate``
 =======================  =============================  =====  ======================================
 
-The flop counts are those of the synthesized netlist of release 1.1, which
-drops the unread bits (``value[10]`` and the other side registers of index
+The flop counts are those of the synthesized netlist of release 1.1 less
+the registers that release 3.0 removed: stage 2 normalizes
+``value[0][30:0]``, which a diagonal item carries as its x, and a diagonal
+item, which reads no side value after stage 1, carries its seed y0 in
+``value[2..5][29:16]``. Every kind but COL0 carries bits 21 to 6 of ``r7``
+(the exponent in the top four) in ``value[7..9][31:16]``, and bits 5 to 0 in
+``ry_low8`` to ``ry_low10``; the low 16 bits of
+``value`` stay as before, so the unit's outputs equal release 2.1's in every
+cycle. The synthesized netlist drops the unread bits (``value[10]`` and the other side registers of index
 10, ``valid[10]``, and constant bits of ``xn2``, ``t5``, ``q8``, ``q8s`` and
 ``prod9``). Every enable is a register output: ``in_valid`` is the tree's
 last valid bit and ``tag_valid`` the sequencer's last tag valid bit. Each is
