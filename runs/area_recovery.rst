@@ -290,3 +290,82 @@ on a copy of the RTL whose ``x1`` takes a flipped bit, and C8 reports 734
 violations of 734. The solver testbench never asserts ``abort``, and no
 case sweeps Nf and Nb beyond the committed cases; the review's Nf = 1 case
 (finding F2) is not among them.
+
+First cuts
+==========
+
+Cuts C1 and C3 (lanes), C8 (pivot) and C11 (memory BIST collars) are in the
+RTL. Each was made on its own branch from the same commit and synthesized
+alone, and then all four together on the merged RTL (``make synth`` with
+four threads; the synthesis figure of area includes the macros and pads,
+so only its differences are the standard cells'):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 14 12 14
+
+   * - RTL
+     - cells
+     - registers
+     - area (um2)
+     - registers against 2.1
+     - area against 2.1 (um2)
+   * - release 2.1 (the RTL of ``d6e5aed``)
+     - 55,914
+     - 12,487
+     - 2,702,050.8
+     - 
+     - 
+   * - C1 and C3, lanes
+     - 54,810
+     - 12,079
+     - 2,674,024.4
+     - -408
+     - -28,026.4
+   * - C11, BIST collars
+     - 55,214
+     - 12,196
+     - 2,682,157.0
+     - -291
+     - -19,893.8
+   * - C8, pivot
+     - 55,357
+     - 12,352
+     - 2,690,279.9
+     - -135
+     - -11,770.9
+   * - C1, C3, C8 and C11 together
+     - 54,609
+     - 11,653
+     - 2,655,498.0
+     - -834
+     - -46,552.8
+
+The 834 flops are also 12,100 um2 of scan swap in the layout, before their
+share of clock tree and hold cells. The plan expected 408 + 291 + 211 flops
+from these cuts: C8 gave 135, because the trace's version of it changed the
+pivot's outputs in cycles in which they are not read, which the design does
+not allow. A harness that ran release 2.1's pivot beside the new one in
+every solver run found 3,147 differing output cycles in ``cfg_a`` for that
+version, and none for the one that was kept, which leaves the low 16 bits of
+``value`` as they were and carries bits 21 to 6 of the reciprocal in the top
+16 and its seed only (not its delay lines) for a diagonal item.
+
+Checks on each branch and on the merged RTL: the solver testbench (21 of 21
+runs, also at 8 and 9 lanes for C1 and C3), the three gating benches (13, 5
+and 4 or 6 runs with their fault copies), the sign-off command's design and
+bench checks with the locked testbench (17 of 17, ``solve_cycles`` 31,021,
+``coef_latency`` 13,312), and ``make bench-lanes``. The gating benches
+compared registers by name, and they now compare what stands in for the
+removed ones. The memory BIST gating bench had built its release 1.1
+reference collar from the current RTL, so it compared the collar with
+itself; it now builds release 1.1's collar, and two fault copies break the
+fan-out of the merged flops. New assertions: no row capture or row product
+beyond ``ROWS``, and no pivot broadcast while the lane clocks are stopped,
+each seen to fail once on a broken copy. CI at the merge of C1, C3 and C11
+passed the mutant check at 26 of 30 (survivors 0, 5, 18 and 25).
+
+Not run on these cuts: equivalence, the layout, timing after placement and
+the gate-level runs. The free-running broadcast valid flag of C1 equals the
+lanes' gated ones only while its assertion holds, which simulation shows and
+no proof does.

@@ -9,7 +9,9 @@ exactly 13,312 link clocks after the last CIR word. The chip is one flat
 block, `dfe_chip`, with its 68-pad ring and 10 SRAM macros, on a die of
 2,720 um square. Release 2.1 is signed off at the `dfe_chip` level
 (SIGNOFF PASS); earlier releases ended SIGNOFF OPEN with the mutant check
-alone open.
+alone open. Release 3.0, which recovers standard-cell area at the same
+function and schedule, is in progress: its first RTL cuts are in, its
+layout is not.
 
 ![the final layout by unit](doc/images/units.png)
 
@@ -63,6 +65,7 @@ levels whole with their own checks (run record *Release 2.1*).
 
 | release | commit | what changed | verdict | run record |
 |---|---|---|---|---|
+| 3.0, in progress | main | area recovery: cuts C1, C3, C8 and C11 of the area plan in the RTL (834 flops fewer in synthesis); no layout of 3.0 yet, so `make signoff` of this checkout builds an unfinished release | not signed off | *Area recovery* |
 | 2.1 | `e5e4d1d` | the clock gates' enables without reset terms, and the power and drop windows moved to the feedback convolution, with a power goal of 105.2 mW | SIGNOFF PASS at `dfe_chip`, and SIGNOFF OPEN at `dfe_chip_eco1` on mutants alone (23 of 30), in one `make signoff` of `d6e5aed` | *Release 2.1* |
 | 2.0 | `1620496` | 285 clock gates and F1 in the RTL, for 47.27 mW at the correlation build against 106.56 mW | SIGNOFF OPEN, mutants alone open (23 of 30) | *Power recovery* |
 | 1.1 | `9b51a7f`, records completed at `e439d76` | metal-only ECO of 1.0 for review finding F1, with eleven spares rewired and 21 nets rerouted | SIGNOFF OPEN, mutants alone open (23 of 30) | *Release 1.1 ECO* |
