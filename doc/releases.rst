@@ -172,9 +172,10 @@ netlist against the RTL, the early sign-off check of the placed layout, the
 floorplan and scan target check, and the early sign-off check of release
 1.1's synthesized netlist.
 
-Its last run took 16 minutes (974 s) through ``.ci/run`` on a clean
-checkout of commit ``d6e5aed`` with an empty home folder; the run of
-``b563333`` took 20 minutes, and that of ``1620496`` 15 minutes. The mutant checks run at the
+Its last run took 17 minutes (997 s) through ``.ci/run`` on a clean
+checkout of commit ``83111ce`` with an empty home folder; the run of
+``d6e5aed`` took 16 minutes, that of ``b563333`` 20 minutes, and that of
+``1620496`` 15 minutes. The mutant checks run at the
 configuration's patience of 4, which multiplies the command's time-outs and
 so costs CI nothing unless a step hangs.
 

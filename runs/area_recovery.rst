@@ -369,3 +369,10 @@ Not run on these cuts: equivalence, the layout, timing after placement and
 the gate-level runs. The free-running broadcast valid flag of C1 equals the
 lanes' gated ones only while its assertion holds, which simulation shows and
 no proof does.
+
+CI on the merged cuts (commit ``83111ce``, 997 s) placed them with the
+floorplan stage's own sizing: 982,574 um2 of standard cells after
+synthesis (1,029,111 in release 2.1), 11,639 scan flops, 1,312,728 um2 to
+place, and a core of 1,964.4 um at 52% inside the 2,720 um die, which the
+pad ring keeps until the die rule of the plan is taken. Its mutant check of
+``dfe_chip`` passed at 26 of 30 (survivors 0, 5, 18 and 25).

@@ -85,8 +85,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL of both levels, the range cases' criterion, the bench at 8 and 9 lanes, the flow
 through global placement, equivalence of the placed netlist with the RTL,
-and the early sign-off and floorplan checks. Its last run took 16 minutes
-(974 s) at commit `d6e5aed`. A shallow
+and the early sign-off and floorplan checks. Its last run took 17 minutes
+(997 s) at commit `83111ce`. A shallow
 clone lacks the commit of release 1.0, so CI then runs only the lock check
 of release 1.1.
 
