@@ -958,9 +958,10 @@ n = 1 to 10                each                           each
                                                                  state == S_LOAD``
 ``u_seq.u_config_gate``    ``nf``, ``nb``, ``d``,         65     ``config_enable = state == S_LOAD``
                            ``solve_len``, ``delta``
-``u_seq.u_perf_gate``      ``hold_count``,                64     ``perf_enable = abort || state`` is
-                           ``perf_hold_cycles``,                 ``S_LOAD``, ``S_GAP1``, ``S_BWAIT``,
-                           ``perf_build_cycles``,                ``S_FEED``, ``S_FDUMP`` or ``S_FLUSH``
+``u_seq.u_perf_gate``      ``hold_count``,                80     ``perf_enable = abort || state`` is
+                           ``build_count``,                      ``S_LOAD``, ``S_GAP1``, ``S_BWAIT``,
+                           ``perf_hold_cycles``,                 ``S_FEED``, ``S_FDUMP`` or ``S_FLUSH``
+                           ``perf_build_cycles``,
                            ``perf_solve_cycles``
 ``u_seq.u_command_gate``   ``state``, phase counters      227    ``command_enable = busy || abort ||
                            (``count``, ``half``, ``q``,          cir_ready || command_hold != 0``
@@ -996,7 +997,7 @@ solver top ``lane_hold``,         7      form the lanes' window and ``idle``, an
 ``lane_enable``, ``idle``                follow ``busy`` in every cycle
 ================================  =====  =============================================
 
-Of the sequencer's 725 flops, 719 are behind its 16 gates and 6 stay on the
+Of the sequencer's 741 flops, 735 are behind its 16 gates and 6 stay on the
 free clock.
 
 The lanes' clock enable ``lane_enable`` crosses the lane array to every
@@ -1556,7 +1557,9 @@ finished solve. ``solve_cycles`` and ``build_cycles`` are counted in core
 cycles from the solve's start (the CIR's last word reaching the core), and
 ``hold_cycles`` is the number of those cycles in which the drain held the
 solve back (see Coefficient drain). ``solve_cycles`` less ``hold_cycles``
-is exactly the solve cycle count of the schedule.
+is exactly the solve cycle count of the schedule. The three fields change
+together in the cycle in which a solve ends. A solve that memory BIST aborts
+changes none of them, and ``rst_n`` clears them.
 
 The MBIST result register holds ``done`` in bit 12, ``fail`` in bit 11 and
 one fail bit per macro in bits 10 to 0 (lane banks 0 to 7, CIR buffers 0

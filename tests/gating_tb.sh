@@ -86,12 +86,13 @@ for entry in "${runs[@]}"; do
   fi
 done
 
-# each wrong enable must be caught by at least one run
+# each wrong enable, and the build count loaded at the end of the build, must be caught by at least one run
 mutants=(
   "stage_shift|pivot.sv|s/assign stage_enable = \{valid\[9:0\], in_valid\};/assign stage_enable = {valid[10:1], in_valid};/"
   "short_window|solve_seq.sv|s/command_hold <= 4'd15;/command_hold <= 4'd2;/"
   "no_col0_tag|solve_seq.sv|s/ \|\| \(state == S_COL0 && count == 10'd0\)//"
   "no_gap1_perf|solve_seq.sv|s/state == S_GAP1 \|\| //"
+  "perf_build_early|solve_seq.sv|s/build_count <= cir_age;/perf_build_cycles <= cir_age;/; s/perf_build_cycles <= build_count;//"
   "no_abort_wdone|solve_seq.sv|s/assign wdone_enable = w_valid \|\| abort \|\|/assign wdone_enable = w_valid ||/"
 )
 

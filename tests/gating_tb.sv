@@ -219,6 +219,20 @@ module gating_tb #(parameter int LANES = 7);
     end
   endtask
 
+  // Release 1.1 loads its build count at the end of the build, and the gated sequencer only
+  // when the solve ends, with the other two counts. The reference's count is taken at the
+  // cycle in which its solve ends (state S_FLUSH, 14, with solve_done and no abort).
+  localparam logic [3:0] REF_S_FLUSH = 4'd14;
+  logic [15:0] ref_build_done = '0;
+
+  always @(posedge clk or negedge tb.dut.rst_n) begin
+    if (!tb.dut.rst_n) begin
+      ref_build_done <= '0;
+    end else if (!tb.dut.abort && 4'(u_seq_ref.state) == REF_S_FLUSH && tb.dut.u_seq.solve_done) begin
+      ref_build_done <= s_perf_build_cycles;
+    end
+  end
+
   `define SAME(gated, reference, label) \
     if ((gated) !== (reference)) differ($sformatf("%s %0h, release 1.1 %0h", label, gated, reference));
 
@@ -368,7 +382,7 @@ module gating_tb #(parameter int LANES = 7);
             {s_delta, s_solve_start, s_solve_len, s_solve_ovf}, "seq delta and solve_*")
       `SAME({tb.dut.st_pivot_floor, tb.dut.st_overflow}, {s_st_pivot_floor, s_st_overflow}, "seq status")
       `SAME({tb.dut.perf_solve_cycles, tb.dut.perf_build_cycles, tb.dut.perf_hold_cycles},
-            {s_perf_solve_cycles, s_perf_build_cycles, s_perf_hold_cycles}, "seq perf_*")
+            {s_perf_solve_cycles, ref_build_done, s_perf_hold_cycles}, "seq perf_*")
       `SAME(tb.dut.seq_busy, s_busy, "seq busy")
 
       // sequencer registers
