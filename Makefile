@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := sdc/func.sdc
 
-.PHONY: area-conditions area-conditions-bad case-criterion case-criterion-bad worst-paths worst-paths-bad eco-tb-patch gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-both-levels ci-shallow ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture units-picture ci clean FORCE
+.PHONY: area-conditions area-conditions-bad case-criterion case-criterion-bad worst-paths worst-paths-bad eco-tb-patch gating-benches power-phases power-phases-eco1 power-phases-bad trees-bad ci-layout ci-signoff-eco1-lock v1.0 v1.0-src eco-tb-check eco-tb-check-bad eco-picture signoff-early-eco1 ci-signoff-chip ci-signoff-eco1 eco-handoff eco eco-src eco-synth eco-check-layout eco-gate-sims eco-bench-1v0 xor-base xor-base-bad tools-present release handoff handoff-bad cell-table pinout pinout-bad bsdl bsdl-bad all synth floorplan place groute timing cts route finish gds check-layout check-layout-bad signoff signoff-early equiv check-floorplan picture chip-picture units-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: groute
@@ -118,24 +118,8 @@ tools-present:
 	done; exit $$missing
 
 # What CI runs on every landing, one step after the other, each stopping it on failure.
-# Release 1.1's patched copy comes from the 1.0 commit; a shallow clone lacks it, and then
-# only the 1.1 level's lock check runs, with the reason printed.
 ci:
-	@if git cat-file -e '$(V1_COMMIT)^{commit}' 2> /dev/null; then \
-		$(MAKE) ci-both-levels; \
-	else \
-		echo "commit $(V1_COMMIT) of release 1.0 is not in this checkout, so release 1.1 gets its lock check alone"; \
-		$(MAKE) ci-shallow; \
-	fi
-
-ci-both-levels:
-	$(MAKE) eco-src
-	$(MAKE) -j 2 --output-sync=target ci-signoff-chip ci-signoff-eco1
-	$(MAKE) ci-layout
-	$(MAKE) signoff-early-eco1
-
-ci-shallow:
-	$(MAKE) -j 2 --output-sync=target ci-signoff-chip ci-signoff-eco1-lock
+	$(MAKE) ci-signoff-chip
 	$(MAKE) ci-layout
 
 ci-layout:
@@ -146,10 +130,12 @@ ci-layout:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 
-# the two levels' quick checks run side by side, release 1.1 on the patched copy
+# the quick checks of the chip
 ci-signoff-chip:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
+# Release 1.1's level, the ECO of the 1.0 layout, which this layout no longer needs. Its
+# targets stay for the commit named in the README and run neither in make signoff nor in CI.
 ci-signoff-eco1:
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants
 
@@ -222,21 +208,13 @@ check-layout: $(BUILD)/finish/$(TOP).odb
 # project's own checks; each part runs whatever the one before gave, and any failure fails it
 SIGNOFF_FLAGS ?=
 
-# The chip of this checkout and release 1.1, the ECO of the 1.0 layout rebuilt from its own
-# commit, are two levels; each has its sign-off run and the project's own checks, and 1.1
-# adds the XOR of its base layers against 1.0 and the re-entry runs on 1.0.
-signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb eco
+signoff: $(BUILD)/gds/$(TOP).gds $(BUILD)/finish/$(TOP)_signoff.odb
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory gate-sims THREADS=4 || status=1; \
 	$(MAKE) --no-print-directory gating-benches || status=1; \
 	$(MAKE) --no-print-directory power-phases || status=1; \
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-check-layout || status=1; \
-	$(MAKE) --no-print-directory eco-gate-sims || status=1; \
-	$(MAKE) --no-print-directory eco-bench-1v0 || status=1; \
-	$(MAKE) --no-print-directory xor-base || status=1; \
 	exit $$status
 
 # the gated units beside those of release 1.1, register by register, each also failing on

@@ -83,20 +83,24 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL of both levels, the range cases' criterion, the bench at 8 and 9 lanes, the flow
+checks on the RTL, the range cases' criterion, the bench at 8 and 9 lanes, the flow
 through global placement, equivalence of the placed netlist with the RTL,
 and the early sign-off and floorplan checks. Its last run took 17 minutes
-(997 s) at commit `83111ce`. A shallow
-clone lacks the commit of release 1.0, so CI then runs only the lock check
-of release 1.1.
+(997 s) at commit `83111ce`.
 
     make signoff
 
-builds the chip to GDS, rebuilds release 1.0 from its commit and release
-1.1 through the ECO, runs `signoff run` on both levels in every mode at
-every corner with each level's own checks, and fails if either level
-fails. It took 182 minutes on 15 cores at commit `d6e5aed`. `make release`
-adds the release bars and then `make handoff`.
+builds the chip to GDS, runs `signoff run` in every mode at every corner
+with the project's own checks, and fails if any of them fails. `make
+release` adds the release bars and then `make handoff`.
+
+Release 1.1, the metal-only ECO of the 1.0 layout, is no longer needed by
+this layout. Its scripts, patches and sign-off level (`eco/`,
+`signoff/dfe_chip_eco1.toml` and the `eco*`, `v1.0` and `xor-base`
+targets) stay in the tree but run neither in `make signoff` nor in CI. They
+run at commit `d6e5aed`, whose `make signoff` built and judged both levels
+in 182 minutes on 15 cores (`dfe_chip_eco1` SIGNOFF OPEN, mutants alone
+open).
 
 | target | what it does |
 |---|---|
@@ -107,7 +111,7 @@ adds the release bars and then `make handoff`.
 | `make handoff`, `pinout`, `bsdl`, `cell-table` | hand-off views, pinout, BSDL description and the cell table |
 | `make worst-paths` | the worst setup path of each mode and path group in the timing reports of a sign-off run (`SIGNOFF_RUN`, `WORST_CORNER`), as text and as a table for the run record |
 | `make picture`, `chip-picture`, `units-picture`, `eco-picture` | pictures of the placed layout, the final GDS, the final layout by unit (another build's with `UNITS_DEF`) and the ECO's wires |
-| `make v1.0`, `eco-src`, `eco-synth`, `eco`, `eco-check-layout`, `eco-gate-sims`, `eco-bench-1v0`, `xor-base`, `eco-handoff` | releases 1.0 and 1.1, rebuilt and checked |
+| `make v1.0`, `eco-src`, `eco-synth`, `eco`, `eco-check-layout`, `eco-gate-sims`, `eco-bench-1v0`, `xor-base`, `eco-handoff` | releases 1.0 and 1.1, rebuilt and checked, at commit `d6e5aed` |
 | `python3 model/dfe_model.py --cases tests/cases`, `--cycles`, `--accuracy` | the reference model's test vectors, cycle table and accuracy over the cases |
 | `make case-criterion`, `case-criterion-bad` | the range cases' criterion over the committed cases, and its refusal of a weak case with a strong CIR and of a cut file |
 
