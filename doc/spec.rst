@@ -212,7 +212,8 @@ The reciprocal square root of x is:
    ``u = 3 2^22 - t``.
 4. ``ry = floor((y0 u + 2^18) / 2^19)``.
 
-Over the whole input range the relative error of ``r`` is below 2^-16.9.
+Evaluated on every xn from 2^29 to 2^31 - 1, the relative error of ``r`` is at
+most 2^-16.89 (8.23e-6, at xn = 541,044,224, where ry = 184,646).
 
 Scaling gives ``L[i][j] = sat_18(floor((sat_32(s[i]) ry + 2^(30-e)) / 2^(31-e)))``,
 and the same for y. The diagonal word of column j holds ``{e, ry}`` in
@@ -228,9 +229,11 @@ are ``sat_16(floor((w[j] + 2) / 4))`` and ``sat_16(floor((b[m] + 2^15) / 2^16))`
 
 A diagonal clamped to the floor sets ``pivot_floor``. The saturation of a
 stored R element, of a pivot input to 32 bits, of L, y or w to 18 bits, or
-of an output coefficient sets ``overflow``. Both are reported once at the
-end of the solve. A solve that sets ``overflow`` sends no coefficient packet,
-so that no saturated coefficient reaches the demodulator. Its deadline
+of an output coefficient sets ``overflow``. Sums of lags at or past Nf are
+not elements of R and set no flag. Both flags are reported once at the end of
+the solve, and a solve that memory BIST aborts reports neither. A solve that
+sets ``overflow`` sends no coefficient packet, so that no saturated
+coefficient reaches the demodulator. Its deadline
 leaves ``lnk_tx_valid`` low, as for a dropped CIR, and the demodulator keeps
 its taps. The packet of the next CIR is not affected.
 
@@ -514,10 +517,12 @@ dump, until the drain has read the last word of the group and while the
 hold is raised. These cycles are ``hold_cycles``. A solve that no packet
 ahead of it holds back has ``hold_cycles`` = 0. Behind a packet whose first
 word leaves the pins at link edge P, the dump of the last group waits until
-the drain has read the solve's last word a = min(Nf + Nb, packet length) - 1,
-which is no earlier than link edge P + a - 36, and the solve then ends
-``((Nb - 1) mod LANES) + 1 + T + 26`` cycles later. This gives the lower
-bound of ``hold_cycles``.
+the drain has read the solve's last word a = min(Nf + Nb, packet length) - 1.
+For a of 36 or more the drain reads it no earlier than link edge P + a - 36,
+and the solve then ends ``((Nb - 1) mod LANES) + 1 + T + 26`` cycles later.
+This gives the lower bound of ``hold_cycles``. The drain reads the first 36
+words of a packet as soon as they are ready, so for a below 36 the bound is
+0.
 
 A write is held only until the previous packet has been read, which is
 before its last word leaves the pins 13,312 + 512 link clocks after its CIR,
@@ -583,9 +588,10 @@ tck         100 ns      north pad
 ``rst_n`` is asserted asynchronously and released through a two-flop reset
 synchronizer in each of the core and link domains. The link domain is
 released only after the core domain has left reset. After its reset ends,
-the receiver discards words up to the next start of packet. No port accepts
-a word while the logic behind it is in reset, and the transmitter holds
-``lnk_tx_valid`` low in reset. While the core is in reset, a TAP capture of
+the receiver discards words up to the next start of packet. The interface
+document (section Resets and modes at the pins) gives the first link edge at
+which a packet is taken. No port accepts a word while the logic behind it is
+in reset, and the transmitter holds ``lnk_tx_valid`` low in reset. While the core is in reset, a TAP capture of
 STATUS, PERF or MBIST reads 0, the reset value of each (see Test access).
 ``trst_n`` resets the TAP alone; ``rst_n`` never touches the TAP or the
 boundary register.
@@ -1303,8 +1309,10 @@ zero in place of its reset value. That term served the simulator alone and
 is removed in release 2.1, with the crossing from ``rst_n`` into the gate
 enables that it made. The testbenches instead hold ``rst_n`` high with the
 clocks running until both reset synchronizers have left reset, and then drop
-it, as a board's power-on reset does, so that every asynchronous reset sees
-a falling edge.
+it, so that every asynchronous reset sees a falling edge. A two-state
+simulation needs that edge. The chip does not, since the level of ``rst_n``
+sets or clears every register that has a reset, also when the board holds
+``rst_n`` low from power-up.
 
 The age counter of a buffer runs for 65,535 cycles after each packet end. At
 the CIR interval both counters are below that limit in every cycle of the
@@ -1496,7 +1504,8 @@ words up to the next start of packet, the solver aborts, the transmitter
 holds valid low and cancels pending deadlines, and each macro's
 ``A_BIST_EN`` changes only with the macro idle for one core cycle before and
 after the change. BIST exit runs the same sequence in reverse. Every CIR
-buffer is then free, and the next CIR is accepted.
+buffer is then free, and the next CIR is accepted. Packets that arrive during
+memory BIST are ignored, and the configuration in force is kept.
 
 Test access
 ===========
@@ -1564,7 +1573,7 @@ changes none of them, and ``rst_n`` clears them.
 The MBIST result register holds ``done`` in bit 12, ``fail`` in bit 11 and
 one fail bit per macro in bits 10 to 0 (lane banks 0 to 7, CIR buffers 0
 and 1, coefficient buffer). With seven lanes there is no lane bank 7, and
-bit 7 reads 0.
+bit 7 reads 0. At nine lanes bit 7 is set by bank 7 or bank 8.
 
 In scan mode the SCAN instruction holds ``test_mode``, ``lnk_rx_sop`` gated
 by ``test_mode`` is ``scan_en``, ``lnk_rx_data[k]`` is scan input k and ``lnk_tx_data[k]`` is scan
@@ -1584,9 +1593,9 @@ and below the instruction counts as held in a core cycle in which the
 synchronizer's output is high and as left in one in which it is low. On entry the solver is
 aborted, and once it has been idle for three core cycles every macro's
 ``A_BIST_EN`` rises. Three cycles later the result is cleared and the March
-C- test starts on all 10 macros together. It takes 5,124 core cycles. The
-test always runs to its end, whatever the instruction does meanwhile, and
-what follows its end depends on the instruction at that point and in the
+C- test starts on all LANES + 3 macros together (10 at seven lanes). It
+takes 5,124 core cycles. The test always runs to its end, whatever the
+instruction does meanwhile, and what follows its end depends on the instruction at that point and in the
 test's cycles, which run from the second cycle after the clear to the one in
 which the result is loaded.
 
