@@ -76,7 +76,7 @@ more can saturate its solve, which then sends no packet.
    * - configuration with a field out of range, such as a load above 32 (1.0)
      - rejected whole with ``cfg_reject``; the previous configuration stays in force
    * - unknown type, a one-word packet, or a packet of the wrong length (a CIR under 3 or over 514 words, a configuration other than 5 words)
-     - ignored with ``format_error``; a bad CIR arms no deadline and gets no coefficient packet
+     - ignored with ``format_error`` alone, and a configuration's fields are not checked; a bad CIR arms no deadline and gets no coefficient packet
    * - ``lnk_rx_sop`` while a packet is open
      - the open packet is abandoned with ``format_error`` and the new one starts
    * - CIR ending less than 12,032 link clocks after the end of the last accepted CIR
@@ -95,7 +95,8 @@ For every accepted CIR the chip sends one coefficient packet of Nf + Nb words,
 w[0] to w[Nf-1] and then b[1] to b[Nb], using the Nf, Nb and d that were in
 force at the CIR's last word. Words leave on consecutive ``clk_link`` edges,
 with ``lnk_tx_sop`` on the first and ``lnk_tx_eop`` on the last.
-``lnk_tx_data`` is zero while ``lnk_tx_valid`` is low. Coefficients are signed
+``lnk_tx_data``, ``lnk_tx_sop`` and ``lnk_tx_eop`` are zero while
+``lnk_tx_valid`` is low. Coefficients are signed
 with 14 fractional bits.
 
 If the rising edge n of ``clk_link`` samples ``lnk_rx_eop`` and
@@ -135,15 +136,15 @@ Resets and modes at the pins
    * - event
      - what the pins show
    * - ``rst_n`` low
-     - ``lnk_tx_valid`` low at the next link edge; pending deadlines are lost; the TAP is unaffected
+     - the link outputs fall to zero at once, without a clock; pending deadlines are lost; the TAP is unaffected
    * - ``rst_n`` high
-     - the link side is released after the core side; words up to the next ``lnk_rx_sop`` are ignored
+     - the link side is released after the core side; words up to the next ``lnk_rx_sop`` are ignored. With ``clk_core`` running, a packet whose first word is sampled at the fourth rising ``clk_link`` edge after ``rst_n`` rises, or later, is taken. One whose first word is sampled at the third edge is taken whole or ignored whole, and earlier ones are ignored
    * - ``clk_core`` stopped after reset
      - the link side stays in reset, so no word is taken
    * - ``trst_n`` low
      - TAP reset, instruction BYPASS; traffic continues
    * - MBIST entered
-     - pending deadlines are cancelled and ``lnk_tx_valid`` stays low; after BIST the receiver ignores words up to the next start of packet
+     - pending deadlines are cancelled and ``lnk_tx_valid`` stays low; packets are ignored until BIST ends. BIST ends at the Update-IR or ``trst_n`` that leaves MBIST, or at the end of the test if MBIST was left while it ran. A packet whose first word is sampled at the fifth rising ``clk_link`` edge after that point, or later, is taken, and one that starts earlier is taken whole or ignored whole
 
 Test access port
 ================
@@ -190,9 +191,12 @@ Memory BIST captures
 
 An MBIST capture reads the result register of the specification, section
 Test access, at most 8 ``tck`` cycles old. Times below are counted from the
-Update-IR that loads MBIST, with ``clk_core`` at its period, the solver
-idle within a few cycles of the abort, and no fault in any macro. A test then
-ends about 43.4 us after its entry.
+Update-IR that loads MBIST, with ``clk_core`` at its period and no fault in
+any macro. The test starts, with the clear of the result, between the 9th and
+the 43rd rising edge of ``clk_core`` after the Update-IR. The later edges
+apply when the entry aborts a solve, because the solver counts as idle only
+once the lanes' 31-cycle clock tail has run out. A test then ends 43.4 to
+43.7 us after its entry.
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +207,8 @@ ends about 43.4 us after its entry.
    * - MBIST loaded and held
      - 0 until the test ends, then 1000 (hex) while MBIST is held
    * - MBIST left and loaded again while the test runs
-     - 0 until a second test ends, about 43.4 us after the first one's end,
-       then 1000
+     - 0, or 1000 if the copy falls in the four core cycles between the tests,
+       until a second test ends, 43.3 us after the first one's end, then 1000
    * - MBIST left while the test runs, not loaded again before its end
      - after a later entry, 0 until that entry's own test ends
    * - MBIST left and loaded again after the test has ended
