@@ -94,8 +94,10 @@ CIR spacing. The chip is timed at the nominal periods, with more than 1.0 ns
 of setup slack on every clock in every mode, which covers a period 0.5%
 short.
 
-``clk_core`` must run for the link side to leave reset. A board that starts
-``clk_core`` late loses nothing but the words sent before it starts.
+``clk_core`` may be stopped or slowed only in reset, or for test access with
+the solver idle, no packet on the link and no deadline pending. It must run
+for the link side to leave reset. A board that starts ``clk_core`` late loses
+nothing but the words sent before it starts.
 
 Frequency range
 ---------------
