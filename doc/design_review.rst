@@ -288,7 +288,7 @@ answered in release 2.1.
    * - P4
      - low
      - the clock gates' enables OR in the reset so that a two-state simulation that starts with the reset already low takes the reset values; the silicon's asynchronous reset needs no clock, so that logic and the crossing from ``rst_n`` into the gate enables serve the simulator alone
-     - the terms and their crossing entry are removed; every testbench starts with ``rst_n`` high and drops it, as a board's power-on reset does (specification, section Clock gating)
+     - the terms and their crossing entry are removed; every testbench starts with ``rst_n`` high and drops it, since a two-state simulation needs the falling edge and the chip does not (specification, section Clock gating)
      - every run of the chip testbench on the RTL and both netlists, the gate-level scan, reset and memory BIST runs, and the three gating benches under ``tests/``, each with the new start
    * - P5
      - low
