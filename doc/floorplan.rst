@@ -139,8 +139,14 @@ core, and the routed layout stands at 52.40%.
 
 The architecture planned about 31,000 cells and 570,000 um2 to place, which
 fitted a 1,610 um core in the pad-limited die. Any change of the cell area
-moves the core and the die together, and the floorplan stage writes the new
-figures to ``build/flow/floorplan/core_size.txt``.
+moves the core, and the die with it once the die side crosses a pad pitch,
+and the floorplan stage writes the new figures to
+``build/flow/floorplan/core_size.txt``. For release 2.2 (the ``make
+signoff`` of commit ``44daf98``) it gave 984,328 um2 after synthesis, 11,655
+scan flops, 1,314,993 um2 to place, a core side of 1,965.5 um (520 rows of
+4,095 sites, 52.0% expected) and a core-limited die side of 2,675.6 um,
+which rounds up to the same 2,720 um die; the routed layout stands at
+52.35%.
 
 Cells by unit
 =============

@@ -52,22 +52,23 @@ views).
 
 Release 2.0 gates the clocks of every register group that holds its value,
 with the die, pad order, pinout and memory BIST behaviour of release 1.1,
-and release 2.1 keeps them. The supply must carry the sustained workload's
-peak phase, the feedback convolution, where release 2.1 draws 94.5 mW by
-the sign-off command (release 1.1: 131.8 mW), with a static drop of 0.91% on
-VDD (10.9 mV) and 0.69% on VSS (8.2 mV); release 1.1 drops 1.06% and 1.00%
-there. Both drops are judged against 1.6% at that power, which is 2% at 1.25
-times it. By phase (``make power-phases``, run record *Release 2.1*):
+and releases 2.1 and 2.2 keep them. The supply must carry the sustained
+workload's peak phase, the feedback convolution, where release 2.2 draws
+94.05 mW by the sign-off command (release 1.1: 131.8 mW), with a static drop
+of 0.63% on VDD (7.6 mV) and 0.67% on VSS (8.0 mV); release 1.1 drops 1.06%
+and 1.00% there. Both drops are judged against 1.6% at that power, which is
+2% at 1.25 times it. By phase (``make power-phases``, run record *Release
+2.2*):
 
 ==========================  ===========  ===========
-phase (mW)                  release 2.1  release 1.1
+phase (mW)                  release 2.2  release 1.1
 ==========================  ===========  ===========
-correlation build           48.3         106.5
-Cholesky factorization      59.9         111.5
-back substitution           25.4         95.1
-feedback convolution        94.2         131.5
-idle tail                   6.9          45.6
-CIR interval average        48.6         100.5
+correlation build           48.7         106.5
+Cholesky factorization      58.9         111.5
+back substitution           25.7         95.1
+feedback convolution        93.8         131.5
+idle tail                   7.0          45.6
+CIR interval average        48.4         100.5
 ==========================  ===========  ===========
 
 Every figure is an estimate at the typical corner, with activity from the
@@ -326,6 +327,14 @@ On the closure layout and its sign-off run (run record *Closure*), ``make
 handoff`` passed every read-back at every corner. Through the slow timing
 view, the worst link output (``lnk_tx_data[9]``) had 3.44 ns of slack at
 10 pF, and ``tdo`` 19.2 ns.
+
+On the layout of release 2.2 and the sign-off run of the ``make signoff`` of
+commit ``44daf98`` on a clean checkout, ``make handoff`` in that checkout
+after the run passed its 27 read-back checks (run record *Release 2.2*).
+Through the slow timing view the worst link output (``lnk_tx_data[6]``) had
+3.16 ns of slack at 10 pF, and ``tdo`` 19.0 ns; through the fast view 7.83
+and 25.2 ns. The parasitics leave 1,127 open outputs and the 46 pad nets
+unannotated, by design.
 
 On the layout of release 2.1, rebuilt by the ``make signoff`` of commit
 ``e5e4d1d`` on a clean checkout, ``make handoff`` in that checkout read the

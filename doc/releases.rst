@@ -2,9 +2,10 @@
 Releases
 ========
 
-``dfe_chip`` has been released four times, the last as release 2.1. Every release is judged by the sign-off command at a sign-off
-level of its own, and every one so far has ended SIGNOFF OPEN with the
-mutant check alone open, so the chip is not signed off in any release.
+``dfe_chip`` has been released five times, the last as release 2.2. Every
+release is judged by the sign-off command at a sign-off level of its own.
+Releases 1.0 to 2.0 ended SIGNOFF OPEN with the mutant check alone open, and
+releases 2.1 and 2.2 are signed off (SIGNOFF PASS) at ``dfe_chip``.
 
 =======  ===============================  ==================  ==========================================
 release  commit                           sign-off level      how it is rebuilt
@@ -16,6 +17,7 @@ release  commit                           sign-off level      how it is rebuilt
 2.0      ``1620496``, SIGNOFF OPEN        ``dfe_chip``        ``make gds`` on a checkout of that commit
          (mutants only)
 2.1      ``e5e4d1d``, SIGNOFF PASS        ``dfe_chip``        ``make gds`` on a checkout of that commit
+2.2      ``44daf98``, SIGNOFF PASS        ``dfe_chip``        ``make gds`` on a checkout of that commit
 =======  ===============================  ==================  ==========================================
 
 Sign-off verdicts
@@ -129,6 +131,27 @@ PASS, and ``dfe_chip_eco1`` SIGNOFF OPEN with its mutant check (23 of 30)
 alone open. The make of ``e5e4d1d`` before it had been killed for memory by
 a CI run beside it.
 
+Release 2.2
+===========
+
+Release 2.2 is commit ``44daf98`` (run record *Release 2.2*). Its sequencer
+holds the build count of a solve until the solve ends, so that PERF shows
+the three counts of the last finished solve together and a solve that
+memory BIST aborts changes none of them (specification, section Test
+access). The chip testbench's ``delays`` run ends with a sequence that reads
+PERF past a solve's build and after such an abort, and fails on the RTL
+before the fix. The RTL also holds cuts C1, C3, C8 and C11 of the area plan
+(floorplan document, section Area plan of release 3.0), with 818 flops and
+60,419 um2 of standard cells fewer in the final layout than release 2.1, in
+the same 2,720 um die.
+
+``make signoff`` on a clean checkout of ``44daf98`` ended SIGNOFF PASS at
+``dfe_chip`` with 29 checks passed, and every own check passed, in 121
+minutes. Setup slack is +0.985 ns, hold slack +0.087 ns, and the feedback
+convolution draws 94.05 mW (estimate) with a static drop of 0.63% on VDD and
+0.67% on VSS. Release 1.1's level no longer runs in ``make signoff`` (see
+Whole sign-off).
+
 Rebuilding releases 1.0 and 1.1
 ===============================
 
@@ -163,14 +186,13 @@ Continuous integration
 ======================
 
 CI runs ``make ci`` through ``.ci/run``. It runs the sign-off command's
-lock, design, bench, coverage and mutant checks on the RTL of both levels,
-side by side (release 1.1 on the patched copy that ``make eco-src``
-writes), the model's criterion over the range cases and its refusal of a
-bad case, the chip bench's ``nf2`` run at 8 and 9 lanes, synthesis and the
-layout flow through global placement, the equivalence check of the placed
-netlist against the RTL, the early sign-off check of the placed layout, the
-floorplan and scan target check, and the early sign-off check of release
-1.1's synthesized netlist.
+lock, design, bench, coverage and mutant checks on the RTL, the model's
+criterion over the range cases and its refusal of a bad case, the chip
+bench's ``nf2`` run at 8 and 9 lanes, synthesis and the layout flow through
+global placement, the equivalence check of the placed netlist against the
+RTL, the early sign-off check of the placed layout, and the floorplan and
+scan target check. Release 1.1's level is no longer part of it (see Whole
+sign-off).
 
 Its last run took 17 minutes (997 s) through ``.ci/run`` on a clean
 checkout of commit ``83111ce`` with an empty home folder; the run of
@@ -179,30 +201,29 @@ checkout of commit ``83111ce`` with an empty home folder; the run of
 configuration's patience of 4, which multiplies the command's time-outs and
 so costs CI nothing unless a step hangs.
 
-Release 1.1's patched copy is made from commit ``6bc99e6``, which a shallow
-clone lacks. CI then prints that the commit is missing and runs only the
-lock check of the 1.1 level (``signoff run signoff/dfe_chip_eco1.toml --only
-lock``), because its design, bench, coverage and mutant checks and its
-early check need the patched copy. CI does not build the 1.0 layout.
-
 Whole sign-off
 ==============
 
-``make signoff`` builds the chip of the checkout to GDS, rebuilds the 1.0
-layout from its commit and release 1.1 from it through the ECO, and runs
-``signoff run signoff/dfe_chip.toml`` and ``signoff run
-signoff/dfe_chip_eco1.toml`` in every mode at every corner. It then runs
-each level's own checks: ``make check-layout``, ``make gate-sims``, ``make
-gating-benches`` and ``make power-phases`` on the chip of the checkout, and
-``make eco-check-layout``, ``eco-gate-sims``, ``eco-bench-1v0`` and
-``xor-base`` on release 1.1. It fails if either level fails.
+``make signoff`` builds the chip of the checkout to GDS, runs ``signoff run
+signoff/dfe_chip.toml`` in every mode at every corner, and then the
+project's own checks: ``make check-layout``, ``make gate-sims``, ``make
+gating-benches`` and ``make power-phases``. It fails if any of them fails.
+Its results are under ``build/signoff/dfe_chip``, ``build/checks``,
+``build/gatesim`` and ``build/power``.
 
-Its results are under ``build/signoff/dfe_chip``,
-``build/signoff/dfe_chip_eco1``, ``build/checks``, ``build/eco/checks``,
-``build/gatesim``, ``build/eco/gatesim``, ``build/power`` and
-``build/eco/xor``. The run of commit ``9b51a7f`` took 175 minutes on 15
-cores, most of it in the two DRC runs with the extra rules, that of
-commit ``1620496`` 202 minutes and that of ``d6e5aed`` 182 minutes.
+Release 1.1, the ECO of the 1.0 layout, is no longer needed by the layout of
+the checkout, whose RTL carries the memory BIST re-entry fix. Its patches in
+``eco/``, its script, its level ``signoff/dfe_chip_eco1.toml`` and the make
+targets of Rebuilding releases 1.0 and 1.1 stay in the tree, but neither
+``make signoff`` nor CI runs them. They run at commit ``d6e5aed``, whose
+``make signoff`` built both levels and ran each level's own checks
+(``make eco-check-layout``, ``eco-gate-sims``, ``eco-bench-1v0`` and
+``xor-base`` for release 1.1) in 182 minutes on 15 cores. From commit
+``e66539d`` on, whose testbench adds the PERF sequence, the patched 1.0
+testbench no longer equals ``tb/``, and ``make eco-src`` stops at that
+comparison (``make eco-tb-check``), as was seen on ``44daf98``. The runs of commits ``9b51a7f`` and ``1620496``, with both levels,
+took 175 and 202 minutes, most of it in the two DRC runs with the extra
+rules.
 
 ``make release`` runs ``make signoff`` under the sign-off command's release
 bars and then ``make handoff``.

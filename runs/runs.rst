@@ -162,6 +162,22 @@ standard-cell area (fill and decap included) and the die.
      - none
      - DRC clean with the extra rules; LVS clean; SIGNOFF PASS at ``dfe_chip``, OPEN on mutants alone at ``dfe_chip_eco1``
      - cells 1.39 mm2, die 2,720 um, 52.15% with macros
+   * - Release 2.2 layout, ``make gds`` of ``ec1d1d6`` in the working tree
+     - GDS; ``--only`` sign-off of slack and electrical, then of bench, size, placement, routing, power, slack, exceptions and constrained with ``--record``
+     - +0.985
+     - 0.00
+     - +0.087
+     - none
+     - 0 router violations; DRC not run in this row
+     - cells 1.33 mm2, die 2,720 um, 52.35% with macros
+   * - Release 2.2, ``make signoff`` of ``44daf98``
+     - GDS and whole sign-off of ``dfe_chip`` with every own check, nothing beside it
+     - +0.985
+     - 0.00
+     - +0.087
+     - none
+     - DRC clean with the extra rules; LVS clean; SIGNOFF PASS at ``dfe_chip``
+     - cells 1.33 mm2, die 2,720 um, 52.35% with macros
 
 The oversized die was a trial of the first seven-lane RTL in a die widened by
 hand, before the die was derived from the core. Its only setup miss was the
@@ -192,3 +208,9 @@ working tree (its figures from the ``--only`` runs of run record *Release
 make was killed for memory and whose ``dfe_chip`` level was run whole again
 alone, and the make of ``d6e5aed`` that ran both levels whole; the figures
 are those of the ``dfe_chip`` level.
+
+The release 2.2 rows are the layout of this release built once in the
+working tree from the RTL of ``ec1d1d6``, which the later commits up to
+``44daf98`` leave unchanged, and the make of ``44daf98`` on a clean checkout,
+whose final DEF equals that of the first build byte for byte (run record
+*Release 2.2*).

@@ -7,21 +7,23 @@ correlation matrix, factors it by Cholesky on seven multiply-accumulate
 lanes at 118.38 MHz, and returns up to 64 feedforward and 448 feedback taps
 exactly 13,312 link clocks after the last CIR word. The chip is one flat
 block, `dfe_chip`, with its 68-pad ring and 10 SRAM macros, on a die of
-2,720 um square. Release 2.1 is signed off at the `dfe_chip` level
-(SIGNOFF PASS); earlier releases ended SIGNOFF OPEN with the mutant check
-alone open. Release 3.0, which recovers standard-cell area at the same
-function and schedule, is in progress: its first RTL cuts are in, its
-layout is not.
+2,720 um square. Release 2.2 is signed off at the `dfe_chip` level
+(SIGNOFF PASS), as release 2.1 was; earlier releases ended SIGNOFF OPEN with
+the mutant check alone open. Release 2.2 keeps the three PERF counts of the
+last finished solve together. Its RTL also holds four of the cuts that the
+floorplan document plans for release 3.0; the other cuts are not made.
 
 ![the final layout by unit](doc/images/units.png)
 
-The final layout of release 2.1 (commit `e5e4d1d`), drawn from its DEF by
+The final layout of release 2.2 (commit `44daf98`), drawn from its DEF by
 `make units-picture`. Each standard cell is coloured by the unit of its
 instance name, or else by that of the nearest named cell that it drives.
 
 ## Targets
 
-Figures of release 2.0 are from the `dfe_chip` level of `make signoff` on a
+Figures of release 2.2 are from the `make signoff` of commit `44daf98` on a
+clean checkout, with its own checks (run record *Release 2.2*). Figures of
+release 2.0 are from the `dfe_chip` level of `make signoff` on a
 clean checkout of commit `1620496`, own checks included. Those of release
 1.1 are from the `make signoff` of commit `9b51a7f`, which gave 1.0 the
 same figures again, and those of release 1.0 from the closure's `make
@@ -31,41 +33,41 @@ run, and "as 1.0" marks a figure that the ECO left as it was. Figures of
 release 2.1 are from the `make signoff` of commit `d6e5aed`, which ran both
 levels whole with their own checks (run record *Release 2.1*).
 
-| target | specification | release 2.1 | release 2.0 | release 1.1 | release 1.0 | run |
-| --- | --- | --- | --- | --- | --- | --- |
-| core clock | 118.38 MHz (8.447 ns), slow corner | worst setup slack +0.889 ns, 81 of 81 slack items | worst setup slack +0.990 ns, 81 of 81 slack items | +1.057 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | worst setup slack +1.056 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | make signoff, slack |
-| hold, slow and fast corners | no violation, 50 ps uncertainty | worst hold slack +0.084 ns, fast corner | worst hold slack +0.090 ns | as 1.0 | worst hold slack +0.102 ns, fast corner | make signoff, slack |
-| solve time | at most the CIR interval, 36,608 core cycles | 31,021 cycles (`FIGURE solve_cycles`) | 31,021 cycles (`FIGURE solve_cycles`) | as 1.0 | 31,021 cycles at Nf 64, Nb 448 (`FIGURE solve_cycles`) | make signoff, bench `workload` |
-| coefficient latency | exactly 13,312 link clocks | 13,312 (`FIGURE coef_latency`) | 13,312 (`FIGURE coef_latency`) | as 1.0 | 13,312 on every packet (`FIGURE coef_latency`) | make signoff, bench |
-| accuracy | within 16 output LSBs of double precision, with noise loading | 10.1 LSBs worst over the cases, five range cases added (`weak_b`); the miss at light loading stays | the arithmetic of 1.0, not rerun | as 1.0 | 8.5 LSBs worst over the cases; 4.4 at the largest noise over every legal load; missed at light loading (62.9 LSBs at noise 0x1000, load 1), which stays open | `model/dfe_model.py --accuracy` |
-| link clock-to-out | at most 12 ns into 10 pF | 8.126 ns worst (`lnk_tx_data[4]`) | 8.715 ns worst (`lnk_tx_data[1]`) | as 1.0 | 7.79 ns worst (`lnk_tx_data[9]`), 16 mA pads, slow corner, extracted | make signoff, `make check-layout` |
-| `tdo` | the project's 8 pF JTAG line, within the pad's tables | electrical 37 of 37 and slack 81 of 81 items; `tdo` +19.0 ns through the slow hand-off view | electrical 37 of 37 and slack 81 of 81 items; `tdo` +18.7 ns through the slow hand-off view | as 1.0 | 8.17 pF at the pad pin, slack +19.0 ns against `tck` | make signoff, slack and electrical |
-| bench | every run passes on RTL and netlists | 17 of 17 items on the RTL, five range cases added; gatesim 24 of 24 items | 17 of 17 items on the RTL; gatesim 24 of 24 items | 12 of 12 runs; `mbist` goes on with seven re-entry sequences, which fail on 1.0 (12 errors) | 12 of 12 runs on the RTL, the synthesized and the final netlist; `nf2` also at 8 and 9 lanes | make signoff, bench and gatesim; `make bench-lanes` |
-| coverage | 90% of lines and branches | 3 of 3 items (at least 90% of lines and branches) | 3 of 3 items (at least 90% of lines and branches) | as 1.0 | 98.0% of lines, 96.5% of branches | make signoff, coverage |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 (closed) | 23 of 30 (open), 17 of 20 | 23 of 30 (open), 18 of 20, on the patched RTL | 23 of 30 (open), 18 of 20 | make signoff, mutants |
-| equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6; equal to the RTL, 498 of 38,849 points on random cycles | equiv 6 of 6; equal to the RTL, 503 of 38,849 points on random cycles | equal to the patched synthesis; equal to the patched RTL, 508 of 38,744 points on random cycles | equal to synthesis; equal to the RTL, 499 of 38,741 points on 20,000 random cycles | make signoff, equiv and rtl |
-| crossings | every crossing listed with its scheme | 16 of 16 items | 17 of 17 items | as 1.0 | 16 of 16 items | make signoff, crossings |
-| electrical | slew, capacitance and fanout | 37 of 37 items | 37 of 37 items | as 1.0 | 37 of 37 items | make signoff, electrical |
-| cells | about 31,000 planned, 62,000 in the locked limits | 55,882 after synthesis, 53,501 logic cells; 72,198 in the final layout | 55,748 after synthesis, 53,310 logic cells; 71,603 in the final layout | 64,146 after the patched synthesis, 60,231 logic cells; 11 spares renamed, none added | 64,996 after synthesis, 60,573 logic cells | make signoff, size |
-| SRAM macros | one bank a lane and three buffers | as 1.0 | as 1.0 | as 1.0 | 10 (seven lanes) | synthesis |
-| die | 68 pads, near-square; at most 7,398,400 um2 | as 1.0 | as 1.0 | as 1.0 | 2,720 um square, 7,398,400 um2; the core bounded by it | make signoff, placement and goals |
-| core utilization | 52% with macros | 52.15% | 52.06% | as 1.0 | 52.40% | make signoff, `make check-layout` |
-| decap | 6% of standard-cell area, every 100 um square | 6.85%, no logic cell without decap in its 100 um square | 6.89%, no logic cell without decap in its 100 um square | as 1.0 | 6.61%, no logic cell without decap in its 100 um square | make signoff, `make check-layout` |
-| spare cells | 1.5% of instances, every flop within 300 um | 1.696% (1,225 cells) in 49 groups, farthest flop 194.5 um | 1.710% (1,225 cells) in 49 groups, farthest flop 197.8 um | 1.80% (1,410 cells), farthest flop 194 um | 1.81% in 49 groups, farthest flop 194 um | make signoff, `make check-layout` |
-| power (estimate) | no limit; the release goal is at most 85.0 mW at the correlation build for 2.0 and 105.2 mW in the feedback convolution for 2.1 | 94.50 mW in the feedback convolution, 48.3 mW at the build | 47.27 mW at the build, 92.8 mW in the feedback convolution | 106.56 mW at the build, 131.5 mW in the feedback convolution | 106.6 mW at the build | make signoff, power and goals; `make power-phases` |
-| IR drop | 1.6% at the power of the workload's peak phase (2% at 1.25 times it); 2.0 and earlier judged at the correlation build | 0.91% VDD, 0.69% VSS, at 94.50 mW in the feedback convolution | 0.55% VDD, 0.42% VSS, at 47.27 mW | 1.06% VDD, 1.00% VSS, at 131.75 mW in the feedback convolution (2.1 run) | 0.91% (10.9 mV) at 106.6 mW | make signoff, power and ir |
-| antennas | none | antenna 1 of 1 | antenna 1 of 1 | as 1.0 | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each of the 21 core-side pad inputs, which no check sees; no marker from the kit's stricter antenna deck | make signoff, antenna; the stricter deck on the layout of `00d4efc` (run record *Pad ring and antennas*) |
-| routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short (routing 5 of 5 items), 4.606 m of wire on Metal2 to Metal5 | 0 router violations, no open or short (routing 5 of 5 items), 4.548 m of wire on Metal2 to Metal5; the reroute stage found no open net | 21 nets rerouted, 0 router violations, 4.367 m | 0 router violations, no open or short, 4.36 m of wire on Metal2 to Metal5 | make signoff, routing |
-| fill | every density window | every window (drc 3 of 3, density deck) | every window; Activ 38.4%, GatPoly 21.3%, Metal1 to Metal5 36.7 to 46.3%, TopMetal 42.7 and 36.6% | as 1.0 | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | make signoff, drc |
-| seal ring, DRC, LVS | clean on the final GDS | DRC clean with the extra rules (876 pad markers, not counted); LVS 26 of 26 | DRC clean with the extra rules (the same 876 pad markers, not counted); LVS 26 of 26 | as 1.0 | DRC clean with the extra rules (876 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted); LVS 26 of 26 | make signoff, drc and lvs |
-| scan | chains in every core and link domain, shifted on the final netlist | 16 chains shift intact | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | as 1.0 | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | make signoff, `make gate-sims` |
-| memory BIST | passes on every macro through the TAP, final netlist | all ten macros, result 1000, with the re-entry case | all ten macros, result 1000, with the re-entry case | result 1000; the re-entry case reads 0 until a second test ends, 88.6 us after the entry | all ten macros, result 1000 (done, no fail) | make signoff, `make gate-sims` |
+| target | specification | release 2.2 | release 2.1 | release 2.0 | release 1.1 | release 1.0 | run |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| core clock | 118.38 MHz (8.447 ns), slow corner | worst setup slack +0.985 ns, 81 of 81 slack items | worst setup slack +0.889 ns, 81 of 81 slack items | worst setup slack +0.990 ns, 81 of 81 slack items | +1.057 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | worst setup slack +1.056 ns (`func`, `bist`, `jtag`), +2.97 ns in `shift` | make signoff, slack |
+| hold, slow and fast corners | no violation, 50 ps uncertainty | worst hold slack +0.087 ns, fast corner | worst hold slack +0.084 ns, fast corner | worst hold slack +0.090 ns | as 1.0 | worst hold slack +0.102 ns, fast corner | make signoff, slack |
+| solve time | at most the CIR interval, 36,608 core cycles | 31,021 cycles (`FIGURE solve_cycles`) | 31,021 cycles (`FIGURE solve_cycles`) | 31,021 cycles (`FIGURE solve_cycles`) | as 1.0 | 31,021 cycles at Nf 64, Nb 448 (`FIGURE solve_cycles`) | make signoff, bench `workload` |
+| coefficient latency | exactly 13,312 link clocks | 13,312 (`FIGURE coef_latency`) | 13,312 (`FIGURE coef_latency`) | 13,312 (`FIGURE coef_latency`) | as 1.0 | 13,312 on every packet (`FIGURE coef_latency`) | make signoff, bench |
+| accuracy | within 16 output LSBs of double precision, with noise loading | as 2.1 (the same arithmetic and cases) | 10.1 LSBs worst over the cases, five range cases added (`weak_b`); the miss at light loading stays | the arithmetic of 1.0, not rerun | as 1.0 | 8.5 LSBs worst over the cases; 4.4 at the largest noise over every legal load; missed at light loading (62.9 LSBs at noise 0x1000, load 1), which stays open | `model/dfe_model.py --accuracy` |
+| link clock-to-out | at most 12 ns into 10 pF | 8.082 ns worst (`lnk_tx_data[6]`) | 8.126 ns worst (`lnk_tx_data[4]`) | 8.715 ns worst (`lnk_tx_data[1]`) | as 1.0 | 7.79 ns worst (`lnk_tx_data[9]`), 16 mA pads, slow corner, extracted | make signoff, `make check-layout` |
+| `tdo` | the project's 8 pF JTAG line, within the pad's tables | electrical 37 of 37 and slack 81 of 81 items; `tdo` +19.0 ns through the slow hand-off view | electrical 37 of 37 and slack 81 of 81 items; `tdo` +19.0 ns through the slow hand-off view | electrical 37 of 37 and slack 81 of 81 items; `tdo` +18.7 ns through the slow hand-off view | as 1.0 | 8.17 pF at the pad pin, slack +19.0 ns against `tck` | make signoff, slack and electrical |
+| bench | every run passes on RTL and netlists | 17 of 17 items on the RTL, the PERF sequence added to `delays`; gatesim 24 of 24 items | 17 of 17 items on the RTL, five range cases added; gatesim 24 of 24 items | 17 of 17 items on the RTL; gatesim 24 of 24 items | 12 of 12 runs; `mbist` goes on with seven re-entry sequences, which fail on 1.0 (12 errors) | 12 of 12 runs on the RTL, the synthesized and the final netlist; `nf2` also at 8 and 9 lanes | make signoff, bench and gatesim; `make bench-lanes` |
+| coverage | 90% of lines and branches | 98.1% of lines, 96.5% of branches | 3 of 3 items (at least 90% of lines and branches) | 3 of 3 items (at least 90% of lines and branches) | as 1.0 | 98.0% of lines, 96.5% of branches | make signoff, coverage |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 (closed) | 26 of 30, 17 of 20 (closed) | 23 of 30 (open), 17 of 20 | 23 of 30 (open), 18 of 20, on the patched RTL | 23 of 30 (open), 18 of 20 | make signoff, mutants |
+| equivalence | final netlist equal to synthesis and RTL | equiv 6 of 6; equal to the RTL, 504 of 36,395 points on random cycles | equiv 6 of 6; equal to the RTL, 498 of 38,849 points on random cycles | equiv 6 of 6; equal to the RTL, 503 of 38,849 points on random cycles | equal to the patched synthesis; equal to the patched RTL, 508 of 38,744 points on random cycles | equal to synthesis; equal to the RTL, 499 of 38,741 points on 20,000 random cycles | make signoff, equiv and rtl |
+| crossings | every crossing listed with its scheme | 16 of 16 items | 16 of 16 items | 17 of 17 items | as 1.0 | 16 of 16 items | make signoff, crossings |
+| electrical | slew, capacitance and fanout | 37 of 37 items | 37 of 37 items | 37 of 37 items | as 1.0 | 37 of 37 items | make signoff, electrical |
+| cells | about 31,000 planned, 62,000 in the locked limits | 54,671 after synthesis, 52,350 logic cells; 70,780 in the final layout | 55,882 after synthesis, 53,501 logic cells; 72,198 in the final layout | 55,748 after synthesis, 53,310 logic cells; 71,603 in the final layout | 64,146 after the patched synthesis, 60,231 logic cells; 11 spares renamed, none added | 64,996 after synthesis, 60,573 logic cells | make signoff, size |
+| SRAM macros | one bank a lane and three buffers | as 1.0 | as 1.0 | as 1.0 | as 1.0 | 10 (seven lanes) | synthesis |
+| die | 68 pads, near-square; at most 7,398,400 um2 | as 1.0 | as 1.0 | as 1.0 | as 1.0 | 2,720 um square, 7,398,400 um2; the core bounded by it | make signoff, placement and goals |
+| core utilization | 52% with macros | 52.35%, core 1,965.6 um square | 52.15% | 52.06% | as 1.0 | 52.40% | make signoff, `make check-layout` |
+| decap | 6% of standard-cell area, every 100 um square | 6.95%, no logic cell without decap in its 100 um square | 6.85%, no logic cell without decap in its 100 um square | 6.89%, no logic cell without decap in its 100 um square | as 1.0 | 6.61%, no logic cell without decap in its 100 um square | make signoff, `make check-layout` |
+| spare cells | 1.5% of instances, every flop within 300 um | 1.660% (1,176 cells) in 49 groups, farthest flop 203.6 um | 1.696% (1,225 cells) in 49 groups, farthest flop 194.5 um | 1.710% (1,225 cells) in 49 groups, farthest flop 197.8 um | 1.80% (1,410 cells), farthest flop 194 um | 1.81% in 49 groups, farthest flop 194 um | make signoff, `make check-layout` |
+| power (estimate) | no limit; the release goal is at most 85.0 mW at the correlation build for 2.0 and 105.2 mW in the feedback convolution for 2.1 | 94.05 mW in the feedback convolution, 48.7 mW at the build | 94.50 mW in the feedback convolution, 48.3 mW at the build | 47.27 mW at the build, 92.8 mW in the feedback convolution | 106.56 mW at the build, 131.5 mW in the feedback convolution | 106.6 mW at the build | make signoff, power and goals; `make power-phases` |
+| IR drop | 1.6% at the power of the workload's peak phase (2% at 1.25 times it); 2.0 and earlier judged at the correlation build | 0.63% VDD, 0.67% VSS, at 94.05 mW in the feedback convolution | 0.91% VDD, 0.69% VSS, at 94.50 mW in the feedback convolution | 0.55% VDD, 0.42% VSS, at 47.27 mW | 1.06% VDD, 1.00% VSS, at 131.75 mW in the feedback convolution (2.1 run) | 0.91% (10.9 mV) at 106.6 mW | make signoff, power and ir |
+| antennas | none | antenna 1 of 1 | antenna 1 of 1 | antenna 1 of 1 | as 1.0 | 0 by the technology LEF's rules, SRAM inputs counted; a diode on each of the 21 core-side pad inputs, which no check sees; no marker from the kit's stricter antenna deck | make signoff, antenna; the stricter deck on the layout of `00d4efc` (run record *Pad ring and antennas*) |
+| routing | clean, signals on Metal2 to Metal5 | 0 router violations, no open or short (routing 5 of 5 items), 4.228 m of wire on Metal2 to Metal5 | 0 router violations, no open or short (routing 5 of 5 items), 4.606 m of wire on Metal2 to Metal5 | 0 router violations, no open or short (routing 5 of 5 items), 4.548 m of wire on Metal2 to Metal5; the reroute stage found no open net | 21 nets rerouted, 0 router violations, 4.367 m | 0 router violations, no open or short, 4.36 m of wire on Metal2 to Metal5 | make signoff, routing |
+| fill | every density window | every window (drc 3 of 3, density deck) | every window (drc 3 of 3, density deck) | every window; Activ 38.4%, GatPoly 21.3%, Metal1 to Metal5 36.7 to 46.3%, TopMetal 42.7 and 36.6% | as 1.0 | every window; Activ 38.3%, GatPoly 21.0%, Metal1 to Metal5 36.1 to 46.7%, TopMetal 42.8 and 37.4% | make signoff, drc |
+| seal ring, DRC, LVS | clean on the final GDS | DRC clean with the extra rules (876 pad markers, not counted); LVS 26 of 26 | DRC clean with the extra rules (876 pad markers, not counted); LVS 26 of 26 | DRC clean with the extra rules (the same 876 pad markers, not counted); LVS 26 of 26 | as 1.0 | DRC clean with the extra rules (876 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted); LVS 26 of 26 | make signoff, drc and lvs |
+| scan | chains in every core and link domain, shifted on the final netlist | 16 chains shift intact | 16 chains shift intact | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | as 1.0 | 16 chains (15 on `clk_core`, 1 on `clk_link`) shift intact | make signoff, `make gate-sims` |
+| memory BIST | passes on every macro through the TAP, final netlist | all ten macros, result 1000, with the re-entry case | all ten macros, result 1000, with the re-entry case | all ten macros, result 1000, with the re-entry case | result 1000; the re-entry case reads 0 until a second test ends, 88.6 us after the entry | all ten macros, result 1000 (done, no fail) | make signoff, `make gate-sims` |
 
 ## Releases
 
 | release | commit | what changed | verdict | run record |
 |---|---|---|---|---|
-| 3.0, in progress | main | area recovery: cuts C1, C3, C8 and C11 of the area plan in the RTL (834 flops fewer in synthesis); no layout of 3.0 yet, so `make signoff` of this checkout builds an unfinished release | not signed off | *Area recovery* |
+| 2.2 | `44daf98` | PERF's build count held until the solve ends, so that its three counts are those of the last finished solve; cuts C1, C3, C8 and C11 of the area plan in the RTL (818 flops and 60,419 um2 of cells fewer in the final layout) | SIGNOFF PASS at `dfe_chip` in one `make signoff` of `44daf98` | *Release 2.2* |
 | 2.1 | `e5e4d1d` | the clock gates' enables without reset terms, and the power and drop windows moved to the feedback convolution, with a power goal of 105.2 mW | SIGNOFF PASS at `dfe_chip`, and SIGNOFF OPEN at `dfe_chip_eco1` on mutants alone (23 of 30), in one `make signoff` of `d6e5aed` | *Release 2.1* |
 | 2.0 | `1620496` | 285 clock gates and F1 in the RTL, for 47.27 mW at the correlation build against 106.56 mW | SIGNOFF OPEN, mutants alone open (23 of 30) | *Power recovery* |
 | 1.1 | `9b51a7f`, records completed at `e439d76` | metal-only ECO of 1.0 for review finding F1, with eleven spares rewired and 21 nets rerouted | SIGNOFF OPEN, mutants alone open (23 of 30) | *Release 1.1 ECO* |
