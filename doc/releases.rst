@@ -194,9 +194,9 @@ RTL, the early sign-off check of the placed layout, and the floorplan and
 scan target check. Release 1.1's level is no longer part of it (see Whole
 sign-off).
 
-Its last run took 17 minutes (997 s) through ``.ci/run`` on a clean
-checkout of commit ``83111ce`` with an empty home folder; the run of
-``d6e5aed`` took 16 minutes, that of ``b563333`` 20 minutes, and that of
+Its last run took 16 minutes (973 s) through ``.ci/run`` on a clean
+checkout of commit ``44daf98`` with an empty home folder; the run of
+``83111ce`` took 17 minutes, that of ``d6e5aed`` 16 minutes, that of ``b563333`` 20 minutes, and that of
 ``1620496`` 15 minutes. The mutant checks run at the
 configuration's patience of 4, which multiplies the command's time-outs and
 so costs CI nothing unless a step hangs.

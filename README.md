@@ -87,8 +87,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, the range cases' criterion, the bench at 8 and 9 lanes, the flow
 through global placement, equivalence of the placed netlist with the RTL,
-and the early sign-off and floorplan checks. Its last run took 17 minutes
-(997 s) at commit `83111ce`.
+and the early sign-off and floorplan checks. Its last run took 16 minutes
+(973 s) at commit `44daf98`, the last commit that changed a source.
 
     make signoff
 
